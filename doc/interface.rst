@@ -1,0 +1,463 @@
+Mythen-FDE interface
+====================
+
+This note gives what is seen at the ports and registers of fde_engine and
+fde_lane, with the formats of the keypoint word, the tables and the
+descriptor, so that the design can be verified from it. Bit-exact arithmetic
+is given once here, and model/fde_model.py follows it.
+
+Engine ports
+------------
+
+All engine ports are timed against the clock named in the table. N is the
+parameter N_LANES (8 as built).
+
+=====================  =====  ===========  ==========================================
+port                   dir    clock        function
+=====================  =====  ===========  ==========================================
+clk                    in     -            core clock, 1.06 GHz
+rst_n                  in     async        core reset, active low
+kp_valid               in     clk          keypoint offered
+kp_data[47:0]          in     clk          keypoint word
+kp_ready               out    clk          keypoint accepted when valid and ready
+pyr_req_valid          out    clk          pyramid row request
+pyr_req_addr[28:0]     out    clk          row address
+pyr_req_ready          in     clk          request accepted when valid and ready
+pyr_rsp_valid          in     clk          one row returned, in request order
+pyr_rsp_data[255:0]    in     clk          32 pixels of 8 bits, column k in bits 8k+7:8k
+desc_tvalid            out    clk          AXI4-Stream descriptor beat
+desc_tready            in     clk          beat taken when valid and ready
+desc_tdata[255:0]      out    clk          descriptor half
+desc_tlast             out    clk          high on the second beat
+desc_tuser[52:0]       out    clk          {angle[4:0], keypoint word[47:0]}, both beats
+ring_clk               in     -            configuration ring clock, 125 MHz
+ring_rst_n             in     async        ring reset, active low
+ring_din[7:0]          in     ring_clk     ring byte in
+ring_din_valid         in     ring_clk     ring byte valid
+ring_dout[7:0]         out    ring_clk     ring byte out
+ring_dout_valid        out    ring_clk     ring byte valid
+tap_tck                in     -            IEEE 1149.1 TCK, 25 MHz
+tap_trst_n             in     async        TAP reset, active low
+tap_tms                in     tap_tck      TMS, sampled on the rising edge
+tap_tdi                in     tap_tck      TDI, sampled on the rising edge
+tap_tdo                out    tap_tck      TDO, changes on the falling edge
+scan_en                in     clk          scan shift enable
+scan_in[8N+3:0]        in     clk          scan chain inputs
+scan_out[8N+3:0]       out    clk          scan chain outputs
+alarm[1:0]             out    clk          two-rail alarm
+=====================  =====  ===========  ==========================================
+
+Scan index 8i+k is chain k of lane i, and 8N+j is chain j of the spine.
+Scan chains are inserted after synthesis, so scan_out is driven low in the
+RTL.
+
+Keypoint word
+-------------
+
+===========  ======  ==============================================
+bits         field   meaning
+===========  ======  ==============================================
+12:0         x       column of the patch's top-left pixel
+25:13        y       row of the patch's top-left pixel
+28:26        level   pyramid level
+30:29        bin     scale bin 0 to 3
+47:31        id      host tag, returned unchanged in desc_tuser
+===========  ======  ==============================================
+
+The keypoint queue holds 16 words. kp_ready is low while rst_n is asserted
+and until the engine's reset synchronizer has released the queue.
+
+Pyramid port
+------------
+
+A patch is fetched as 32 row requests, rows 0 to 31 in order.
+pyr_req_addr is {level[2:0], row[12:0], x[12:0]}, with row = (y + r) mod
+8192 for patch row r. The store returns one row per accepted request, in
+order, one beat per cycle at most, and has no ready. Its latency, from the
+cycle a request is accepted to the cycle its row is returned, is at most
+PYR_LATENCY_MAX = 64 cycles.
+
+Rows owed by the store when rst_n is asserted are discarded. From the first
+cycle of reset until 64 cycles after the engine's reset has ended, every
+pyr_rsp_valid beat is dropped and pyr_req_valid is low. A row requested
+before a reset therefore never enters a later patch.
+
+The engine keeps at most 64 requests outstanding, so a pyramid that answers
+at one beat per cycle never overruns it.
+
+Pixels are 8 bits. At the west edge the engine keeps the upper seven bits
+and adds odd parity, so every stored byte is {parity, pixel[7:1]}, with
+parity chosen so that the byte has an odd number of ones.
+
+Descriptor port
+---------------
+
+A descriptor leaves as two beats. Beat 0 carries bits 255:0 and beat 1 bits
+511:256 with desc_tlast high. desc_tuser is the same on both beats.
+Descriptors leave in the order in which the descriptor output grants the
+lanes (see descriptor return below), which follows completion order between
+lanes except for lanes that finish within one grant cycle of each other;
+their order is free. The receiver matches a descriptor to its keypoint by
+the id in desc_tuser. desc_tvalid stays high, with the beat unchanged, until
+desc_tready is seen. The port never sends during reset.
+
+Two-rail alarm
+--------------
+
+alarm[1:0] is 01 or 10 while no error has been seen, and 00 once an error
+has been stored. The error is stored by the engine when any checker output
+reaching the alarm register is 00 or 11. It is cleared by rst_n or by a
+ring write of 1 to bit 0 of the engine register ALARM_CLEAR.
+
+==================================  =========================================
+condition                           alarm[1:0]
+==================================  =========================================
+rst_n asserted                      a code word (01 or 10)
+functional, no error seen           code words, changing with the idle counter
+after an error                      00 until cleared
+MBIST mode                          code words throughout; MBIST reads never
+                                    reach the checkers
+scan shift                          undefined; the safety manager ignores the
+                                    alarm while scan mode is set
+after leaving any test mode         a code word within 8 cycles
+==================================  =========================================
+
+Checks are fed idle code words whenever they have no functional read, in
+reset, in scan mode and in MBIST mode. The idle words come from a
+free-running 2-bit counter: bit 0, bit 1 or their XOR, each as a pair
+{~b, b}. Every lane has a static input idle_sel[1:0], tied at the top, that
+selects which pattern the lane's own output is mixed with, so that the two
+inputs of every checker cell at the top see different patterns.
+
+Configuration ring
+------------------
+
+The ring runs from ring_din through the engine node and lanes 0 to N-1 and
+back to ring_dout. Each node registers the ring byte and its valid once, so
+a byte leaves ring_dout N+1 ring_clk cycles after it entered. A packet is a
+run of consecutive valid bytes, and packets are separated by at least one
+cycle with valid low.
+
+===========  =================================================================
+byte         content
+===========  =================================================================
+0            header: [7:4] destination, [3:2] operation, [1:0] target
+1            address
+2 onwards    payload: 1 byte for a register, 16 for a sampling-table word,
+             8 for a kernel-table word, least significant byte first
+===========  =================================================================
+
+Destination 0 is the engine node, 1 to N are lanes 0 to N-1, and 15 is
+every lane (writes only). Operation 0 writes, 1 reads and 2 fetches.
+Target 0 is a register, 1 the sampling table and 2 the kernel table.
+
+* A write acts at the destination when the last byte has passed.
+* A register read replaces the payload byte with the register's value as it
+  passes the destination.
+* A table read takes two packets. A fetch (operation 2, with a payload of
+  the target's length whose content is ignored) starts a read of the table
+  word into the node's holding register and sets HOLD_VALID when the word
+  has arrived. A later read of the same target replaces the payload with the
+  holding register.
+* A packet with another destination passes unchanged. A packet with an
+  unknown operation or target, or a broadcast read, passes unchanged and
+  does nothing.
+
+Table writes and fetches cross from ring_clk into clk by a toggle handshake
+with the data held. A lane accepts them only while DRAINED is set. A table
+write or fetch that arrives while DRAINED is clear is refused and sets
+REFUSED. One that arrives while the previous transfer is still crossing is
+dropped and sets REFUSED too. A transfer takes at most 3 ring_clk cycles
+plus 4 clk cycles, so packets sent back to back never meet a busy handshake.
+
+Lane registers (target 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  ======  ===================================================
+address  name            access  bits
+=======  ==============  ======  ===================================================
+0x00     CTRL            rw      0: ENABLE (reset 0)
+0x01     STATUS          r, w1c  0: DRAINED (r), 1: HOLD_VALID (r), 2: CUT_SHORT
+                                 (w1c), 3: REFUSED (w1c), 4: XFER_BUSY (r)
+0x02     KP_CYCLES_MAX   r, w    largest cycles spent on one keypoint since reset or
+                                 the last write, saturating at 255; any write clears
+0x03     LANE_ID         r       lane index in bits 2:0
+=======  ==============  ======  ===================================================
+
+Reading an unlisted address returns 0. Writing it does nothing.
+
+Engine registers (target 0 at destination 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  ======  ===================================================
+address  name            access  bits
+=======  ==============  ======  ===================================================
+0x00     ENG_STATUS      r       0: ERROR_STORED, 1: queue empty, 2: all lanes idle
+0x01     ALARM_CLEAR     w       0: writing 1 clears the stored error
+0x02     ENG_ID          r       0x5E
+=======  ==============  ======  ===================================================
+
+Enable, drain and table writes
+------------------------------
+
+The dispatcher assigns keypoints only to lanes whose ENABLE is set and whose
+kernel registers are loaded. When ENABLE is cleared, no new keypoint is
+assigned to the lane, every keypoint already assigned (patch loading or
+loaded) is finished and its descriptor returned, and then DRAINED is set.
+DRAINED is set only after ENABLE has been clear, the lane has held no slot
+and no descriptor, and the dispatcher has reported no assignment to it, for
+16 consecutive clk cycles, which covers the round trip between the lane and
+the dispatcher. Table writes are accepted only while DRAINED is set.
+
+When ENABLE is set, the lane copies kernel-table words 0 to 16 into its
+kernel registers, and then reports itself ready to the dispatcher. After
+rst_n, a lane whose ENABLE is still set reloads its kernel registers in the
+same way.
+
+ring_rst_n clears every ENABLE, so the same drain rule applies to it.
+
+Resets
+------
+
+======================  ==========  ===================================================
+reset                   min length  what it does alone
+======================  ==========  ===================================================
+rst_n                   64 clk      clears the keypoint queue, dispatcher, fetch,
+                                    patch bus, lanes' clk-domain state and the
+                                    descriptor output; descriptors in flight are lost;
+                                    the TAP end of the MBIST handshake is cleared
+                                    asynchronously; ring registers are kept
+ring_rst_n              16 ring     clears the ring nodes and every lane register;
+                                    ENABLE is cleared, so lanes drain
+tap_trst_n              2 tck       puts the TAP in Test-Logic-Reset and clears the
+                                    test-mode register
+======================  ==========  ===================================================
+
+rst_n and ring_rst_n are synchronized into their own domains and used as
+synchronous resets. Each is also synchronized into the other domain, where
+it resets the far end of every handshake between the two, so a table write
+that a reset cuts short is neither performed later nor counted as done. A
+write cut short by rst_n sets CUT_SHORT. The minimum lengths cover the
+synchronizers in both directions and the reset pipeline to the lanes. After
+rst_n ends, kp_ready rises within 8 cycles.
+
+Tables
+------
+
+Every table byte is seven data bits and an odd parity bit in bit 7.
+
+Sampling table (256 words of 128 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word address {bin[1:0], f[2:0], w[2:0]} holds points 8w to 8w+7 of the
+pattern for scale bin bin and first-quadrant angle f. Point p uses bytes
+2(p mod 8) (low) and 2(p mod 8)+1 (high) of its word.
+
+======  =====  ================================================
+byte    bits   field
+======  =====  ================================================
+low     4:0    dx, two's complement
+low     6:5    kernel index bits 1:0
+high    4:0    dy, two's complement
+high    5      kernel index bit 2
+high    6      zero
+======  =====  ================================================
+
+Points 60 to 63 are not sampled. A pattern's offsets must keep every
+rotation inside the patch: |dx| and |dy| at most 13 for stride 1, 12 for
+stride 2 and 10 for stride 3.
+
+Kernel table (128 words of 64 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===========================================================
+words              content
+=================  ===========================================================
+2k, 2k+1 (k<8)     kernel k: byte j of word 2k+h is weight w[k][8h+j], unsigned
+16                 byte k is kernel k's stride in bits 1:0 (1, 2 or 3); code 0
+                   is taken as stride 1, and stride 4 has no code
+32+16b+m (m<15)    orientation coefficients of bin b for points 4m to 4m+3:
+                   byte 2(p mod 4) is cx, byte 2(p mod 4)+1 is cy, both 7-bit
+                   two's complement
+=================  ===========================================================
+
+The weights of a kernel must sum to at most 128.
+
+Descriptor arithmetic
+---------------------
+
+Patch coordinates run from (0, 0) at the top-left pixel, x to the right and
+y downwards. p(x, y) is the 7-bit stored pixel.
+
+Rotation by quadrant q of a first-quadrant offset (dx, dy):
+
+=====  ==========
+q      offset
+=====  ==========
+0      (dx, dy)
+1      (-dy, dx)
+2      (-dx, -dy)
+3      (dy, -dx)
+=====  ==========
+
+For a point with rotated offset (ox, oy) and kernel k of stride s, the
+window's top-left is x0 = 16 + ox - h, y0 = 16 + oy - h, with h = 1, 3, 4
+for s = 1, 2, 3. The smoothed sample is
+
+    S = sum over i, j in 0..3 of w[k][4j+i] * p(x0 + s*i, y0 + s*j)
+
+and its value is v = S[13:6], eight bits, bits above 13 dropped.
+
+Pass 1 samples the 60 points of pattern (bin, f=0) with q=0 and accumulates
+
+    gx = sum of cx[p] * v[p],  gy = sum of cy[p] * v[p]
+
+as signed numbers. The quadrant is q=0 for gx>0 and gy>=0, q=1 for gx<=0
+and gy>0, q=2 for gx<0 and gy<=0, q=3 for gx>=0 and gy<0, and q=0 for
+gx=gy=0. The first-quadrant vector is (u, v) = (gx, gy), (gy, -gx),
+(-gx, -gy) or (-gy, gx) for q = 0 to 3. f is the number of k in 1..7 with
+256*v >= u*T[k], T = 51, 106, 171, 256, 383, 618, 1287 (tan(k*pi/16) in
+eight fraction bits), and f=0 when u=v=0. The angle is a = 8q + f.
+
+Pass 2 samples the 60 points of pattern (bin, f) rotated by q. Descriptor
+bit n, for n in 0..511, is 1 when v[A[n]] > v[B[n]], with the fixed pairs
+A and B of rtl/fde_pairs_pkg.sv.
+
+Bank reads and cycle cost
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row y and 8-pixel block b of the patch in slot t lie in bank 2(y mod 4) +
+(b mod 2) at address {t[1:0], y[4:2], b[1]}. Byte j of a bank word is
+column 8b+j. A sample takes one cycle when its 16 taps need at most one
+word from each bank, and two cycles otherwise. Stride 1 never conflicts,
+stride 2 always takes two cycles, and stride 3 takes two cycles when
+x0 mod 8 = 7.
+
+A lane spends at most 150 cycles on a keypoint whose samples all take one
+cycle, counted from the cycle it starts the keypoint to the cycle its
+descriptor register is loaded. KP_CYCLES_MAX reports the largest such count.
+
+Lane ports
+----------
+
+fde_lane is hardened once and placed N times. Its inputs are registered
+inside the lane, except clocks, resets, scan and the static inputs, and its
+outputs come from registers.
+
+==========================  =====  =========  =====================================
+port                        dir    clock      function
+==========================  =====  =========  =====================================
+clk                         in     -          core clock
+rst_n                       in     clk        synchronous reset from the spine
+ring_clk                    in     -          ring clock
+ring_rst_n                  in     ring_clk   synchronous ring reset from the node
+                                              before
+ring_rst_out_n              out    ring_clk   ring reset to the next node
+lane_id[2:0]                in     static     lane index, tied at the top
+idle_sel[1:0]               in     static     idle pattern of the lane's alarm
+scan_mode                   in     static     scan mode, from the TAP
+mbist_mode                  in     static     MBIST mode, from the TAP
+scan_en                     in     clk        scan shift enable
+scan_in[7:0]                in     clk        scan chain inputs
+scan_out[7:0]               out    clk        scan chain outputs
+pb_valid                    in     clk        patch-bus beat
+pb_lane[2:0]                in     clk        destination lane
+pb_slot[1:0]                in     clk        destination slot
+pb_row[4:0]                 in     clk        patch row
+pb_data[255:0]              in     clk        32 bytes {parity, pixel[7:1]}
+cmd_valid                   in     clk        start command
+cmd_lane[2:0]               in     clk        destination lane
+cmd_slot[1:0]               in     clk        slot whose patch is loaded
+cmd_kp[47:0]                in     clk        keypoint word
+disp_busy                   in     clk        the dispatcher holds an assignment to
+                                              this lane
+lane_ready                  out    clk        ENABLE set and kernel registers loaded
+rel_valid                   out    clk        a slot is released
+rel_slot[1:0]               out    clk        the released slot
+dr_req                      out    clk        a descriptor is waiting
+gr_valid                    in     clk        grant from the descriptor output
+gr_lane[2:0]                in     clk        granted lane
+dr_valid                    out    clk        descriptor-return beat
+dr_data[63:0]               out    clk        descriptor bits 64n+63:64n on beat n
+dr_side[6:0]                out    clk        desc_tuser bits 7n+6:7n on beat n
+                                              (bits above 52 are zero)
+dr_last                     out    clk        beat 7
+ring_in_valid               in     ring_clk   ring byte valid
+ring_in[7:0]                in     ring_clk   ring byte
+ring_out_valid              out    ring_clk   ring byte valid
+ring_out[7:0]               out    ring_clk   ring byte
+bist_valid                  in     clk        MBIST operation
+bist_we                     in     clk        write, else read and compare
+bist_addr[7:0]              in     clk        word address; a macro ignores
+                                              addresses beyond its depth
+bist_data                   in     clk        data background, every bit
+bist_clear                  in     clk        clears the fail bits
+bist_fail[9:0]              out    clk        sticky fail bit of each macro
+alarm_out[1:0]              out    clk        the lane's two-rail alarm
+==========================  =====  =========  =====================================
+
+Lane i sits in column i mod 4, in the north row for i < 4 and the south row
+otherwise. The patch bus, command bus, grant and descriptor return pass
+through one register stage per column, and the north and south lanes of a
+column share a stage. Lane outputs are zero when idle, so the descriptor
+return merges upstream, north and south beats by OR.
+
+Slots and descriptor return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher assigns a keypoint to a free slot of a ready lane, choosing
+lanes round robin. The fetch sends the patch's 32 rows on the patch bus,
+and then the start command. The lane processes loaded slots in command
+order and releases a slot when pass 2 of its keypoint has finished reading
+the banks. A keypoint's descriptor is then held in the lane's descriptor
+output, and the lane raises dr_req. The descriptor output grants one lane
+at a time, round robin, and only when it has room for both AXI beats. The
+granted lane drops dr_req and sends eight beats. No other grant is given
+until the eighth beat has arrived. A lane whose descriptor output is still
+full when its next descriptor is ready waits before loading its descriptor
+register.
+
+Macro numbering
+~~~~~~~~~~~~~~~
+
+========  =================================
+macro m   memory
+========  =================================
+0 to 7    bank m (fakeregfile_64x64)
+8         sampling table (fakeram_256x128)
+9         kernel table (fakeram7_128x64)
+========  =================================
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0101.
+
+=============  ======  ======================  ============================================
+instruction    code    data register           content
+=============  ======  ======================  ============================================
+IDCODE         0001    32 bits                 0x1FDE0001 (reset instruction)
+TEST_MODE      0010    2 bits                  bit 0 scan mode, bit 1 MBIST mode
+MBIST_CTRL     0011    1 bit                   a 1 in Update-DR starts March C-
+MBIST_STATUS   0100    10N + 2 bits            bit 10i+m fail of macro m of lane i,
+                                               bit 10N done, bit 10N+1 busy
+BYPASS         1111    1 bit                   all other codes too
+=============  ======  ======================  ============================================
+
+The test-mode register is cleared by tap_trst_n and is not scanned. The
+MBIST start crosses into clk by a toggle handshake. The TAP end of that
+handshake is also cleared asynchronously by rst_n, so that a stopped TCK
+cannot leave a stale request. MBIST status is captured after done has
+crossed into tap_tck, and the fail bits are stable from then on.
+
+MBIST
+~~~~~
+
+MBIST runs only with MBIST mode set. The controller clears the fail bits,
+then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
+r0) over addresses 0 to 255 on all macros of all lanes at once, one
+operation per cycle. A macro ignores addresses beyond its depth. A read is
+compared in the collar one cycle later against bist_data on every bit, and
+a mismatch sets the macro's fail bit. MBIST data never reaches the parity
+checks.
