@@ -106,8 +106,12 @@ Two-rail alarm
 
 alarm[1:0] is 01 or 10 while no error has been seen, and 00 once an error
 has been stored. The error is stored by the engine when any checker output
-reaching the alarm register is 00 or 11. It is cleared by rst_n or by a
-ring write of 1 to bit 0 of the engine register ALARM_CLEAR.
+reaching the alarm register is 00 or 11. It is cleared by rst_n, by a ring
+write of 1 to bit 0 of the engine register ALARM_CLEAR, or by entering scan
+or MBIST mode. The last rule is there because scan shift leaves arbitrary
+values in the checker flops, so the safety manager must read the alarm
+before it sets a test mode. After scan mode, clk must run at least 3 cycles
+with scan_en low, or rst_n must be asserted, before scan mode is cleared.
 
 ==================================  =========================================
 condition                           alarm[1:0]
