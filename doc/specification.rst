@@ -1,0 +1,968 @@
+Mythen-FDE specification
+========================
+
+Mythen-FDE computes a 512-bit binary descriptor for every keypoint that the
+detector reports. It is built in ASAP7 for 1.06 GHz, a clock period of
+0.943 ns. The engine (fde_engine) is a spine of logic between two mirrored
+rows of identical lanes. The spine queues keypoints, fetches a 32x32-pixel
+patch for each one from the pyramid store, loads it into a free slot of a
+lane, gathers the finished descriptors and holds the test and safety logic.
+Each lane (fde_lane) samples its patches twice per keypoint, once to find the
+orientation and once along the rotated pattern, and compares 512 fixed pairs
+of samples into the descriptor.
+
+Everything that is seen at the ports and registers, with the formats and the
+bit-exact arithmetic, is in the interface note. This specification covers the
+structure behind those ports, the cycle and timing budgets, the floorplan, the
+power plan and production test. The design review keeps the faults found in
+the plan and the tests that cover them.
+
+Levels and names
+----------------
+
+The lane is hardened once and placed N_LANES times. N_LANES is a parameter of
+fde_engine. Lanes are mirrored in pairs about the spine, so only 6 and 8 are
+built (see `Choice of N_LANES`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 36 20 20
+
+   * - level
+     - module
+     - sign-off files
+     - size (estimate)
+     - placed cells (measured)
+   * - lane
+     - fde_lane
+     - signoff/lane.toml, designs/lane.json, signoff/lane.limits.toml
+     - 26,000 cells, 10 macros
+     - not yet run
+   * - engine
+     - fde_engine
+     - signoff/engine.toml, designs/engine.json, signoff/engine.limits.toml
+     - 15,000 cells of its own, N_LANES lanes
+     - not yet run
+
+Corners are the kit's SS (0.63 V, 100 C) for setup and hold, FF (0.77 V, 0 C)
+for hold and
+TT (0.70 V, 25 C) for power and IR drop. Every path carries 5% OCV derates.
+The SRAM views exist only at the typical corner, so the macros carry 10%.
+
+Lane
+----
+
+A lane holds four patches, one per slot, so the next patch loads while the
+current keypoint is processed. Every input of the lane is registered inside
+it, except clocks, resets, scan and the static inputs (lane_id, idle_sel,
+scan_mode, mbist_mode), and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - unit
+     - module
+     - function
+   * - start queue
+     - fde_start_queue
+     - four start commands in command order, each held two cycles after it
+       arrives so that the second half of the patch's last row is written
+       first
+   * - patch writer
+     - fde_patch_writer
+     - writes one patch-bus row into two banks in one cycle and the other two
+       banks in the next
+   * - banks
+     - fde_bank_ram, fde_bank_collar
+     - eight fakeregfile_64x64, slot in address bits 5:4
+   * - sampling table
+     - fde_sample_table_ram, fde_table_collar
+     - fakeram_256x128, offsets and kernel indices
+   * - kernel table
+     - fde_kernel_table_ram, fde_table_collar
+     - fakeram7_128x64, kernels, strides and orientation coefficients
+   * - kernel registers
+     - fde_kernel_regs
+     - copy of kernel-table words 0 to 16 with parity, loaded when the lane is
+       enabled, so the table port serves only the coefficients in pass 1
+   * - sequencer
+     - fde_lane_seq
+     - sampling-table reads of both passes, window origin of each point
+       (rotation by swap and negate), descriptor-register load, cycle count
+   * - address generator
+     - fde_addr_gen
+     - eight bank addresses and the tap coordinates, one or two read cycles
+       per sample
+   * - crossbar
+     - fde_xbar
+     - eight bank words onto 16 taps through an AND-OR tree, selects decoded
+       a cycle early, tap register
+   * - MAC
+     - fde_mac
+     - all partial-product bits of the 16 products in one carry-save tree,
+       then one carry-propagate add, in three stages
+   * - orientation
+     - fde_orient
+     - gradient accumulation in pass 1, quadrant and angle search in three
+       stages
+   * - sample registers
+     - fde_sample_regs
+     - 60 samples of pass 2, a true and an inverted copy, one clock gate per
+       sample
+   * - comparators
+     - fde_compare
+     - 512 comparators and the descriptor register
+   * - descriptor output
+     - fde_lane_desc_out
+     - holds a finished descriptor, sends eight 64-bit beats after a grant
+   * - lane control
+     - fde_lane_ctrl
+     - CTRL, STATUS and KP_CYCLES_MAX, kernel-register load, drain detection
+   * - ring node and transfers
+     - fde_ring_node, fde_table_xfer, fde_cross_reset
+     - ring decode, table writes and fetches across the toggle handshake,
+       reset of both ends of every crossing
+   * - checks
+     - fde_lane_alarm
+     - parity checks and the lane's two-rail checker tree
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+One sample point enters the pipeline per cycle. A point whose window needs
+two words from one bank holds the address generator for a second cycle. The
+table below counts clock edges from the point register, as read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 58 34
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - point register (window origin, stride, kernel, pass, index)
+     - sequencer
+   * - 1
+     - bank read enables and addresses, tap coordinates
+     - address generator
+   * - 2
+     - bank read in the macro, one-hot column and row selects
+     - banks, crossbar
+   * - 3
+     - tap register (16 taps of 7 bits)
+     - crossbar
+   * - 4
+     - carry-save tree, first six levels
+     - MAC
+   * - 5
+     - carry-save tree reduced to two rows
+     - MAC
+   * - 6
+     - smoothed value v = S[13:6]
+     - MAC
+   * - 7
+     - gradient products (pass 1) or sample register (pass 2)
+     - orientation, sample registers
+   * - 8
+     - gradient sums (pass 1) or descriptor register (after point 59 of
+       pass 2)
+     - orientation, comparators
+
+From the final gradient sums to the first rotated sampling-table read the
+orientation path takes five edges, which leaves one of the six allowed:
+
+#. quadrant and first-quadrant vector (u, v)
+#. comparison for k = 4, the product 106u and 256v - 512u
+#. comparison for k = 2 or 6, shift-add products for the last step
+#. last comparison, angle valid, sampling-table address register loaded
+#. first rotated sampling-table read
+
+The angle search uses only shifts and adds. The step for k = 6 compares
+256v - 512u against 106u so that one product serves both k = 2 and k = 6.
+
+Cycle budget per keypoint
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane may spend at most 150 cycles on a keypoint whose samples all take one
+cycle, counted as KP_CYCLES_MAX counts them. From the RTL the count is made
+up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - cycles
+   * - start to the first point register (table read, word register)
+     - 3
+   * - points 1 to 59 of pass 1
+     - 59
+   * - pipeline to the final gradient sums
+     - 8
+   * - angle and first rotated table read
+     - 5
+   * - first rotated word to the first point register
+     - 2
+   * - points 1 to 59 of pass 2
+     - 59
+   * - pipeline to the descriptor register
+     - 8
+   * - total (budget 150)
+     - 144
+
+The workload run measured the same 144 cycles (see `Throughput`_). A
+large-scale keypoint adds one cycle for every strided sample that needs two
+reads. Stride 2 always does and stride 3 does at x0 mod 8 = 7, so a keypoint
+takes at most 120 cycles more, 270 against the 150-cycle budget and 264 as
+built.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - function
+   * - keypoint queue
+     - fde_kp_queue
+     - 16 keypoint words, one clock gate per entry
+   * - dispatcher
+     - fde_dispatcher
+     - slot state of every lane, round-robin choice of a ready lane and its
+       lowest free slot, registered a cycle ahead
+   * - pyramid fetch
+     - fde_pyr_fetch
+     - 32 row requests per patch, at most 64 rows owed, four patch tags,
+       parity on the upper seven bits of each pixel, patch-bus and
+       start-command source, drop window after reset
+   * - column stages
+     - fde_column_stage
+     - one register stage per lane column for the patch, command, MBIST,
+       grant and status buses
+   * - return stages
+     - fde_return_stage
+     - one register stage per column for the descriptor return, merging
+       upstream, north and south beats by OR
+   * - descriptor output
+     - fde_desc_output
+     - round-robin grant, gathering of eight beats, two AXI4-Stream beats
+   * - ring master
+     - fde_ring_master
+     - engine node of the ring, engine registers, alarm-clear crossing
+   * - MBIST controller
+     - fde_mbist_ctrl
+     - March C- on every macro, commands down the column stages
+   * - TAP
+     - fde_tap
+     - IEEE 1149.1 controller, test-mode and MBIST registers
+   * - alarm tree
+     - fde_alarm_tree
+     - patch-bus parity check, two-rail tree over the lane alarms, stored
+       error
+   * - reset synchronizers
+     - fde_reset_sync
+     - two flops each, bypassed in scan mode
+
+Spine buses
+~~~~~~~~~~~
+
+The patch bus and the start commands leave the pyramid fetch at the west end
+and pass one register stage per column. The north and south lane of a column
+share a stage and have their bus pins at the same x. Grants travel west from
+the descriptor output at the east end, and descriptor beats travel east
+through the return stages. Lane outputs are zero when idle, so a return stage
+merges its three inputs by OR.
+
+The descriptor output grants one lane at a time and waits until the gathered
+descriptor has left as two AXI beats before the next grant. From the RTL, one
+descriptor then occupies the return path for 16 cycles from the nearest column
+and 22 cycles from the farthest (N_LANES = 8), which allows at least
+1,060 / 22 = 48 M descriptors/s. That is above the 33 M/s patch-load cap.
+
+Memories
+--------
+
+Every macro sits behind a wrapper that names only the kit's ports, and behind
+a collar that takes the port over in MBIST mode. A collar compares read data
+one cycle after the read and keeps a sticky fail bit. Macro m of a lane is
+numbered as in the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 16 16 18
+
+   * - macro
+     - per lane
+     - size (kit LEF)
+     - wrapper
+     - collar
+     - power (estimate)
+   * - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0 um
+     - fde_bank_ram
+     - fde_bank_collar
+     - 1.5 mW each
+   * - fakeram_256x128
+     - 1
+     - 16.72 x 84.0 um
+     - fde_sample_table_ram
+     - fde_table_collar
+     - 3 mW
+   * - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6 um
+     - fde_kernel_table_ram
+     - fde_table_collar
+     - 1.5 mW
+
+The banks are two-port (one write, one read, both on clk). The tables are
+single-port. A ring transfer runs only while the lane is drained, and the
+kernel-register load only while no keypoint is active, so neither meets a
+functional read. All three views give 218 ps from clock to output and 50 ps of
+input setup, typical only. Their signal pins are on M4 along one side edge,
+and they block M1 to M4.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - clock
+     - function
+     - period
+     - source
+   * - clk
+     - core, MBIST and at-speed capture
+     - 0.943 ns, 10 ns in shift
+     - chip PLL, tester in shift
+   * - ring_clk
+     - configuration ring
+     - 8 ns, 10 ns in shift
+     - chip, tester in shift
+   * - tap_tck
+     - IEEE 1149.1 TAP
+     - 40 ns
+     - chip JTAG
+
+The three clocks are asynchronous in every mode but shift, where clk and
+ring_clk come from the tester's 100 MHz scan clock and are timed together.
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock. Every
+crossing is a two-flop synchronizer or a toggle handshake with held data, and
+is bounded by one clk period in the constraints.
+
+Port budgets count from the mean clock arrival at the port registers, with
+minimum delays of 0. Every input is driven by BUFx4_ASAP7_75t_R and every
+output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - budget
+     - clock
+   * - ``kp_*``
+     - 380 ps
+     - clk
+   * - ``pyr_*``
+     - 470 ps
+     - clk
+   * - ``desc_*``
+     - 425 ps
+     - clk
+   * - alarm[1:0]
+     - 500 ps
+     - clk
+   * - ``ring_*``
+     - 3.2 ns
+     - ring_clk
+   * - ``tap_*``
+     - 20 ns
+     - tap_tck (tap_tdo against the falling edge)
+   * - ``scan_*``
+     - 5 ns
+     - clk, shift mode only
+
+The alarm budget is set here. The alarm register sits in the spine about
+150 um from its south pins, so clock to output and the wire need well under
+the 413 ps that a 500 ps budget leaves, and the chip keeps the rest for its
+route to the safety manager.
+
+Each domain has its own active-low reset. rst_n and ring_rst_n are
+synchronized by two flops and used as synchronous resets, because no ASAP7
+scan flop has an asynchronous reset. tap_trst_n clears the TAP asynchronously.
+The synchronized reset is also ORed into every clock-gate enable so that flops
+behind a closed gate see the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - reset
+     - minimum
+     - what sets the length
+   * - rst_n
+     - 64 clk
+     - two synchronizer flops and three distribution flops to the lanes, one
+       cycle for the clock gates to open, and two ring_clk cycles (17 clk) for
+       the ring side to sample rst_n
+   * - ring_rst_n
+     - 16 ring_clk
+     - two synchronizer flops and one register per ring node (nine for eight
+       lanes), then the crossing into clk
+   * - tap_trst_n
+     - 2 tap_tck
+     - asynchronous clear of the TAP and the test-mode register
+
+What each reset does alone, and the port behaviour around it, is stated in the
+interface note. The reset handshake of each lane (fde_cross_reset) holds both
+ends of every clk to ring_clk crossing in reset until the far end has echoed
+the request, so it stretches itself past a short reset and needs both clocks
+running to finish. rst_n reaches the lanes, the column stages and the spine in
+the same cycle, because the alarm labels assume that all idle counters run in
+phase.
+
+Modes
+-----
+
+Each mode is timed with the test-mode bits held by case analysis. In the
+engine the bits are the outputs of the TAP's test-mode register. In the lane
+they are the ports scan_mode and mbist_mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - mode
+     - held by case analysis
+     - clocks
+   * - func
+     - scan mode 0, MBIST mode 0, scan_en 0
+     - clk 0.943 ns, ring_clk 8 ns, tap_tck 40 ns
+   * - shift
+     - scan mode 1, MBIST mode 0, scan_en 1 or free
+     - clk and ring_clk 10 ns as one scan clock, tap_tck 40 ns
+   * - capture
+     - scan mode 1, MBIST mode 0, scan_en 0
+     - clk 0.943 ns, ring_clk 8 ns, tap_tck 40 ns
+   * - mbist
+     - scan mode 0, MBIST mode 1, scan_en 0
+     - clk 0.943 ns, ring_clk 8 ns, tap_tck 40 ns
+   * - tap
+     - scan_en 0, test-mode bits free
+     - clk 0.943 ns, ring_clk 8 ns, tap_tck 40 ns
+
+The lane has the first four modes. The tap mode exists at the engine only.
+The test-mode bits are written over the TAP while the core is idle and then
+stay constant, so they enter clk and ring_clk without synchronizers. The tap
+mode times those paths with the bits free, so that every path from a TAP
+register into the core is bounded. In scan mode the reset synchronizers are
+bypassed, so rst_n and ring_rst_n control the resets directly during capture.
+
+TDO changes on the falling edge of tap_tck. Its 20 ns output budget is counted
+against that falling edge (the output delay is set with -clock_fall).
+
+Timing budgets
+--------------
+
+The budgets below use the kit's SS views (RVT) at mid-table loads. They are
+estimates that the placed and routed timing replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - path
+     - budget
+     - how it is met
+   * - bank to tap register, one cycle
+     - 943 ps less 30 ps of uncertainty, 240 ps of clock to output (218 ps
+       with the 10% derate) and 40 ps of SDFHx1 setup leaves 633 ps for wire,
+       the AND-OR tree and the skew between the bank and the register
+     - selects registered a cycle early, about six levels of AO22 and OR, each
+       bank data bit drives four tap columns, banks within 40 um of the tap
+       register
+   * - comparators, one cycle
+     - 943 ps less 30 ps, 100 ps of clock to QN and 40 ps of setup leaves
+       773 ps. Eight majority stages of about 52 ps (420 ps) and one buffer
+       level of about 55 ps leave about 300 ps for wire
+     - comparators and descriptor register placed as one region between the
+       sample registers and the spine-facing edge
+   * - orientation to first rotated read
+     - at most six cycles
+     - five, from the pipeline above
+   * - spine bus stage
+     - 500 ps outside the lane (clock to output of the column stage and the
+       wire) and the remaining 413 ps inside the lane to its input register
+     - one stage per column, a lane pitch of about 147 um
+   * - lockup latch in shift, hold at FF
+     - half the shift period (5,000 ps) less the skew between the two clock
+       trees and the capture flop's hold, over 4 ns while the trees differ by
+       less than 1 ns
+     - DLLx1 on the launching clock, flat timing in shift mode at FF across
+       every lane
+   * - lane alarm to engine alarm register
+     - 500 ps outside the lane for the wire to the tree, four levels of
+       two-rail cells and three gates of stored-error logic
+     - alarm tree placed at mid-spine, so no lane is more than half the
+       engine width away
+
+The sample registers are duplicated as a true and an inverted copy, the
+inverted one feeding the subtrahend side. With the pairs of fde_pairs_pkg a
+sample drives on average 8.5 comparators on each copy and at most 15, so
+synthesis adds one buffer level. Each comparator is the carry out of A + ~B
+over eight bits, a chain of eight majority cells.
+
+The MBIST fail bits (10 per lane) run unregistered from the lanes to the
+controller. They are sticky and the controller waits 64 cycles before it
+raises done, so if they miss one cycle they take a multicycle exception with
+that reason.
+
+Floorplan and clocking
+----------------------
+
+The engine is a rectangle with a width to height ratio of 1.9 to 2.1. The
+north row of lanes is placed R0 with its pins on its south edge. The south
+row is the same layout placed MX, so its pins face north, and the north and
+south lanes of a column have their pins at the same x. Neighbouring lanes in a
+row are 10 um apart (the limit is 12 um), and 6 um is kept between the outer
+lanes and the outline on every side. The spine lies between the rows.
+
+* West end of the spine: keypoint queue, dispatcher, pyramid fetch and the
+  first column stage, with the ``kp_`` and ``pyr_`` pins beside the spine.
+* East end: descriptor output and the ``desc_`` pins.
+* MBIST controller beside the first column stage at the west end, where its
+  commands enter the column stages.
+* Middle: the alarm tree, the alarm register, the TAP and the ring master,
+  close to the south-edge pins, which reach the spine through the channels
+  between the south lanes and over the lanes on M7.
+* Lane interior: the banks in two columns of four face each other across the
+  crossbar and tap register (half of them mirrored). The sampling table sits
+  beside the address generator, and the comparators and descriptor register
+  lie between the sample registers and the spine-facing edge.
+
+Lanes route signals on M2 to M6 and have their supply pins on M6. The engine
+routes signals up to M7 and supplies on M8 and M9.
+
+Spine height
+~~~~~~~~~~~~
+
+M7 is vertical in this kit, so the west-east buses of the spine run on M4
+(0.048 um pitch) and M6 (0.064 um pitch) and use at most two thirds of their
+tracks. M7 is used only for the vertical hops into the lanes. The wires that
+run west to east in one column section, counted from the lane ports in the
+interface note with N_LANES = 8, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - bus
+     - direction
+     - wires
+   * - patch bus (valid, lane, slot, row, 256 data)
+     - east, staged
+     - 267
+   * - command bus (valid, lane, slot, 48-bit keypoint)
+     - east, staged
+     - 54
+   * - MBIST commands
+     - east, staged
+     - 12
+   * - dispatcher busy, one per lane
+     - east, staged
+     - 8
+   * - descriptor requests, one per lane
+     - east, staged
+     - 8
+   * - descriptor return (valid, 64 data, 7 side, last)
+     - east, staged
+     - 73
+   * - grant (valid, lane)
+     - west, staged
+     - 4
+   * - lane ready, release valid and slot
+     - west, staged
+     - 32
+   * - MBIST fail bits, 10 per lane
+     - to the controller
+     - 80
+   * - lane alarms, two per lane
+     - to the alarm tree
+     - 16
+   * - ring chain and ring reset, ring return, test modes, scan_en, core
+       reset
+     - both
+     - 24
+   * - total
+     -
+     - 578
+
+At two thirds of the tracks, M4 and M6 together give
+(1/0.048 + 1/0.064) x 2/3 = 24.3 wires per micrometre, so the buses need
+578 / 24.3 = 23.8 um. The spine cells (15,000 x 0.2 um2 = 3,000 um2) spread
+over the engine width need only about 12 um at 52%, so the wires set the
+height. We take a spine height of 34 um, which keeps the buses at 47% of the
+M4 and M6 tracks and leaves room for the column-stage flops (about 460 per
+column), the spine's own routing at the two ends and the vertical hops. With
+six lanes the count falls to 542 wires (22.3 um).
+
+Reserved M7 bands
+~~~~~~~~~~~~~~~~~
+
+A third of the M7 tracks across the whole outline belong to the chip's
+image-processor-to-memory buses. They are kept as vertical bands of 32 tracks
+in every 96:
+
+* band width 32 x 0.064 = 2.048 um
+* band period 96 x 0.064 = 6.144 um
+* free M7 between bands 64 x 0.064 = 4.096 um
+* fraction reserved 32 / 96, one third
+
+No signal or supply shape of ours enters a band. Routing blockages on M7 mark
+them in our flow, and the engine LEF obstructs M7 everywhere except in the
+bands, which stay open for the chip. Band k covers M7
+tracks 96k to 96k + 31, counted from the first M7 track inside the west edge
+of the outline. No point of a lane M6 strap is more than 1.024 um (half a
+band) from free M7, so every strap is fed from above within a few
+micrometres. The estimated 589 um outline holds about 96 bands.
+
+Outline
+~~~~~~~
+
+The lane outline follows from its area at 52% utilization (cells, taps and
+macros over the core). With C = N_LANES / 2 columns, channel c, edge margin e,
+spine height S and engine aspect R, the lane width W and height H satisfy
+
+    W x H = (cell area + macro area) / 0.52
+
+    C x W + (C - 1) c + 2e = R (2H + S + 2e)
+
+For C = 4, R = 2, S = 34 um, c = 10 um and e = 6 um, the second equation gives
+W = H + 12.5 um. The first estimate below uses the plan's cell count and an
+average ASAP7 standard-cell area of 0.2 um2. It is an estimate only, and the
+measured synthesis and placement replace it. Taps add about 1% and are left
+out. A scan flop (SDFHx1, 0.36 um2) is larger than the average, so a lane rich
+in flops will come out larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - item
+     - basis
+     - value
+   * - standard cells
+     - 26,000 x 0.2 um2
+     - 5,200 um2
+   * - banks
+     - 8 x 8.36 x 28.0 um
+     - 1,873 um2
+   * - sampling table
+     - 16.72 x 84.0 um
+     - 1,404 um2
+   * - kernel table
+     - 16.72 x 21.6 um
+     - 361 um2
+   * - lane core at 52%
+     - 8,838 um2 / 0.52
+     - 16,997 um2
+   * - lane outline, N_LANES = 8
+     - W = H + 12.5 um
+     - 136.8 x 124.3 um
+   * - engine outline, N_LANES = 8
+     - 4W + 42 um by 2H + 46 um
+     - 589.1 x 294.5 um (2.00)
+   * - lane outline, N_LANES = 6
+     - 3W + 32 um = 2 (2H + 46 um)
+     - 160.9 x 105.7 um
+   * - engine outline, N_LANES = 6
+     - 3W + 32 um by 2H + 46 um
+     - 514.6 x 257.3 um (2.00)
+   * - lane outline, measured
+     - placed lane
+     - not yet run
+   * - engine outline, measured
+     - placed engine
+     - not yet run
+
+With eight lanes the two bank columns (4 x 28.0 = 112 um plus halos) fit the
+124 um lane height. With six lanes the lane is only 106 um high, so the banks
+must be arranged as two rows of four instead.
+
+Clock tree
+~~~~~~~~~~
+
+Each lane has its own clk and ring_clk trees, built to the lane's clock pins.
+The engine tree drives the lane clock pins and the spine's registers,
+and is balanced to the lanes' clock latency taken from their timing models.
+Every lane port other than clocks, resets, scan and static inputs is
+registered inside the lane, so the lane boundary is timed by the 500 ps and
+413 ps split above.
+
+Power grid and IR drop
+----------------------
+
+The static drop budget is 3% per rail at 1.25 times the power of the
+workload (all lanes gathering without conflicts while patches stream). Static
+drop is linear in current, so this is 3% / 1.25 = 2.4% at the workload's own
+power, which is the power that the sign-off analysis reads from the workload
+run. The drops of the two levels add, so the budget is shared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - level
+     - path
+     - share at 1.0 x
+     - at 0.70 V (TT)
+   * - lane
+     - M6 supply pins to the cells and macros
+     - 0.5%
+     - 3.5 mV
+   * - engine
+     - bumps to the lane M6 pins and the spine cells
+     - 1.9%
+     - 13.3 mV
+   * - total
+     -
+     - 2.4%
+     - 16.8 mV
+
+The lane grid is M1 and M2 rails with M5 and M6 straps, and the macros' M4
+supply pins are reached from M5. The engine adds M7 connections outside the
+reserved bands and a mesh of M8 and M9. Each rail is fed from bumps on a
+50 um pitch, the VSS array offset by 25 um in both directions from the VDD
+array, with source points on the M9 straps under each bump. The estimated
+eight-lane outline holds about 69 bumps per rail. M9 is thin in this kit, so
+the source points spread along the straps under the bump rather than sitting
+at one point.
+
+The macro power estimates from the requirement are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macros
+     - per lane
+     - 8 lanes
+     - 6 lanes
+   * - 8 x fakeregfile_64x64 at 1.5 mW
+     - 12.0 mW
+     - 96 mW
+     - 72 mW
+   * - fakeram7_128x64 at 1.5 mW
+     - 1.5 mW
+     - 12 mW
+     - 9 mW
+   * - fakeram_256x128 at 3 mW
+     - 3.0 mW
+     - 24 mW
+     - 18 mW
+   * - total (1.0 x)
+     - 16.5 mW
+     - 132 mW
+     - 99 mW
+
+The cell power comes from the workload run's activity, and no estimate is
+given here.
+
+Production test
+---------------
+
+Scan
+~~~~
+
+Scan is full mux-D (SDFHx1), with 8 chains per lane and 4 in the spine. Chains
+are ordered by placement after global placement, and their lengths lie within
+5% of each other at each level. Lane chains go straight to engine ports, scan
+index 8i + k for chain k of lane i and 8N + j for spine chain j. SDFHx1 has
+only an inverted output, so a chain inverts at every cell, and the scan chain
+definition records it.
+
+* Clock gates are ICGx1 cells whose test enable is scan_en.
+* A lockup latch (DLLx1, clocked by the launching clock) sits wherever a chain
+  passes from one clock tree to another, in the lane between its clk and
+  ring_clk trees and in the spine.
+* The TAP, its registers and the first flop of every reset synchronizer are
+  not scanned, and no chain ends on a synchronizer's first flop.
+* Scan ports are declared in the RTL with their outputs tied low, and the
+  chains are inserted after synthesis.
+
+Scan shift through every chain is simulated on the final netlists of both
+levels.
+
+MBIST
+~~~~~
+
+The MBIST controller in the spine runs March C- (up w0, up r0 w1, up r1 w0,
+down r0 w1, down r1 w0, up r0) on all 10 x N_LANES macros at once at core
+speed, one operation per cycle over addresses 0 to 255. A macro ignores
+addresses beyond its depth. The run takes 10 x 256 = 2,560 operations, a
+clear cycle and a 64-cycle drain before done, about 2,630 clk cycles or 2.5 us.
+The commands pass the column stages like the other spine buses. MBIST reads
+never reach the parity checks. The TAP starts MBIST and reads done, busy and
+the 10 x N_LANES fail bits (bit 10i + m for macro m of lane i).
+
+An MBIST simulation on the final netlists of both levels shows that every
+macro passes and that a planted memory fault fails only its own macro.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions and data registers are in the interface note. The MBIST start
+crosses into clk by a toggle handshake whose TAP end is also cleared
+asynchronously by rst_n, so that a stopped TCK cannot leave a stale request.
+
+Safety
+------
+
+Every bank byte, table field, kernel-register byte and patch-bus byte carries
+odd parity. Pixel parity is added at the west edge from the upper seven bits
+of the pixel. Table parity is written by the host in the ring payload, so a
+table is protected from the ring onwards. The patch bus is checked at the east
+end of its last column stage, and every other word is checked where it is
+read.
+
+* Each checked byte becomes a two-rail pair through two half-parity trees over
+  bits 3:0 and 7:4, so a good byte gives 01 or 10. This is the odd-parity
+  checker of "Concurrent Checking and Self-Checking Checkers", section "Self
+  Checking Checkers".
+* Pairs reduce through trees of two-rail checker cells, z0 = a0 b0 + a1 b1 and
+  z1 = a0 b1 + a1 b0, built as two AO22x1 kit cells per checker cell and kept
+  through synthesis. The cell is the totally self-checking match detector of
+  "Concurrent Checking and Self-Checking Checkers", section "Self Checking
+  Checkers", and the two-rail checker that reduces many checkers to one pair
+  in "Design of Sufficiently Strongly Self-Checking Embedded Checkers for
+  Systematic and Separable Codes", section 1. Section 3.B of that paper
+  shows that a tree of such cells is self-testing with four code words.
+* A lane checks 13 groups of eight bytes (the eight banks, the two halves of
+  the sampling-table word, the kernel-table word and the two halves of the
+  kernel-register word). Each group tree is registered, a 13-leaf tree joins
+  them, and the result is mixed with the lane's idle pattern in one more cell
+  and registered as alarm_out. Both rails stay separate flops.
+* The engine pairs each lane's alarm with one patch-bus group (8 groups of 4
+  bytes) in a top cell and reduces those cells in one tree. With six lanes
+  the last four groups pair among themselves.
+* A check is taken only on a functional read. A check with nothing to read,
+  and every check in reset, scan mode and MBIST mode, is fed an idle code
+  word from a free-running 2-bit counter (bit 0, bit 1 or their XOR, each as
+  the pair {~b, b}). The patterns are assigned so that the two inputs of every
+  cell follow different patterns, pipeline registers included, and each
+  lane's static idle_sel input picks the pattern its output is mixed with.
+  Every cell then receives all four input code words within four cycles, busy
+  or idle.
+* The engine stores an error when the tree root is 00 or 11 and then drives
+  alarm[1:0] = 00 until rst_n or a ring write to ALARM_CLEAR. Scan and MBIST
+  mode clear the stored error, because scan shift leaves arbitrary values in
+  the tree's flops. The alarm in each mode and reset is tabled in the
+  interface note.
+
+Throughput
+----------
+
+A lane takes at most 150 cycles per keypoint without conflicts, which is
+1,060 / 150 = 7.07 M keypoints/s. The pyramid delivers one row per cycle, so
+the 32-row patch load caps the engine at 1,060 / 32 = 33.1 M/s. With a quarter
+of the keypoints at large scale bins taking three times as long, a lane
+averages 0.75 x 150 + 0.25 x 450 = 225 cycles, or 4.71 M/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - basis
+     - value
+   * - eight lanes, mixed keypoints
+     - min(8 x 4.71, 33.1)
+     - 33.1 M/s
+   * - six lanes, mixed keypoints
+     - 6 x 4.71
+     - 28.3 M/s
+   * - lanes needed for 24 M/s
+     - 24 / 4.71 = 5.1, rounded up to an even count
+     - 6
+   * - six lanes, large keypoints at 270 cycles
+     - 6 x 1,060 / (0.75 x 150 + 0.25 x 270)
+     - 35.3, capped at 33.1 M/s
+
+Both lane counts meet the 24 M/s requirement, six with 18% margin on the
+three-times assumption. The pyramid may keep 64 rows owed, which covers its
+64-cycle latency bound at one row per cycle.
+
+The testbench prints two figures. Both runs below used the RTL with
+N_LANES = 8 in Verilator, with plain behavioural models of the two kit cells
+that the RTL instantiates (ICGx1 and AO22x1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 14 14 14
+
+   * - figure
+     - run
+     - goal
+     - RTL
+     - final netlist
+   * - kp_cycles
+     - test=workload, largest cycles on one keypoint without conflicts while
+       patches stream into every lane
+     - at most 150
+     - 144
+     - not yet run
+   * - mkps
+     - test=mix, 64 keypoints (16 at large scale bins), pyramid latency 24
+       cycles, desc_tready always high
+     - at least 24
+     - 29.7
+     - not yet run
+
+The mix run counts from the first keypoint accepted to the last descriptor
+beat of only 64 keypoints, so pipeline fill and drain keep it below the
+steady-state 33.1 M/s.
+
+Choice of N_LANES
+-----------------
+
+After the first synthesis both levels are placed, and the placed cells of
+each are counted after placement and repair, with taps and fill left out.
+With L placed cells per lane and T placed cells of the spine's own, the engine
+holds 8L + T or 6L + T cells. We choose the count whose total lies nearer
+223,000. The two totals are equally far from it when 7L + T = 223,000, so
+
+* N_LANES = 8 when 7L + T <= 223,000, and
+* N_LANES = 6 otherwise.
+
+With the spine at its planned 15,000 cells, eight lanes hold while L stays at
+or below 29,714 cells. The lane is never shrunk or padded to move the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - placed cells
+     - value
+     - source
+   * - lane, L
+     - not yet run
+     - placed lane
+   * - spine, T
+     - not yet run
+     - placed engine, lanes excluded
+   * - 7L + T
+     - not yet run
+     -
+   * - N_LANES
+     - 8 (planned)
+     -
