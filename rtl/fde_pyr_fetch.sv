@@ -1,0 +1,275 @@
+// Pyramid row fetch, parity generation and patch-bus source.
+module fde_pyr_fetch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  // from the dispatcher
+  output logic         fetch_ready,
+  input  logic         fetch_valid,
+  input  logic [2:0]   fetch_lane,
+  input  logic [1:0]   fetch_slot,
+  input  logic [47:0]  fetch_kp,
+  // pyramid port
+  output logic         pyr_req_valid,   // registered; the top gates it with the raw reset
+  output logic [28:0]  pyr_req_addr,
+  input  logic         pyr_req_ready,
+  input  logic         pyr_rsp_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bit 0 of every pixel is dropped at the west edge.
+  input  logic [255:0] pyr_rsp_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  // patch bus and command bus, into the first column stage
+  output logic         pb_valid,
+  output logic [2:0]   pb_lane,
+  output logic [1:0]   pb_slot,
+  output logic [4:0]   pb_row,
+  output logic [255:0] pb_data,
+  output logic         cmd_valid,
+  output logic [2:0]   cmd_lane,
+  output logic [1:0]   cmd_slot,
+  output logic [47:0]  cmd_kp
+);
+
+  localparam int TAG_DEPTH = 4;
+  localparam int OUTSTANDING_MAX = 64;
+
+  // DROP WINDOW AFTER RESET
+  // Rows owed by the store from before a reset may still arrive, so for 64
+  // cycles after reset every response is dropped and no request is issued.
+  logic [6:0] drop_count;
+  logic       drop_done;
+
+  assign drop_done = drop_count[6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else if (!drop_done) begin
+      drop_count <= drop_count + 7'd1;
+    end
+  end
+
+  // NEXT PATCH
+  logic        next_valid;
+  logic [2:0]  next_lane;
+  logic [1:0]  next_slot;
+  logic [47:0] next_kp;
+  logic        start_patch;
+
+  assign fetch_ready = !next_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (fetch_valid) begin
+      next_valid <= 1'b1;
+    end else if (start_patch) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      next_lane <= fetch_lane;
+      next_slot <= fetch_slot;
+      next_kp   <= fetch_kp;
+    end
+  end
+
+  // TAG FIFO
+  // One entry per patch whose rows are requested and not yet all returned.
+  logic [TAG_DEPTH-1:0][52:0] tag;
+  logic [1:0]                 tag_write_ptr;
+  logic [1:0]                 tag_read_ptr;
+  logic [2:0]                 tag_count;
+  logic                       tag_pop;
+  logic [2:0]                 head_lane;
+  logic [1:0]                 head_slot;
+  logic [47:0]                head_kp;
+
+  // The free entry at the write pointer follows the next-patch register, so
+  // pyr_req_ready only has to advance the pointer.
+  always_ff @(posedge clk) begin
+    if (tag_count != 3'(TAG_DEPTH)) begin
+      tag[tag_write_ptr] <= {next_lane, next_slot, next_kp};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_write_ptr <= '0;
+      tag_read_ptr  <= '0;
+      tag_count     <= '0;
+    end else begin
+      if (start_patch) begin
+        tag_write_ptr <= tag_write_ptr + 2'd1;
+      end
+      if (tag_pop) begin
+        tag_read_ptr <= tag_read_ptr + 2'd1;
+      end
+      tag_count <= tag_count + {2'd0, start_patch} - {2'd0, tag_pop};
+    end
+  end
+
+  assign {head_lane, head_slot, head_kp} = tag[tag_read_ptr];
+
+  // ROW REQUESTS
+  logic        req_active;
+  logic        req_valid;
+  logic [4:0]  req_count;
+  logic [2:0]  req_level;
+  logic [12:0] req_row;
+  logic [12:0] req_x;
+  logic [6:0]  outstanding;
+  logic        req_accept;
+  logic        req_last;
+  logic [6:0]  outstanding_left;
+  logic        room_after_accept;
+  logic        room_without_accept;
+  logic        start_if_accept;
+  logic        start_if_idle;
+  logic        can_issue;
+  logic        rsp_accept;
+
+  assign req_accept = req_valid && pyr_req_ready;
+  assign req_last   = req_count == 5'd31;
+
+  // The bound is checked against rows not yet seen at the response register,
+  // one cycle behind the port, so the count never falls below the true one.
+  assign outstanding_left    = outstanding - {6'd0, rsp_accept};
+  assign room_after_accept   = outstanding_left < 7'(OUTSTANDING_MAX - 1);
+  assign room_without_accept = outstanding_left < 7'(OUTSTANDING_MAX);
+
+  // pyr_req_ready comes late, so both outcomes of the handshake are prepared
+  // from registers and the port only selects between them.
+  assign start_if_accept = next_valid && drop_done && room_after_accept
+                        && (tag_count != 3'(TAG_DEPTH)) && req_last;
+  assign start_if_idle   = next_valid && drop_done && room_without_accept
+                        && (tag_count != 3'(TAG_DEPTH)) && !req_active;
+  assign start_patch     = req_accept ? start_if_accept : start_if_idle;
+  assign can_issue       = req_accept ? room_after_accept : room_without_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_active <= 1'b0;
+      req_valid  <= 1'b0;
+    end else if (start_patch) begin
+      req_active <= 1'b1;
+      req_valid  <= 1'b1;
+    end else if (req_accept) begin
+      req_active <= !req_last;
+      req_valid  <= !req_last && can_issue;
+    end else if (req_active && !req_valid) begin
+      req_valid <= can_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_patch) begin
+      req_count <= '0;
+      req_level <= next_kp[28:26];
+      req_row   <= next_kp[25:13];
+      req_x     <= next_kp[12:0];
+    end else if (req_accept) begin
+      req_count <= req_count + 5'd1;
+      req_row   <= req_row + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding_left + {6'd0, req_accept};
+    end
+  end
+
+  assign pyr_req_valid = req_valid;
+  assign pyr_req_addr  = {req_level, req_row, req_x};
+
+  // RESPONSE INPUT REGISTER
+  logic         rsp_valid_in;
+  logic [223:0] rsp_pixels;   // upper seven bits of each pixel
+  logic [4:0]   rsp_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid_in <= 1'b0;
+    end else begin
+      rsp_valid_in <= pyr_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++) begin
+      rsp_pixels[7*k +: 7] <= pyr_rsp_data[8*k+1 +: 7];
+    end
+  end
+
+  assign rsp_accept = rsp_valid_in && drop_done;
+  assign tag_pop    = rsp_accept && rsp_row == 5'd31;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_row <= '0;
+    end else if (rsp_accept) begin
+      rsp_row <= rsp_row + 5'd1;
+    end
+  end
+
+  // PARITY AND PATCH-BUS SOURCE
+  logic         pb_clk;
+  logic [255:0] stored_bytes;
+
+  for (genvar k = 0; k < 32; k++) begin : g_parity
+    assign stored_bytes[8*k +: 7] = rsp_pixels[7*k +: 7];
+    assign stored_bytes[8*k+7]    = ~^rsp_pixels[7*k +: 7];
+  end
+
+  fde_icg u_pb_icg (
+    .clk     (clk),
+    .en      (rsp_accept || !rst_n),
+    .test_en (scan_en),
+    .gclk    (pb_clk)
+  );
+
+  always_ff @(posedge pb_clk) begin
+    pb_lane <= head_lane;
+    pb_slot <= head_slot;
+    pb_row  <= rsp_row;
+    pb_data <= stored_bytes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pb_valid <= 1'b0;
+    end else begin
+      pb_valid <= rsp_accept;
+    end
+  end
+
+  // START COMMAND
+  // The command leaves one cycle after row 31 of its patch.
+  logic [47:0] last_kp;
+
+  always_ff @(posedge clk) begin
+    if (tag_pop) begin
+      last_kp <= head_kp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+    end else begin
+      cmd_valid <= pb_valid && pb_row == 5'd31;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_lane <= pb_lane;
+    cmd_slot <= pb_slot;
+    cmd_kp   <= last_kp;
+  end
+
+endmodule

@@ -1,0 +1,1811 @@
+`timescale 1ns/1ps
+module fde_tb;
+
+  // SIZES
+  localparam int N_LANES = 8;
+  localparam int MAX_KEYPOINTS = 256;
+  localparam int PYR_LATENCY_MAX = 64;
+  localparam int RST_CYCLES = 64;               // rst_n minimum, clk cycles
+  localparam int RING_RST_CYCLES = 16;          // ring_rst_n minimum, ring_clk cycles
+  localparam real TCK_HALF_NS = 20.0;
+  localparam int MBIST_BITS = 10 * N_LANES + 2;
+
+  // RING CODES
+  localparam int DEST_ENGINE = 0;
+  localparam int DEST_ALL = 15;
+  localparam int OP_WRITE = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_FETCH = 2;
+  localparam int TARGET_REG = 0;
+  localparam int TARGET_SAMPLE = 1;
+  localparam int TARGET_KERNEL = 2;
+
+  // REGISTER MAP
+  localparam int REG_CTRL = 8'h00;
+  localparam int REG_STATUS = 8'h01;
+  localparam int REG_KP_CYCLES_MAX = 8'h02;
+  localparam int REG_LANE_ID = 8'h03;
+  localparam int REG_ENG_STATUS = 8'h00;
+  localparam int REG_ALARM_CLEAR = 8'h01;
+  localparam int REG_ENG_ID = 8'h02;
+  localparam int DRAINED = 0;
+  localparam int HOLD_VALID = 1;
+  localparam int CUT_SHORT = 2;
+  localparam int REFUSED = 3;
+  localparam int XFER_BUSY = 4;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_TEST_MODE = 4'b0010;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b0011;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h1FDE0001;
+
+  // KEYPOINT TAG STATES
+  localparam int QUEUED = 1;
+  localparam int ACCEPTED = 2;
+  localparam int RETURNED = 3;
+  localparam int LOST = 4;
+
+  // DUT PORTS
+  logic                 clk;
+  logic                 rst_n;
+  logic                 kp_valid;
+  logic [47:0]          kp_data;
+  logic                 kp_ready;
+  logic                 pyr_req_valid;
+  logic [28:0]          pyr_req_addr;
+  logic                 pyr_req_ready;
+  logic                 pyr_rsp_valid;
+  logic [255:0]         pyr_rsp_data;
+  logic                 desc_tvalid;
+  logic                 desc_tready;
+  logic [255:0]         desc_tdata;
+  logic                 desc_tlast;
+  logic [52:0]          desc_tuser;
+  logic                 ring_clk;
+  logic                 ring_rst_n;
+  logic [7:0]           ring_din;
+  logic                 ring_din_valid;
+  logic [7:0]           ring_dout;
+  logic                 ring_dout_valid;
+  logic                 tap_tck;
+  logic                 tap_trst_n;
+  logic                 tap_tms;
+  logic                 tap_tdi;
+  logic                 tap_tdo;
+  logic                 scan_en;
+  logic [8*N_LANES+3:0] scan_in;
+  logic [8*N_LANES+3:0] scan_out;
+  logic [1:0]           alarm;
+
+  fde_engine dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .kp_valid        (kp_valid),
+    .kp_data         (kp_data),
+    .kp_ready        (kp_ready),
+    .pyr_req_valid   (pyr_req_valid),
+    .pyr_req_addr    (pyr_req_addr),
+    .pyr_req_ready   (pyr_req_ready),
+    .pyr_rsp_valid   (pyr_rsp_valid),
+    .pyr_rsp_data    (pyr_rsp_data),
+    .desc_tvalid     (desc_tvalid),
+    .desc_tready     (desc_tready),
+    .desc_tdata      (desc_tdata),
+    .desc_tlast      (desc_tlast),
+    .desc_tuser      (desc_tuser),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_din        (ring_din),
+    .ring_din_valid  (ring_din_valid),
+    .ring_dout       (ring_dout),
+    .ring_dout_valid (ring_dout_valid),
+    .tap_tck         (tap_tck),
+    .tap_trst_n      (tap_trst_n),
+    .tap_tms         (tap_tms),
+    .tap_tdi         (tap_tdi),
+    .tap_tdo         (tap_tdo),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .alarm           (alarm)
+  );
+
+  // RUN SETTINGS
+  string test;
+  int    errors;
+  bit    checks_on;                  // outputs are judged only once the first reset has acted
+  real   ring_period_ns;
+  int    pyramid_latency;            // 1 to 64 cycles, 0 for random
+  int    pyramid_ready_percent;
+  int    desc_ready_percent;
+  int    kp_gap_percent;
+  bit    ring_latency_check;
+  bit    compare_descriptors;
+  int    alarm_mode;                 // 0 not judged, 1 code words, 2 stored error
+  bit    test_mode_set;
+  longint clk_cycle;
+  longint ring_cycle;
+
+  // VECTOR SET
+  logic [47:0]  set_keypoint [MAX_KEYPOINTS];
+  logic [519:0] set_expected [MAX_KEYPOINTS];
+  logic [15:0]  set_cost [MAX_KEYPOINTS];
+  logic [127:0] set_sample_table [256];
+  logic [63:0]  set_kernel_table [128];
+  logic [15:0]  set_count_word [1];
+  int           set_count;
+  string        set_name;
+
+  // TABLE CONTENT PER LANE
+  logic [127:0] shadow_sample [N_LANES][256];
+  logic [63:0]  shadow_kernel [N_LANES][128];
+  bit           written_sample [256];
+  bit           written_kernel [128];
+
+  // SCOREBOARD
+  int          tag_state [int];
+  int          tag_index [int];
+  logic [47:0] tag_word [int];
+  int          next_tag;
+  int          outstanding;
+  int          accepted_total;
+  int          returned_total;
+  int          checked_total;
+  real         first_accept_ns;
+  real         last_beat_ns;
+  logic [47:0] keypoint_pending [$];
+
+  // RING TRAFFIC
+  logic [7:0]   packet [$];
+  logic [7:0]   ring_expect_bytes [$];
+  int           ring_expect_length [$];
+  longint       ring_expect_cycle [$];
+  logic [127:0] ring_reply [$];
+  logic [7:0]   ring_current [$];
+  longint       ring_current_cycle;
+  event         ring_last_byte;
+
+  // PYRAMID STORE
+  logic [28:0]  pyramid_addr [$];
+  longint       pyramid_due [$];
+  longint       pyramid_last_due;
+
+  // REPORTING
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: %s (%0.3f ns)", message, $realtime);
+    errors++;
+    if (errors >= 12) begin
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      $finish(0);
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin : core_clock
+    real period_ns;
+    int  period_ps;
+    int  high_ps;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) / 1000.0) clk = 1'b1;
+      #(high_ps / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    ring_clk = 1'b0;
+    #0.25;
+    forever begin
+      #(ring_period_ns / 2.0) ring_clk = 1'b1;
+      #(ring_period_ns / 2.0) ring_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) begin
+      limit_us = 1500.0;
+    end
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog, test %s still running after %0.0f us", test, limit_us);
+    $finish(0);
+  end
+
+  // PYRAMID IMAGE
+  function automatic logic [7:0] pixel(input int unsigned level, input int unsigned x, input int unsigned y);
+    int unsigned h;
+    int unsigned g;
+    h = ((x * 32'h9E37) ^ (y * 32'h7F4B) ^ (level * 32'h3C6F)) & 32'hFFFF;
+    h = (h * 32'h2F1D + 32'h1234) & 32'hFFFF;
+    g = ((x & 63) * 3 + (y & 63) * 2) & 32'hFF;
+    return 8'((g + (h >> 10)) & 32'hFF);
+  endfunction
+
+  function automatic logic [255:0] pyramid_row(input logic [28:0] address);
+    logic [255:0] row;
+    for (int k = 0; k < 32; k++) begin
+      row[8*k +: 8] = pixel(address[28:26], (address[12:0] + k) & 13'h1FFF, address[25:13]);
+    end
+    return row;
+  endfunction
+
+  // PYRAMID STORE MODEL
+  // The store keeps answering across rst_n, as a separate block would, so rows owed
+  // at reset still arrive afterwards and the engine has to drop them.
+  always @(posedge clk) begin : pyramid_store
+    int     latency;
+    longint due;
+    if (pyr_req_valid && pyr_req_ready) begin
+      latency = pyramid_latency > 0 ? pyramid_latency : $urandom_range(PYR_LATENCY_MAX, 1);
+      due = clk_cycle + latency - 1;
+      if (due <= pyramid_last_due) begin
+        due = pyramid_last_due + 1;
+      end
+      pyramid_last_due = due;
+      pyramid_addr.push_back(pyr_req_addr);
+      pyramid_due.push_back(due);
+      if (checks_on && pyramid_addr.size() > 64) begin
+        fail($sformatf("%0d pyramid rows outstanding, over 64", pyramid_addr.size()));
+      end
+    end
+    if (pyramid_due.size() > 0 && pyramid_due[0] <= clk_cycle) begin
+      pyr_rsp_valid <= 1'b1;
+      pyr_rsp_data <= pyramid_row(pyramid_addr[0]);
+      void'(pyramid_addr.pop_front());
+      void'(pyramid_due.pop_front());
+    end else begin
+      pyr_rsp_valid <= 1'b0;
+      pyr_rsp_data <= '0;
+    end
+    pyr_req_ready <= $urandom_range(99) < pyramid_ready_percent;
+  end
+
+  // RESET WINDOW CHECKS
+  int since_release;
+  bit ready_seen;
+
+  always @(posedge clk) begin : reset_checks
+    if (!rst_n) begin
+      since_release = 0;
+      ready_seen = 1'b0;
+      if (checks_on && kp_ready) fail("kp_ready high while rst_n is asserted");
+      if (checks_on && desc_tvalid) fail("desc_tvalid high while rst_n is asserted");
+      if (checks_on && pyr_req_valid) fail("pyr_req_valid high while rst_n is asserted");
+    end else begin
+      if (since_release < 1000) begin
+        since_release++;
+      end
+      ready_seen |= kp_ready;
+      if (checks_on && since_release <= 64 && pyr_req_valid) begin
+        fail("pyr_req_valid high within 64 cycles of the end of rst_n");
+      end
+      if (checks_on && since_release == 8 && !ready_seen) begin
+        fail("kp_ready not high within 8 cycles of the end of rst_n");
+      end
+    end
+  end
+
+  // KEYPOINT DRIVER
+  always @(posedge clk) begin : keypoint_driver
+    bit accepted;
+    accepted = kp_valid && kp_ready;
+    if (accepted) begin
+      if (checks_on && !rst_n) begin
+        fail("keypoint accepted while rst_n is asserted");
+      end
+      keypoint_accepted(kp_data);
+      void'(keypoint_pending.pop_front());
+    end
+    if (kp_valid && !accepted) begin
+      kp_valid <= 1'b1;
+    end else if (keypoint_pending.size() > 0 && $urandom_range(99) >= kp_gap_percent) begin
+      kp_valid <= 1'b1;
+      kp_data <= keypoint_pending[0];
+    end else begin
+      kp_valid <= 1'b0;
+    end
+  end
+
+  function automatic void keypoint_accepted(input logic [47:0] word);
+    int tag;
+    tag = int'(word[47:31]);
+    if (!tag_state.exists(tag) || tag_state[tag] != QUEUED) begin
+      fail($sformatf("accepted keypoint %h was not offered", word));
+      return;
+    end
+    tag_state[tag] = ACCEPTED;
+    outstanding++;
+    accepted_total++;
+    if (accepted_total == 1) begin
+      first_accept_ns = $realtime;
+    end
+  endfunction
+
+  // DESCRIPTOR MONITOR
+  logic [255:0] beat0_data;
+  logic [52:0]  beat0_user;
+  bit           beat0_held;
+  bit           stalled;
+  logic [255:0] stalled_data;
+  logic [52:0]  stalled_user;
+  logic         stalled_last;
+
+  always @(posedge clk) begin : descriptor_monitor
+    if (!rst_n) begin
+      beat0_held = 1'b0;
+      stalled = 1'b0;
+    end else begin
+      if (checks_on && stalled) begin
+        if (!desc_tvalid) begin
+          fail("desc_tvalid dropped before desc_tready");
+        end else if (desc_tdata != stalled_data || desc_tuser != stalled_user || desc_tlast != stalled_last) begin
+          fail("descriptor beat changed while waiting for desc_tready");
+        end
+      end
+      stalled = desc_tvalid && !desc_tready;
+      stalled_data = desc_tdata;
+      stalled_user = desc_tuser;
+      stalled_last = desc_tlast;
+      if (desc_tvalid && desc_tready) begin
+        last_beat_ns = $realtime;
+        if (!desc_tlast) begin
+          if (beat0_held) begin
+            fail("two descriptor beats without desc_tlast");
+          end
+          beat0_data = desc_tdata;
+          beat0_user = desc_tuser;
+          beat0_held = 1'b1;
+        end else if (!beat0_held) begin
+          fail("desc_tlast on the first beat of a descriptor");
+        end else begin
+          beat0_held = 1'b0;
+          if (desc_tuser != beat0_user) begin
+            fail($sformatf("desc_tuser differs between beats: %h then %h", beat0_user, desc_tuser));
+          end
+          descriptor_received(desc_tuser, {desc_tdata, beat0_data});
+        end
+      end
+    end
+    desc_tready <= $urandom_range(99) < desc_ready_percent;
+  end
+
+  function automatic int count_ones(input logic [255:0] value);
+    int ones;
+    ones = 0;
+    for (int i = 0; i < 256; i++) begin
+      ones += int'(value[i]);
+    end
+    return ones;
+  endfunction
+
+  function automatic void descriptor_received(input logic [52:0] user, input logic [511:0] bits);
+    int           tag;
+    int           index;
+    logic [519:0] expected;
+    tag = int'(user[47:31]);
+    if (!tag_state.exists(tag)) begin
+      fail($sformatf("descriptor for unknown keypoint %h", user[47:0]));
+      return;
+    end
+    if (tag_state[tag] == LOST) begin
+      fail($sformatf("descriptor of keypoint %h, which was in flight at rst_n", user[47:0]));
+      return;
+    end
+    if (tag_state[tag] == RETURNED) begin
+      fail($sformatf("second descriptor for keypoint %h", user[47:0]));
+      return;
+    end
+    if (tag_state[tag] != ACCEPTED) begin
+      fail($sformatf("descriptor for keypoint %h before it was accepted", user[47:0]));
+      return;
+    end
+    if (user[47:0] != tag_word[tag]) begin
+      fail($sformatf("desc_tuser keypoint %h, sent as %h", user[47:0], tag_word[tag]));
+    end
+    tag_state[tag] = RETURNED;
+    outstanding--;
+    returned_total++;
+    if (!compare_descriptors) begin
+      return;
+    end
+    index = tag_index[tag];
+    expected = set_expected[index];
+    checked_total++;
+    if (user[52:48] != expected[516:512] || bits != expected[511:0]) begin
+      fail($sformatf("keypoint %0d (%h): angle %0d, expected %0d; %0d + %0d descriptor bits differ",
+                     index, user[47:0], user[52:48], expected[516:512],
+                     count_ones(bits[255:0] ^ expected[255:0]), count_ones(bits[511:256] ^ expected[511:256])));
+    end
+  endfunction
+
+  // ALARM MONITOR
+  int       alarm_still;
+  logic [1:0] alarm_before;
+
+  always @(posedge clk) begin : alarm_monitor
+    if (checks_on && alarm_mode == 1 && alarm != 2'b01 && alarm != 2'b10) begin
+      fail($sformatf("alarm %b, expected a code word", alarm));
+    end
+    if (checks_on && alarm_mode == 2 && alarm != 2'b00) begin
+      fail($sformatf("alarm %b, expected the stored error 00", alarm));
+    end
+    if (alarm != alarm_before || !rst_n || alarm_mode != 1 || test_mode_set) begin
+      alarm_still = 0;
+    end else begin
+      alarm_still++;
+      if (checks_on && alarm_still == 64) begin
+        fail($sformatf("alarm held at %b for 64 cycles while idle words should change it", alarm));
+      end
+    end
+    alarm_before = alarm;
+  end
+
+  // TDO EDGE CHECK
+  always @(tap_tdo) begin
+    if (checks_on && tap_tck === 1'b1) begin
+      fail("tap_tdo changed while tap_tck was high");
+    end
+  end
+
+  // RING MONITOR
+  always @(posedge ring_clk) begin : ring_monitor
+    if (!ring_rst_n) begin
+      ring_current.delete();
+    end else if (ring_dout_valid) begin
+      if (ring_current.size() == 0) begin
+        ring_current_cycle = ring_cycle;
+      end
+      ring_current.push_back(ring_dout);
+    end else if (ring_current.size() > 0) begin
+      ring_packet_returned();
+      ring_current.delete();
+    end
+  end
+
+  function automatic void ring_packet_returned();
+    int           length;
+    longint       entered;
+    logic [7:0]   sent [$];
+    logic [127:0] payload;
+    int           destination;
+    int           operation;
+    int           target;
+    bit           replaced;
+    if (ring_expect_length.size() == 0) begin
+      fail($sformatf("unexpected %0d-byte packet on ring_dout", ring_current.size()));
+      return;
+    end
+    length = ring_expect_length.pop_front();
+    entered = ring_expect_cycle.pop_front();
+    for (int i = 0; i < length; i++) begin
+      sent.push_back(ring_expect_bytes.pop_front());
+    end
+    if (ring_current.size() != length) begin
+      fail($sformatf("ring packet %h returned with %0d bytes, sent with %0d", sent[0], ring_current.size(), length));
+      return;
+    end
+    if (ring_current[0] != sent[0] || ring_current[1] != sent[1]) begin
+      fail($sformatf("ring packet header %h %h returned as %h %h", sent[0], sent[1], ring_current[0], ring_current[1]));
+    end
+    if (ring_latency_check && ring_current_cycle - entered != N_LANES + 1) begin
+      fail($sformatf("ring packet took %0d ring_clk cycles, expected %0d", ring_current_cycle - entered, N_LANES + 1));
+    end
+    destination = int'(sent[0][7:4]);
+    operation = int'(sent[0][3:2]);
+    target = int'(sent[0][1:0]);
+    replaced = operation == OP_READ && destination <= N_LANES && target <= 2 && !(destination == DEST_ENGINE && target != TARGET_REG);
+    payload = '0;
+    for (int i = 2; i < length; i++) begin
+      payload[8*(i-2) +: 8] = ring_current[i];
+      if (!replaced && operation != OP_FETCH && ring_current[i] != sent[i]) begin
+        fail($sformatf("ring packet %h %h changed payload byte %0d: %h to %h", sent[0], sent[1], i - 2, sent[i], ring_current[i]));
+      end
+    end
+    if (replaced) begin
+      ring_reply.push_back(payload);
+    end
+  endfunction
+
+  // RING DRIVER
+  function automatic logic [7:0] header(input int destination, input int operation, input int target);
+    return {4'(destination), 2'(operation), 2'(target)};
+  endfunction
+
+  function automatic int payload_length(input int target);
+    return target == TARGET_SAMPLE ? 16 : target == TARGET_KERNEL ? 8 : 1;
+  endfunction
+
+  function automatic void packet_start(input int destination, input int operation, input int target, input int address);
+    packet.delete();
+    packet.push_back(header(destination, operation, target));
+    packet.push_back(8'(address));
+  endfunction
+
+  function automatic void packet_payload(input logic [127:0] data, input int length);
+    for (int i = 0; i < length; i++) begin
+      packet.push_back(data[8*i +: 8]);
+    end
+  endfunction
+
+  // Tasks change the inputs on the falling edge of their clock. Verilator resumes a
+  // task after a rising edge before the design's flops run, so a value written there
+  // would be taken on that same edge.
+  // With immediate set, the first byte goes out at once, for an access in the first
+  // cycle after ring_rst_n.
+  task automatic ring_send(input bit immediate = 1'b0);
+    int length;
+    length = packet.size();
+    for (int i = 0; i < length; i++) begin
+      ring_expect_bytes.push_back(packet[i]);
+    end
+    ring_expect_length.push_back(length);
+    for (int i = 0; i < length; i++) begin
+      if (i > 0 || !immediate) begin
+        @(negedge ring_clk);
+      end
+      if (i == 0) begin
+        ring_expect_cycle.push_back(ring_cycle);
+      end
+      ring_din = packet[i];
+      ring_din_valid = 1'b1;
+      if (i == length - 1) begin
+        -> ring_last_byte;
+      end
+    end
+    @(negedge ring_clk);
+    ring_din = '0;
+    ring_din_valid = 1'b0;
+  endtask
+
+  task automatic ring_write_reg(input int destination, input int address, input logic [7:0] value);
+    packet_start(destination, OP_WRITE, TARGET_REG, address);
+    packet_payload(128'(value), 1);
+    ring_send();
+  endtask
+
+  task automatic ring_request_read(input int destination, input int target, input int address);
+    packet_start(destination, OP_READ, target, address);
+    packet_payload('0, payload_length(target));
+    ring_send();
+  endtask
+
+  task automatic ring_collect(output logic [127:0] value);
+    int waited;
+    waited = 0;
+    while (ring_reply.size() == 0 && waited < 4 * N_LANES + 64) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_reply.size() == 0) begin
+      fail("no reply to a ring read");
+      value = '0;
+    end else begin
+      value = ring_reply.pop_front();
+    end
+  endtask
+
+  task automatic ring_read_reg(input int destination, input int address, output logic [7:0] value);
+    logic [127:0] reply;
+    ring_request_read(destination, TARGET_REG, address);
+    ring_collect(reply);
+    value = reply[7:0];
+  endtask
+
+  task automatic ring_wait_idle();
+    int waited;
+    waited = 0;
+    while (ring_expect_length.size() > 0 && waited < 4 * N_LANES + 64) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_expect_length.size() > 0) begin
+      fail("a ring packet never returned to ring_dout");
+      ring_expect_length.delete();
+      ring_expect_bytes.delete();
+      ring_expect_cycle.delete();
+    end
+  endtask
+
+  task automatic ring_flush();
+    ring_expect_length.delete();
+    ring_expect_bytes.delete();
+    ring_expect_cycle.delete();
+    ring_reply.delete();
+  endtask
+
+  task automatic table_write(input int destination, input int target, input int address, input logic [127:0] data);
+    packet_start(destination, OP_WRITE, target, address);
+    packet_payload(data, payload_length(target));
+    ring_send();
+  endtask
+
+  task automatic table_fetch(input int destination, input int target, input int address);
+    packet_start(destination, OP_FETCH, target, address);
+    packet_payload('0, payload_length(target));
+    ring_send();
+  endtask
+
+  // LANE REGISTER HELPERS
+  function automatic int lane_dest(input int lane);
+    return lane + 1;
+  endfunction
+
+  task automatic lane_status(input int lane, output logic [7:0] status);
+    ring_read_reg(lane_dest(lane), REG_STATUS, status);
+  endtask
+
+  task automatic wait_drained(input int first, input int last);
+    logic [7:0] status;
+    for (int lane = first; lane <= last; lane++) begin
+      int polls;
+      polls = 0;
+      lane_status(lane, status);
+      while (!status[DRAINED] && polls < 400) begin
+        repeat (4) @(posedge ring_clk);
+        lane_status(lane, status);
+        polls++;
+      end
+      if (!status[DRAINED]) begin
+        fail($sformatf("lane %0d never set DRAINED", lane));
+      end
+    end
+  endtask
+
+  task automatic wait_transfers_done(input int first, input int last);
+    logic [7:0] status;
+    ring_wait_idle();
+    for (int lane = first; lane <= last; lane++) begin
+      int polls;
+      polls = 0;
+      lane_status(lane, status);
+      while (status[XFER_BUSY] && polls < 100) begin
+        lane_status(lane, status);
+        polls++;
+      end
+      if (status[XFER_BUSY]) begin
+        fail($sformatf("lane %0d XFER_BUSY stuck", lane));
+      end
+      if (status[REFUSED]) begin
+        fail($sformatf("lane %0d refused a table transfer, STATUS %b", lane, status));
+      end
+    end
+  endtask
+
+  task automatic set_enable(input int destination, input bit enable);
+    ring_write_reg(destination, REG_CTRL, {7'd0, enable});
+    ring_wait_idle();
+  endtask
+
+  task automatic clear_status(input int lane);
+    logic [7:0] status;
+    ring_write_reg(lane_dest(lane), REG_STATUS, 8'h0C);
+    lane_status(lane, status);
+    if (status[CUT_SHORT] || status[REFUSED]) begin
+      fail($sformatf("lane %0d STATUS %b after writing 1 to clear CUT_SHORT and REFUSED", lane, status));
+    end
+  endtask
+
+  // VECTOR FILES
+  task automatic read_set(input string name);
+    string folder;
+    int    handle;
+    folder = {"tests/cases/", name, "/"};
+    handle = $fopen({folder, "count.hex"}, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", folder, "count.hex"});
+      $finish(0);
+    end
+    $fclose(handle);
+    set_count_word[0] = '0;
+    $readmemh({folder, "count.hex"}, set_count_word);
+    $readmemh({folder, "keypoints.hex"}, set_keypoint);
+    $readmemh({folder, "expected.hex"}, set_expected);
+    $readmemh({folder, "cost.hex"}, set_cost);
+    $readmemh({folder, "sample_table.hex"}, set_sample_table);
+    $readmemh({folder, "kernel_table.hex"}, set_kernel_table);
+    set_count = int'(set_count_word[0]);
+    set_name = name;
+    if (set_count < 1 || set_count > MAX_KEYPOINTS) begin
+      fail($sformatf("set %s holds %0d keypoints", name, set_count));
+      $finish(0);
+    end
+    $display("set %s: %0d keypoints", name, set_count);
+  endtask
+
+  function automatic bit table_byte_parity_ok(input logic [127:0] word, input int length);
+    for (int i = 0; i < length; i++) begin
+      if (!(^word[8*i +: 8])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // TABLE LOAD
+  // Only the words that the set's keypoints read are sent, to keep the ring time short:
+  // the pass-1 pattern (bin, 0) and the pass-2 pattern (bin, f) of each keypoint, with f
+  // taken from its expected angle, kernels 0 to 16 with the stride word, and the
+  // orientation coefficients of each bin in use.
+  task automatic load_tables(input int destination);
+    bit bin_used [4];
+    for (int bin = 0; bin < 4; bin++) begin
+      bin_used[bin] = 1'b0;
+    end
+    for (int address = 0; address < 256; address++) begin
+      written_sample[address] = 1'b0;
+    end
+    for (int i = 0; i < set_count; i++) begin
+      bin_used[set_keypoint[i][30:29]] = 1'b1;
+      for (int w = 0; w < 8; w++) begin
+        written_sample[{set_keypoint[i][30:29], 3'd0, 3'(w)}] = 1'b1;
+        written_sample[{set_keypoint[i][30:29], set_expected[i][514:512], 3'(w)}] = 1'b1;
+      end
+    end
+    for (int address = 0; address < 256; address++) begin
+      if (written_sample[address]) begin
+        table_write(destination, TARGET_SAMPLE, address, set_sample_table[address]);
+        shadow_update(destination, TARGET_SAMPLE, address, set_sample_table[address]);
+      end
+    end
+    for (int address = 0; address < 128; address++) begin
+      written_kernel[address] = address <= 16 || (address >= 32 && address < 96 && (address % 16) < 15 && bin_used[(address - 32) / 16]);
+      if (written_kernel[address]) begin
+        table_write(destination, TARGET_KERNEL, address, 128'(set_kernel_table[address]));
+        shadow_update(destination, TARGET_KERNEL, address, 128'(set_kernel_table[address]));
+      end
+    end
+    wait_transfers_done(0, N_LANES - 1);
+  endtask
+
+  function automatic void shadow_update(input int destination, input int target, input int address, input logic [127:0] data);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (destination == DEST_ALL || destination == lane_dest(lane)) begin
+        if (target == TARGET_SAMPLE) begin
+          shadow_sample[lane][address] = data;
+        end else begin
+          shadow_kernel[lane][address] = data[63:0];
+        end
+      end
+    end
+  endfunction
+
+  // TABLE READ-BACK
+  task automatic table_read_word(input int lane, input int target, input int address, output logic [127:0] value);
+    logic [7:0]   status;
+    int           polls;
+    table_fetch(lane_dest(lane), target, address);
+    polls = 0;
+    lane_status(lane, status);
+    while (!status[HOLD_VALID] && polls < 50) begin
+      lane_status(lane, status);
+      polls++;
+    end
+    if (!status[HOLD_VALID]) begin
+      fail($sformatf("lane %0d HOLD_VALID never set after a fetch of %0d:%0d, STATUS %b", lane, target, address, status));
+    end
+    ring_request_read(lane_dest(lane), target, address);
+    ring_collect(value);
+    if (target == TARGET_KERNEL) begin
+      value[127:64] = '0;
+    end
+  endtask
+
+  function automatic logic [127:0] shadow_word(input int lane, input int target, input int address);
+    return target == TARGET_SAMPLE ? shadow_sample[lane][address] : 128'(shadow_kernel[lane][address]);
+  endfunction
+
+  task automatic table_check_word(input int lane, input int target, input int address);
+    logic [127:0] value;
+    table_read_word(lane, target, address, value);
+    if (value != shadow_word(lane, target, address)) begin
+      fail($sformatf("lane %0d table %0d word %0d reads %h, written %h", lane, target, address, value,
+                     shadow_word(lane, target, address)));
+    end
+  endtask
+
+  // Eight fetches to eight lanes go out back to back, then the status and the holding
+  // registers are read, so every word costs about two packets of ring time.
+  task automatic table_check_all();
+    int item_target [$];
+    int item_address [$];
+    int checked;
+    for (int address = 0; address < 256; address++) begin
+      if (written_sample[address]) begin
+        item_target.push_back(TARGET_SAMPLE);
+        item_address.push_back(address);
+      end
+    end
+    for (int address = 0; address < 128; address++) begin
+      if (written_kernel[address]) begin
+        item_target.push_back(TARGET_KERNEL);
+        item_address.push_back(address);
+      end
+    end
+    checked = 0;
+    for (int first = 0; first < item_target.size(); first += N_LANES) begin
+      int           batch;
+      logic [127:0] status;
+      logic [127:0] value;
+      batch = item_target.size() - first < N_LANES ? item_target.size() - first : N_LANES;
+      for (int k = 0; k < batch; k++) begin
+        table_fetch(lane_dest((first + k) % N_LANES), item_target[first + k], item_address[first + k]);
+      end
+      for (int k = 0; k < batch; k++) begin
+        ring_request_read(lane_dest((first + k) % N_LANES), TARGET_REG, REG_STATUS);
+      end
+      for (int k = 0; k < batch; k++) begin
+        ring_request_read(lane_dest((first + k) % N_LANES), item_target[first + k], item_address[first + k]);
+      end
+      for (int k = 0; k < batch; k++) begin
+        ring_collect(status);
+        if (!status[HOLD_VALID] || status[REFUSED]) begin
+          fail($sformatf("lane %0d STATUS %b after a fetch", (first + k) % N_LANES, status[7:0]));
+        end
+      end
+      for (int k = 0; k < batch; k++) begin
+        int lane;
+        lane = (first + k) % N_LANES;
+        ring_collect(value);
+        if (item_target[first + k] == TARGET_KERNEL) begin
+          value[127:64] = '0;
+        end
+        if (value != shadow_word(lane, item_target[first + k], item_address[first + k])) begin
+          fail($sformatf("lane %0d table %0d word %0d reads %h, written %h", lane, item_target[first + k],
+                         item_address[first + k], value, shadow_word(lane, item_target[first + k], item_address[first + k])));
+        end
+        checked++;
+      end
+    end
+    $display("table read-back: %0d words checked", checked);
+  endtask
+
+  // KEYPOINT TRAFFIC
+  function automatic void send_keypoint(input int index);
+    int          tag;
+    logic [47:0] word;
+    tag = next_tag;
+    next_tag = next_tag == 17'h1FFFF ? 1 : next_tag + 1;
+    word = {17'(tag), set_keypoint[index][30:0]};
+    tag_state[tag] = QUEUED;
+    tag_index[tag] = index;
+    tag_word[tag] = word;
+    keypoint_pending.push_back(word);
+  endfunction
+
+  function automatic void send_set();
+    for (int i = 0; i < set_count; i++) begin
+      send_keypoint(i);
+    end
+  endfunction
+
+  task automatic wait_descriptors(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((outstanding > 0 || keypoint_pending.size() > 0) && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (outstanding > 0 || keypoint_pending.size() > 0) begin
+      fail($sformatf("%0d keypoints unsent and %0d without a descriptor after %0d cycles",
+                     keypoint_pending.size(), outstanding, limit_cycles));
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  function automatic void check_every_keypoint_returned();
+    foreach (tag_state[tag]) begin
+      if (tag_state[tag] == QUEUED || tag_state[tag] == ACCEPTED) begin
+        fail($sformatf("keypoint %h never returned a descriptor", tag_word[tag]));
+      end
+    end
+  endfunction
+
+  // Descriptors of keypoints accepted before rst_n must never appear afterwards.
+  function automatic void mark_in_flight_lost();
+    foreach (tag_state[tag]) begin
+      if (tag_state[tag] == ACCEPTED) begin
+        tag_state[tag] = LOST;
+      end
+    end
+    outstanding = 0;
+  endfunction
+
+  // RESETS
+  // A keypoint is put on offer during the reset, so kp_valid is high in the first cycle after it.
+  task automatic pulse_rst(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    mark_in_flight_lost();
+    if (keypoint_pending.size() == 0) begin
+      send_keypoint(0);
+    end
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_rst(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_flush();
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up(input bit minimum);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    if (minimum) begin
+      fork
+        begin
+          repeat (RST_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (RING_RST_CYCLES) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+        begin
+          #(4.0 * TCK_HALF_NS);
+          tap_trst_n = 1'b1;
+        end
+      join
+    end else begin
+      repeat (RST_CYCLES + 40) @(negedge clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      tap_trst_n = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+    ring_flush();
+    repeat (RST_CYCLES + 16) @(posedge clk);
+    checks_on = 1'b1;
+    alarm_mode = 1;
+    check_alarm_code("after reset");
+  endtask
+
+  function automatic void check_alarm_code(input string when);
+    if (alarm != 2'b01 && alarm != 2'b10) begin
+      fail($sformatf("alarm %b %s", alarm, when));
+    end
+  endfunction
+
+  // TAP DRIVER
+  event tap_updated;
+
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    #(TCK_HALF_NS);
+    tdo = tap_tdo;
+    tap_tck = 1'b1;
+    #(TCK_HALF_NS);
+    tap_tck = 1'b0;
+  endtask
+
+  task automatic tap_idle(input int steps);
+    bit tdo;
+    repeat (steps) tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_reset();
+    bit tdo;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle through Shift-IR and back
+  task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_shift_ir(code, captured);
+    if (captured != 4'b0101) begin
+      fail($sformatf("instruction register captured %b, expected 0101", captured));
+    end
+  endtask
+
+  // From Run-Test/Idle through Shift-DR and back, least significant bit first
+  task automatic tap_shift_dr(input int length, input logic [127:0] data_in, output logic [127:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    -> tap_updated;
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_set_test_mode(input logic [1:0] mode);
+    logic [127:0] captured;
+    tap_instruction(IR_TEST_MODE);
+    if (mode != 2'b00) begin
+      test_mode_set = 1'b1;
+    end
+    if (mode[0]) begin
+      alarm_mode = 0;
+    end
+    if (mode == 2'b00) begin
+      fork
+        begin
+          @(tap_updated);
+          repeat (8) @(posedge clk);
+          alarm_mode = 1;
+          check_alarm_code("8 cycles after leaving test mode");
+          test_mode_set = 1'b0;
+        end
+      join_none
+    end
+    tap_shift_dr(2, 128'(mode), captured);
+  endtask
+
+  // RUN: BASIC
+  task automatic run_basic();
+    read_set("basic");
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors(20000);
+    check_every_keypoint_returned();
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    logic [7:0] cycles;
+    int         largest;
+    read_set("workload");
+    for (int i = 0; i < set_count; i++) begin
+      if (set_cost[i] != 16'd120) begin
+        fail($sformatf("workload keypoint %0d costs %0d sample cycles, not 120", i, set_cost[i]));
+      end
+    end
+    pyramid_latency = 16;
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors(40000);
+    check_every_keypoint_returned();
+    largest = 0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      ring_read_reg(lane_dest(lane), REG_KP_CYCLES_MAX, cycles);
+      $display("lane %0d KP_CYCLES_MAX %0d", lane, cycles);
+      if (cycles == 0) begin
+        fail($sformatf("lane %0d reports no keypoint", lane));
+      end
+      if (int'(cycles) > largest) begin
+        largest = int'(cycles);
+      end
+    end
+    $display("FIGURE kp_cycles %0d", largest);
+    if (largest > 150) begin
+      fail($sformatf("a lane spent %0d cycles on one keypoint, over 150", largest));
+    end
+  endtask
+
+  // RUN: MIX
+  task automatic run_mix();
+    real mkps;
+    int  large_bins;
+    read_set("mix");
+    large_bins = 0;
+    for (int i = 0; i < set_count; i++) begin
+      large_bins += int'(set_keypoint[i][30:29] >= 2);
+    end
+    $display("mix: %0d of %0d keypoints at large scale bins", large_bins, set_count);
+    pyramid_latency = 24;
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+    repeat (64) @(posedge clk);
+    accepted_total = 0;
+    send_set();
+    wait_descriptors(40000);
+    check_every_keypoint_returned();
+    mkps = real'(set_count) * 1000.0 / (last_beat_ns - first_accept_ns);
+    $display("mix: first keypoint accepted at %0.1f ns, last descriptor beat at %0.1f ns", first_accept_ns, last_beat_ns);
+    $display("FIGURE mkps %0.2f", mkps);
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic run_backpressure();
+    read_set("basic");
+    pyramid_latency = 0;
+    pyramid_ready_percent = 70;
+    desc_ready_percent = 40;
+    kp_gap_percent = 50;
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+    for (int pass = 0; pass < 3; pass++) begin
+      send_set();
+    end
+    wait_descriptors(80000);
+    check_every_keypoint_returned();
+  endtask
+
+  // RUN: STRIDES
+  task automatic run_strides();
+    read_set("strides");
+    pyramid_latency = 0;
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors(30000);
+    check_every_keypoint_returned();
+  endtask
+
+  // RUN: RING
+  task automatic run_ring();
+    logic [7:0]   value;
+    logic [127:0] word;
+    logic [127:0] changed;
+    logic [127:0] original;
+    int           address;
+    int           quiet_lane;
+    read_set("basic");
+    ring_latency_check = 1'b1;
+    power_up(1'b0);
+
+    // engine and lane registers
+    ring_read_reg(DEST_ENGINE, REG_ENG_ID, value);
+    if (value != 8'h5E) fail($sformatf("ENG_ID %h", value));
+    ring_read_reg(DEST_ENGINE, REG_ENG_STATUS, value);
+    if (value[2:0] != 3'b110) fail($sformatf("ENG_STATUS %b after reset", value));
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      ring_read_reg(lane_dest(lane), REG_LANE_ID, value);
+      if (value[2:0] != 3'(lane)) fail($sformatf("lane %0d LANE_ID %h", lane, value));
+      ring_read_reg(lane_dest(lane), REG_CTRL, value);
+      if (value[0]) fail($sformatf("lane %0d ENABLE set after reset", lane));
+    end
+    ring_write_reg(lane_dest(2), 8'h40, 8'h5A);
+    ring_read_reg(lane_dest(2), 8'h40, value);
+    if (value != 8'h00) fail($sformatf("unlisted lane address reads %h", value));
+
+    // packets that must pass unchanged
+    packet_start(lane_dest(1), 3, TARGET_REG, REG_LANE_ID);
+    packet_payload(128'h77, 1);
+    ring_send();
+    packet_start(DEST_ALL, OP_READ, TARGET_REG, REG_LANE_ID);
+    packet_payload(128'h66, 1);
+    ring_send();
+    packet_start(N_LANES + 2, OP_READ, TARGET_REG, REG_LANE_ID);
+    packet_payload(128'h55, 1);
+    ring_send();
+    ring_wait_idle();
+
+    // table load and read-back of every word
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    table_check_all();
+
+    // writes and fetches to an enabled lane are refused
+    quiet_lane = 3;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (lane != quiet_lane) set_enable(lane_dest(lane), 1'b1);
+    end
+    address = 8'h21;
+    original = shadow_sample[0][address];
+    changed = original ^ 128'h0303_0303_0303_0303_0303_0303_0303_0303;
+    table_write(DEST_ALL, TARGET_SAMPLE, address, changed);
+    shadow_update(lane_dest(quiet_lane), TARGET_SAMPLE, address, changed);
+    ring_wait_idle();
+    repeat (40) @(posedge ring_clk);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_status(lane, value);
+      if (value[REFUSED] != (lane != quiet_lane)) begin
+        fail($sformatf("lane %0d STATUS %b after a broadcast table write with lane %0d alone drained", lane, value, quiet_lane));
+      end
+      if (lane != quiet_lane) clear_status(lane);
+    end
+    table_check_word(quiet_lane, TARGET_SAMPLE, address);
+    table_write(lane_dest(quiet_lane), TARGET_SAMPLE, address, original);
+    shadow_update(lane_dest(quiet_lane), TARGET_SAMPLE, address, original);
+    wait_transfers_done(quiet_lane, quiet_lane);
+    table_fetch(lane_dest(1), TARGET_KERNEL, 5);
+    ring_wait_idle();
+    repeat (40) @(posedge ring_clk);
+    lane_status(1, value);
+    if (!value[REFUSED]) fail($sformatf("lane 1 STATUS %b after a fetch while enabled", value));
+    clear_status(1);
+
+    // drain one lane in mid-traffic
+    set_enable(lane_dest(quiet_lane), 1'b1);
+    for (int pass = 0; pass < 3; pass++) begin
+      send_set();
+    end
+    while (accepted_total < 6) @(posedge clk);
+    set_enable(lane_dest(quiet_lane), 1'b0);
+    ring_read_reg(lane_dest(quiet_lane), REG_CTRL, value);
+    if (value[0]) fail("ENABLE still set after writing 0");
+    wait_drained(quiet_lane, quiet_lane);
+    if (keypoint_pending.size() == 0) begin
+      $display("note: every keypoint was accepted before lane %0d drained", quiet_lane);
+    end
+    ring_write_reg(lane_dest(quiet_lane), REG_KP_CYCLES_MAX, 8'h00);
+    ring_read_reg(lane_dest(quiet_lane), REG_KP_CYCLES_MAX, value);
+    if (value != 8'h00) fail($sformatf("KP_CYCLES_MAX %0d after a write", value));
+    for (int pass = 0; pass < 4; pass++) begin
+      send_set();
+    end
+    address = 8'h47;
+    changed = shadow_sample[quiet_lane][address] ^ 128'h0303_0000_0000_0000_0000_0000_0000_0505;
+    table_write(lane_dest(quiet_lane), TARGET_SAMPLE, address, changed);
+    shadow_update(lane_dest(quiet_lane), TARGET_SAMPLE, address, changed);
+    wait_transfers_done(quiet_lane, quiet_lane);
+    table_check_word(quiet_lane, TARGET_SAMPLE, address);
+    if (outstanding == 0) begin
+      $display("note: traffic ended before the drained lane's table write was checked");
+    end
+    wait_descriptors(60000);
+    check_every_keypoint_returned();
+    ring_read_reg(lane_dest(quiet_lane), REG_KP_CYCLES_MAX, value);
+    if (value != 8'h00) fail($sformatf("drained lane %0d still took a keypoint (KP_CYCLES_MAX %0d)", quiet_lane, value));
+    ring_read_reg(DEST_ENGINE, REG_ENG_STATUS, value);
+    if (value[2:0] != 3'b110) fail($sformatf("ENG_STATUS %b after traffic", value));
+
+    // the refused write left the other lanes unchanged
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      table_check_word(lane, TARGET_SAMPLE, 8'h21);
+    end
+  endtask
+
+  // RUN: PARITY
+  // Bank word 9 of slot 0 holds row 16, columns 16 to 23, which every pattern samples.
+  localparam int BANK_FAULT_ADDRESS = 9;
+
+  task automatic alarm_expect_error(input string cause);
+    int waited;
+    waited = 0;
+    alarm_mode = 0;
+    while (alarm != 2'b00 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (alarm != 2'b00) begin
+      fail($sformatf("alarm never showed the stored error after %s", cause));
+    end else begin
+      $display("alarm 00 %0d cycles after %s started", waited, cause);
+      alarm_mode = 2;
+    end
+  endtask
+
+  task automatic alarm_clear();
+    logic [7:0] value;
+    ring_read_reg(DEST_ENGINE, REG_ENG_STATUS, value);
+    if (!value[0]) fail($sformatf("ENG_STATUS %b with an error stored", value));
+    ring_write_reg(DEST_ENGINE, REG_ALARM_CLEAR, 8'h01);
+    ring_wait_idle();
+    alarm_mode = 0;
+    repeat (32) @(posedge clk);
+    alarm_mode = 1;
+    check_alarm_code("after ALARM_CLEAR");
+    ring_read_reg(DEST_ENGINE, REG_ENG_STATUS, value);
+    if (value[0]) fail($sformatf("ENG_STATUS %b after ALARM_CLEAR", value));
+  endtask
+
+  task automatic run_parity();
+    logic [127:0] good;
+    logic [127:0] bad;
+    logic [7:0]   byte_value;
+    int           address;
+    read_set("parity");
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors(20000);
+    check_every_keypoint_returned();
+
+    // stuck bit in a bank read
+    byte_value = pixel(set_keypoint[0][28:26], (set_keypoint[0][12:0] + 16) & 8191, (set_keypoint[0][25:13] + 16) & 8191);
+    fde_fault_pkg::plant("g_bank[0].u_bank", BANK_FAULT_ADDRESS, 7, ^byte_value[7:1]);
+    compare_descriptors = 1'b0;
+    send_set();
+    send_set();
+    alarm_expect_error("a stuck bit in bank 0");
+    wait_descriptors(20000);
+    fde_fault_pkg::remove();
+    repeat (200) @(posedge clk);
+    alarm_clear();
+    compare_descriptors = 1'b1;
+    send_set();
+    wait_descriptors(20000);
+
+    // sampling-table word with bad parity
+    address = {set_keypoint[0][30:29], 6'd0};
+    good = set_sample_table[address];
+    bad = good ^ 128'h80;
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_write(DEST_ALL, TARGET_SAMPLE, address, bad);
+    wait_transfers_done(0, N_LANES - 1);
+    set_enable(DEST_ALL, 1'b1);
+    compare_descriptors = 1'b0;
+    send_keypoint(0);
+    alarm_expect_error("a sampling-table word with bad parity");
+    wait_descriptors(20000);
+    repeat (200) @(posedge clk);
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_write(DEST_ALL, TARGET_SAMPLE, address, good);
+    wait_transfers_done(0, N_LANES - 1);
+    alarm_clear();
+    set_enable(DEST_ALL, 1'b1);
+    compare_descriptors = 1'b1;
+    send_set();
+    wait_descriptors(20000);
+    check_every_keypoint_returned();
+  endtask
+
+  // RUN: RESET_CLK
+  task automatic check_enable_kept();
+    logic [7:0] value;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      ring_read_reg(lane_dest(lane), REG_CTRL, value);
+      if (!value[0]) fail($sformatf("lane %0d lost ENABLE through rst_n", lane));
+    end
+  endtask
+
+  task automatic reset_in_traffic(input int rows_owed);
+    int waited;
+    send_set();
+    send_set();
+    waited = 0;
+    while ((outstanding < 3 || pyramid_addr.size() < rows_owed) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pyramid_addr.size() < rows_owed) begin
+      fail($sformatf("only %0d pyramid rows owed before the reset", pyramid_addr.size()));
+    end
+    $display("rst_n with %0d keypoints in flight, %0d unsent, %0d pyramid rows owed",
+             outstanding, keypoint_pending.size(), pyramid_addr.size());
+    pulse_rst(RST_CYCLES);
+    if (pyramid_addr.size() == 0) begin
+      $display("note: no pyramid row was owed when rst_n ended");
+    end
+    wait_descriptors(40000);
+  endtask
+
+  task automatic run_reset_clk();
+    read_set("basic");
+    pyramid_latency = PYR_LATENCY_MAX;
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+
+    // in mid-traffic, with the longest pyramid latency
+    reset_in_traffic(24);
+    check_enable_kept();
+
+    // idle lanes with their clock gates closed
+    repeat (300) @(posedge clk);
+    pulse_rst(RST_CYCLES);
+    wait_descriptors(10000);
+    send_set();
+    wait_descriptors(20000);
+
+    // random pyramid latency and random reset points
+    pyramid_latency = 0;
+    desc_ready_percent = 60;
+    for (int trial = 0; trial < 3; trial++) begin
+      reset_in_traffic(1 + $urandom_range(40));
+    end
+    check_enable_kept();
+    desc_ready_percent = 100;
+    send_set();
+    wait_descriptors(20000);
+    check_every_keypoint_returned();
+  endtask
+
+  // RUN: RESET_XFER
+  function automatic logic [127:0] parity_word(input int seed);
+    logic [127:0] word;
+    for (int i = 0; i < 16; i++) begin
+      word[8*i +: 7] = 7'((seed * 37 + i * 11 + 5) & 127);
+      word[8*i + 7] = ~^word[8*i +: 7];
+    end
+    return word;
+  endfunction
+
+  task automatic transfer_trial(input bit ring_side, input int offset, input int serial);
+    localparam int LANE = 0;
+    localparam int ADDRESS = 8'h35;
+    logic [127:0] previous;
+    logic [127:0] written;
+    logic [127:0] first_read;
+    logic [127:0] second_read;
+    logic [127:0] anchor;
+    logic [7:0]   status;
+    previous = shadow_sample[LANE][ADDRESS];
+    written = parity_word(serial);
+    fork
+      table_write(lane_dest(LANE), TARGET_SAMPLE, ADDRESS, written);
+      begin
+        @(ring_last_byte);
+        repeat (offset) @(negedge clk);
+        if (ring_side) begin
+          ring_rst_n = 1'b0;
+          repeat (RING_RST_CYCLES) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end else begin
+          rst_n = 1'b0;
+          repeat (RST_CYCLES) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    if (ring_side) begin
+      ring_flush();
+    end else begin
+      ring_wait_idle();
+    end
+    repeat (RST_CYCLES + 16) @(posedge clk);
+    wait_drained(LANE, LANE);
+    lane_status(LANE, status);
+    table_read_word(LANE, TARGET_SAMPLE, ADDRESS, first_read);
+    repeat (100) @(posedge clk);
+    table_read_word(LANE, TARGET_SAMPLE, ADDRESS, second_read);
+    table_read_word(LANE, TARGET_SAMPLE, 0, anchor);
+    if (anchor != shadow_sample[LANE][0]) begin
+      fail($sformatf("%s at offset %0d: sampling word 0 changed to %h", ring_side ? "ring_rst_n" : "rst_n", offset, anchor));
+    end
+    if (first_read != second_read) begin
+      fail($sformatf("%s at offset %0d: word changed from %h to %h after the reset", ring_side ? "ring_rst_n" : "rst_n",
+                     offset, first_read, second_read));
+    end
+    if (first_read == written) begin
+      if (!ring_side && status[CUT_SHORT]) begin
+        $display("note: rst_n at offset %0d completed the write and still set CUT_SHORT", offset);
+      end
+    end else if (first_read == previous) begin
+      if (!ring_side && !status[CUT_SHORT] && !status[REFUSED]) begin
+        fail($sformatf("rst_n at offset %0d lost the write without CUT_SHORT or REFUSED (STATUS %b)", offset, status));
+      end
+    end else begin
+      fail($sformatf("%s at offset %0d: word reads %h, neither %h nor %h", ring_side ? "ring_rst_n" : "rst_n",
+                     offset, first_read, previous, written));
+    end
+    shadow_sample[LANE][ADDRESS] = second_read;
+    $display("%s offset %2d: %s, STATUS %b", ring_side ? "ring_rst_n" : "rst_n", offset,
+             first_read == written ? "written  " : "unchanged", status[4:0]);
+    if (!ring_side) begin
+      clear_status(LANE);
+    end
+  endtask
+
+  task automatic run_reset_xfer();
+    int serial;
+    read_set("basic");
+    power_up(1'b1);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+
+    // a table write cut by either reset at every clk offset of its crossing
+    serial = 1;
+    for (int offset = 0; offset < 24; offset++) begin
+      transfer_trial(1'b0, offset, serial++);
+    end
+    for (int offset = 0; offset < 24; offset++) begin
+      transfer_trial(1'b1, offset, serial++);
+    end
+
+    // traffic, then ring_rst_n alone: lanes drain and wait for ENABLE
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    while (outstanding < 3) @(posedge clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (RING_RST_CYCLES) @(negedge ring_clk);
+    ring_flush();
+    ring_rst_n = 1'b1;
+    packet_start(DEST_ENGINE, OP_READ, TARGET_REG, REG_ENG_ID);
+    packet_payload('0, 1);
+    ring_send(1'b1);
+    repeat (N_LANES + 8) @(posedge ring_clk);
+    if (ring_reply.size() > 0) begin
+      logic [127:0] reply;
+      reply = ring_reply.pop_front();
+      if (reply[7:0] != 8'h5E) fail($sformatf("ENG_ID %h read in the first cycle after ring_rst_n", reply[7:0]));
+    end else if (ring_expect_length.size() > 0) begin
+      $display("note: a ring read sent in the first cycle after ring_rst_n was ignored whole");
+      ring_flush();
+    end
+    repeat (20) @(posedge ring_clk);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      logic [7:0] value;
+      ring_read_reg(lane_dest(lane), REG_CTRL, value);
+      if (value[0]) fail($sformatf("lane %0d ENABLE survived ring_rst_n", lane));
+    end
+    wait_drained(0, N_LANES - 1);
+    set_enable(DEST_ALL, 1'b1);
+    wait_descriptors(20000);
+
+    // both resets together at their minimum lengths in mid-traffic
+    send_set();
+    while (outstanding < 4) @(posedge clk);
+    fork
+      pulse_rst(RST_CYCLES);
+      pulse_ring_rst(RING_RST_CYCLES);
+    join
+    repeat (20) @(posedge ring_clk);
+    set_enable(DEST_ALL, 1'b1);
+    wait_descriptors(20000);
+    send_set();
+    wait_descriptors(20000);
+    check_every_keypoint_returned();
+  endtask
+
+  // RUN: MBIST
+  function automatic string macro_path(input int lane, input int macro);
+    if (macro < 8) begin
+      return $sformatf("g_lane[%0d].u_lane.g_bank[%0d].u_bank", lane, macro);
+    end
+    return $sformatf("g_lane[%0d].u_lane.%s", lane, macro == 8 ? "u_sample_table" : "u_kernel_table");
+  endfunction
+
+  task automatic mbist_run(input logic [10*N_LANES-1:0] expected_fail);
+    logic [127:0] status;
+    int           polls;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(1, 128'h1, status);
+    tap_instruction(IR_MBIST_STATUS);
+    repeat (2800) @(posedge clk);
+    polls = 0;
+    tap_shift_dr(MBIST_BITS, '0, status);
+    while (!(status[10*N_LANES] && !status[10*N_LANES+1]) && polls < 40) begin
+      tap_idle(8);
+      tap_shift_dr(MBIST_BITS, '0, status);
+      polls++;
+    end
+    if (!status[10*N_LANES] || status[10*N_LANES+1]) begin
+      fail($sformatf("MBIST not done: done %b busy %b", status[10*N_LANES], status[10*N_LANES+1]));
+    end else if (status[10*N_LANES-1:0] != expected_fail) begin
+      fail($sformatf("MBIST fail bits %h, expected %h", status[10*N_LANES-1:0], expected_fail));
+    end
+    $display("MBIST done, fail bits %h", status[10*N_LANES-1:0]);
+  endtask
+
+  task automatic run_mbist();
+    logic [127:0] status;
+    logic [127:0] word;
+    logic [10*N_LANES-1:0] one_fail;
+    read_set("basic");
+    power_up(1'b0);
+    tap_reset();
+    tap_set_test_mode(2'b10);
+    mbist_run('0);
+
+    one_fail = '0;
+    one_fail[10*5 + 8] = 1'b1;
+    fde_fault_pkg::plant(macro_path(5, 8), 17, 9, 1'b1);
+    mbist_run(one_fail);
+    fde_fault_pkg::remove();
+
+    one_fail = '0;
+    one_fail[10*2 + 6] = 1'b1;
+    fde_fault_pkg::plant(macro_path(2, 6), 40, 3, 1'b0);
+    mbist_run(one_fail);
+    fde_fault_pkg::remove();
+
+
+    // with TCK stopped, rst_n must not start MBIST by itself
+    tap_set_test_mode(2'b00);
+    wait_drained(0, 0);
+    word = parity_word(77);
+    table_write(lane_dest(0), TARGET_SAMPLE, 8'h33, word);
+    shadow_update(lane_dest(0), TARGET_SAMPLE, 8'h33, word);
+    wait_transfers_done(0, 0);
+    table_check_word(0, TARGET_SAMPLE, 8'h33);
+    tap_set_test_mode(2'b10);
+    pulse_rst(RST_CYCLES);
+    repeat (4000) @(posedge clk);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(MBIST_BITS, '0, status);
+    if (status[10*N_LANES+1]) fail("MBIST busy after rst_n with TCK stopped");
+    tap_set_test_mode(2'b00);
+    wait_drained(0, 0);
+    table_check_word(0, TARGET_SAMPLE, 8'h33);
+  endtask
+
+  // RUN: TAP
+  task automatic run_tap();
+    logic [127:0] captured;
+    logic [127:0] pattern;
+    logic [3:0]   ir;
+    power_up(1'b0);
+
+    // IDCODE straight after tap_trst_n
+    tap_idle(1);
+    tap_shift_dr(32, '0, captured);
+    if (captured[31:0] != IDCODE) fail($sformatf("IDCODE %h after reset", captured[31:0]));
+
+    // instruction capture and BYPASS
+    tap_shift_ir(IR_BYPASS, ir);
+    if (ir != 4'b0101) fail($sformatf("instruction register captured %b", ir));
+    pattern = 128'h3C4B;
+    tap_shift_dr(16, pattern, captured);
+    if (captured[0] != 1'b0 || captured[15:1] != pattern[14:0]) fail($sformatf("BYPASS shifted %h", captured[15:0]));
+    tap_instruction(4'b0111);
+    tap_shift_dr(16, pattern, captured);
+    if (captured[0] != 1'b0 || captured[15:1] != pattern[14:0]) fail($sformatf("unlisted code shifted %h", captured[15:0]));
+
+    // register lengths, with a marker bit run through each
+    tap_instruction(IR_IDCODE);
+    tap_shift_dr(40, 128'hA5, captured);
+    if (captured[31:0] != IDCODE || captured[39:32] != 8'hA5) fail($sformatf("IDCODE shifted %h", captured[39:0]));
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(MBIST_BITS + 8, 128'h5A, captured);
+    if (captured[MBIST_BITS +: 8] != 8'h5A) fail($sformatf("MBIST_STATUS is not %0d bits long", MBIST_BITS));
+    if (captured[MBIST_BITS-1]) fail("MBIST busy after reset");
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(9, 128'h0FE, captured);
+    if (captured[8:1] != 8'hFE) fail($sformatf("MBIST_CTRL shifted %h", captured[8:0]));
+
+    // TEST_MODE write and read-back
+    tap_set_test_mode(2'b10);
+    tap_shift_dr(2, 128'h2, captured);
+    if (captured[1:0] != 2'b10) fail($sformatf("TEST_MODE reads %b after writing 10", captured[1:0]));
+    tap_set_test_mode(2'b01);
+    tap_shift_dr(2, 128'h1, captured);
+    if (captured[1:0] != 2'b01) fail($sformatf("TEST_MODE reads %b after writing 01", captured[1:0]));
+    tap_set_test_mode(2'b00);
+    tap_shift_dr(2, 128'h0, captured);
+    if (captured[1:0] != 2'b00) fail($sformatf("TEST_MODE reads %b after writing 00", captured[1:0]));
+
+    // tap_trst_n clears the instruction and the test modes
+    tap_set_test_mode(2'b10);
+    tap_trst_n = 1'b0;
+    tap_idle(2);
+    tap_trst_n = 1'b1;
+    test_mode_set = 1'b0;
+    tap_idle(1);
+    tap_shift_dr(32, '0, captured);
+    if (captured[31:0] != IDCODE) fail($sformatf("IDCODE %h after tap_trst_n", captured[31:0]));
+    tap_instruction(IR_TEST_MODE);
+    tap_shift_dr(2, '0, captured);
+    if (captured[1:0] != 2'b00) fail($sformatf("TEST_MODE %b after tap_trst_n", captured[1:0]));
+    repeat (8) @(posedge clk);
+    check_alarm_code("after tap_trst_n");
+
+    // TMS reset alone
+    tap_instruction(IR_BYPASS);
+    tap_reset();
+    tap_shift_dr(32, '0, captured);
+    if (captured[31:0] != IDCODE) fail($sformatf("IDCODE %h after five TMS ones", captured[31:0]));
+  endtask
+
+  // MAIN
+  initial begin : main
+    int seed;
+    errors = 0;
+    checks_on = 1'b0;
+    alarm_mode = 0;
+    test_mode_set = 1'b0;
+    clk_cycle = 0;
+    ring_cycle = 0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    kp_valid = 1'b0;
+    kp_data = '0;
+    pyr_req_ready = 1'b0;
+    pyr_rsp_valid = 1'b0;
+    pyr_rsp_data = '0;
+    desc_tready = 1'b0;
+    ring_din = '0;
+    ring_din_valid = 1'b0;
+    tap_tck = 1'b0;
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    next_tag = 1;
+    outstanding = 0;
+    accepted_total = 0;
+    returned_total = 0;
+    checked_total = 0;
+    first_accept_ns = 0.0;
+    last_beat_ns = 0.0;
+    pyramid_last_due = 0;
+    since_release = 1000;
+    ready_seen = 1'b0;
+    beat0_held = 1'b0;
+    stalled = 1'b0;
+    alarm_still = 0;
+    alarm_before = 2'b00;
+    ring_current_cycle = 0;
+    ring_latency_check = 1'b0;
+    compare_descriptors = 1'b1;
+    pyramid_latency = 8;
+    pyramid_ready_percent = 100;
+    desc_ready_percent = 100;
+    kp_gap_percent = 0;
+    fde_fault_pkg::remove();
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "basic";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    if (!$value$plusargs("ring_ns=%f", ring_period_ns)) begin
+      ring_period_ns = test == "ring" ? 8.0 : 2.0;
+    end
+    $display("test %s, ring_clk %0.1f ns", test, ring_period_ns);
+
+    case (test)
+      "basic":        run_basic();
+      "workload":     run_workload();
+      "mix":          run_mix();
+      "backpressure": run_backpressure();
+      "ring":         run_ring();
+      "parity":       run_parity();
+      "reset_clk":    run_reset_clk();
+      "reset_xfer":   run_reset_xfer();
+      "mbist":        run_mbist();
+      "strides":      run_strides();
+      "tap":          run_tap();
+      default:        fail({"unknown test ", test});
+    endcase
+
+    repeat (20) @(posedge clk);
+    $display("test %s: %0d keypoints accepted, %0d descriptors returned, %0d compared",
+             test, accepted_total, returned_total, checked_total);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish(0);
+  end
+
+endmodule

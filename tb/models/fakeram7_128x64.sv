@@ -1,0 +1,26 @@
+// Behavioural model of the kit's single-port 128x64 SRAM.
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0]  mem [128];
+  string        path;
+
+  initial path = $sformatf("%m");
+
+  // Read data changes only on a read and holds through writes and idle cycles
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= fde_fault_pkg::apply64(path, int'(addr_in), mem[addr_in]);
+    end
+  end
+
+endmodule
