@@ -4,10 +4,14 @@
     "rtl/fde_alarm_pkg.sv",
     "rtl/fde_pairs_pkg.sv",
     "rtl/fde_addr_gen.sv",
+    "rtl/fde_alarm_tree.sv",
     "rtl/fde_bank_collar.sv",
     "rtl/fde_bank_ram.sv",
+    "rtl/fde_column_stage.sv",
     "rtl/fde_compare.sv",
     "rtl/fde_cross_reset.sv",
+    "rtl/fde_desc_output.sv",
+    "rtl/fde_dispatcher.sv",
     "rtl/fde_engine.sv",
     "rtl/fde_icg.sv",
     "rtl/fde_idle_code.sv",
@@ -21,6 +25,7 @@
     "rtl/fde_lane_desc_out.sv",
     "rtl/fde_lane_seq.sv",
     "rtl/fde_mac.sv",
+    "rtl/fde_mbist_ctrl.sv",
     "rtl/fde_orient.sv",
     "rtl/fde_parity_pair.sv",
     "rtl/fde_patch_writer.sv",
@@ -33,9 +38,12 @@
     "rtl/fde_sample_table_ram.sv",
     "rtl/fde_start_queue.sv",
     "rtl/fde_sync.sv",
+    "rtl/fde_table_collar.sv",
     "rtl/fde_table_xfer.sv",
+    "rtl/fde_tap.sv",
     "rtl/fde_toggle_sync.sv",
     "rtl/fde_tworail_cell.sv",
+    "rtl/fde_tworail_tree.sv",
     "rtl/fde_xbar.sv"
   ],
   "inc": [],

@@ -27,8 +27,10 @@
     "rtl/fde_sample_table_ram.sv",
     "rtl/fde_start_queue.sv",
     "rtl/fde_sync.sv",
+    "rtl/fde_table_collar.sv",
     "rtl/fde_table_xfer.sv",
     "rtl/fde_tworail_cell.sv",
+    "rtl/fde_tworail_tree.sv",
     "rtl/fde_xbar.sv"
   ],
   "inc": [],
@@ -59,12 +61,18 @@
   "bench": {
     "top": "fde_tb",
     "files": [
+      "rtl/fde_alarm_tree.sv",
+      "rtl/fde_column_stage.sv",
+      "rtl/fde_desc_output.sv",
+      "rtl/fde_dispatcher.sv",
       "rtl/fde_engine.sv",
       "rtl/fde_kp_queue.sv",
+      "rtl/fde_mbist_ctrl.sv",
       "rtl/fde_pyr_fetch.sv",
       "rtl/fde_reset_sync.sv",
       "rtl/fde_return_stage.sv",
       "rtl/fde_ring_master.sv",
+      "rtl/fde_tap.sv",
       "rtl/fde_toggle_sync.sv",
       "tb/fde_tb.sv"
     ],

@@ -163,6 +163,8 @@ Target 0 is a register, 1 the sampling table and 2 the kernel table.
   word into the node's holding register and sets HOLD_VALID when the word
   has arrived. A later read of the same target replaces the payload with the
   holding register.
+* A table read returns the holding register whichever table it names. The
+  kernel table uses address bits 6:0 only.
 * A packet with another destination passes unchanged. A packet with an
   unknown operation or target, or a broadcast read, passes unchanged and
   does nothing.
@@ -183,8 +185,9 @@ address  name            access  bits
 0x00     CTRL            rw      0: ENABLE (reset 0)
 0x01     STATUS          r, w1c  0: DRAINED (r), 1: HOLD_VALID (r), 2: CUT_SHORT
                                  (w1c), 3: REFUSED (w1c), 4: XFER_BUSY (r)
-0x02     KP_CYCLES_MAX   r, w    largest cycles spent on one keypoint since reset or
-                                 the last write, saturating at 255; any write clears
+0x02     KP_CYCLES_MAX   r, w    largest cycles spent on one keypoint since rst_n,
+                                 ring_rst_n or the last write, saturating at 255;
+                                 any write clears
 0x03     LANE_ID         r       lane index in bits 2:0
 =======  ==============  ======  ===================================================
 
@@ -230,7 +233,8 @@ rst_n                   64 clk      clears the keypoint queue, dispatcher, fetch
                                     patch bus, lanes' clk-domain state and the
                                     descriptor output; descriptors in flight are lost;
                                     the TAP end of the MBIST handshake is cleared
-                                    asynchronously; ring registers are kept
+                                    asynchronously; ring registers are kept, except
+                                    KP_CYCLES_MAX, which is counted in clk
 ring_rst_n              16 ring     clears the ring nodes and every lane register;
                                     ENABLE is cleared, so lanes drain
 tap_trst_n              2 tck       puts the TAP in Test-Logic-Reset and clears the
