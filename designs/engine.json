@@ -10,9 +10,11 @@
     "rtl/fde_column_stage.sv",
     "rtl/fde_compare.sv",
     "rtl/fde_cross_reset.sv",
+    "rtl/fde_csa.sv",
     "rtl/fde_desc_output.sv",
     "rtl/fde_dispatcher.sv",
     "rtl/fde_engine.sv",
+    "rtl/fde_grad_product.sv",
     "rtl/fde_icg.sv",
     "rtl/fde_idle_code.sv",
     "rtl/fde_kernel_regs.sv",

@@ -8,6 +8,8 @@
     "rtl/fde_bank_ram.sv",
     "rtl/fde_compare.sv",
     "rtl/fde_cross_reset.sv",
+    "rtl/fde_csa.sv",
+    "rtl/fde_grad_product.sv",
     "rtl/fde_icg.sv",
     "rtl/fde_idle_code.sv",
     "rtl/fde_kernel_regs.sv",

@@ -43,7 +43,7 @@ module fde_column_stage #(
   // dispatcher state, eastbound
   input  logic [N_LANES-1:0]      disp_busy_in,
   output logic [N_LANES-1:0]      disp_busy_out,
-  // descriptor requests, eastbound; this column's lanes enter here
+  // descriptor requests, eastbound, joined by this column's lanes
   /* verilator lint_off UNUSEDSIGNAL */
   // The bits of this column's own lanes are replaced, not passed on.
   input  logic [N_LANES-1:0]      dr_req_in,
@@ -54,7 +54,7 @@ module fde_column_stage #(
   input  logic [2:0]              gr_lane_in,
   output logic                    gr_valid_out,
   output logic [2:0]              gr_lane_out,
-  // lane status, westbound; this column's lanes enter here
+  // lane status, westbound, joined by this column's lanes
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [N_LANES-1:0]      lane_ready_in,
   input  logic [N_LANES-1:0]      rel_valid_in,

@@ -57,7 +57,7 @@ module fde_lane_seq (
   logic [7:0]  cycle_count;
   logic        samples_full;
 
-  assign start_ready = !active && !kreg_busy && kreg_loaded;
+  assign start_ready = rst_n && !active && !kreg_busy && kreg_loaded;
   assign pop         = start_valid && start_ready;
   assign bin         = keypoint[30:29];
   assign idle        = !active && !kreg_busy;
@@ -260,8 +260,8 @@ module fde_lane_seq (
 
   always_ff @(posedge clk) begin
     if (extract) begin
-      point_x0     <= 5'd16 + rotated_x - half_span;
-      point_y0     <= 5'd16 + rotated_y - half_span;
+      point_x0     <= (rotated_x ^ 5'd16) - half_span;
+      point_y0     <= (rotated_y ^ 5'd16) - half_span;
       point_stride <= stride;
       point_kernel <= stride_kernel;
       point_pass   <= pass;

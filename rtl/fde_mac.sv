@@ -14,13 +14,22 @@ module fde_mac (
 );
 
   // The sixteen products are not formed one by one. All 784 partial-product bits
-  // go into one column-wise carry-save tree, cut by a register after CUT levels,
-  // and a single carry-propagate add follows in the last stage. Columns above
+  // go into one column-wise carry-save tree, with registers after levels
+  // FIRST_CUT and SECOND_CUT. The tree stops at three rows, because below that a
+  // lone column of three only ripples upwards one level at a time, and the last
+  // stage adds the three rows. Columns above
   // bit 13 are dropped because only bits 13:6 of the total are used.
-  localparam int WIDTH = 14;
-  localparam int CUT   = 6;
+  localparam int WIDTH      = 14;
+  localparam int FIRST_CUT  = 4;
+  localparam int SECOND_CUT = 8;
 
   // TREE SHAPE
+  // HEIGHT[l][c] is the number of bits in column c after l levels, and
+  // OFFSET[l][c] the position of the column in that level's bit vector.
+  localparam int MAX_LEVELS = 12;
+
+  typedef logic [MAX_LEVELS:0][WIDTH:0][9:0] shape_t;
+
   function automatic int product_bits(int column);
     int count;
     count = 0;
@@ -31,49 +40,47 @@ module fde_mac (
     return count;
   endfunction
 
-  function automatic int height(int level, int column);
-    int current [WIDTH];
-    int next [WIDTH];
-    int result;
-    for (int index = 0; index < WIDTH; index++)
-      current[index] = 16 * product_bits(index);
-    for (int step = 0; step < level; step++) begin
-      for (int index = 0; index < WIDTH; index++) begin
-        next[index] = current[index] / 3 + current[index] % 3;
-        if (index > 0)
-          next[index] = next[index] + current[index-1] / 3;
+  function automatic shape_t shape_heights();
+    shape_t result;
+    for (int index = 0; index <= WIDTH; index++)
+      result[0][index] = index < WIDTH ? 10'(16 * product_bits(index)) : 10'd0;
+    for (int level = 1; level <= MAX_LEVELS; level++) begin
+      for (int index = 0; index <= WIDTH; index++) begin
+        result[level][index] = result[level-1][index] / 10'd3 + result[level-1][index] % 10'd3;
+        if (index > 0 && index < WIDTH)
+          result[level][index] = result[level][index] + result[level-1][index-1] / 10'd3;
       end
-      current = next;
     end
-    result = 0;
-    for (int index = 0; index < WIDTH; index++)
-      if (index == column)
-        result = current[index];
     return result;
   endfunction
 
-  function automatic int offset(int level, int column);
-    int sum;
-    sum = 0;
-    for (int index = 0; index < column; index++)
-      sum = sum + height(level, index);
-    return sum;
+  localparam shape_t HEIGHT = shape_heights();
+
+  function automatic shape_t shape_offsets();
+    shape_t result;
+    for (int level = 0; level <= MAX_LEVELS; level++) begin
+      result[level][0] = '0;
+      for (int index = 1; index <= WIDTH; index++)
+        result[level][index] = result[level][index-1] + HEIGHT[level][index-1];
+    end
+    return result;
   endfunction
 
+  localparam shape_t OFFSET = shape_offsets();
+
   function automatic int level_total();
-    int level;
-    int tallest;
-    level = 0;
-    tallest = 3;
-    while (tallest > 2) begin
-      tallest = 0;
+    int levels;
+    levels = MAX_LEVELS;
+    for (int level = MAX_LEVELS; level >= 0; level--) begin
+      logic [9:0] tallest;
+      tallest = '0;
       for (int index = 0; index < WIDTH; index++)
-        if (height(level, index) > tallest)
-          tallest = height(level, index);
-      if (tallest > 2)
-        level++;
+        if (HEIGHT[level][index] > tallest)
+          tallest = HEIGHT[level][index];
+      if (tallest <= 10'd3)
+        levels = level;
     end
-    return level;
+    return levels;
   endfunction
 
   localparam int LEVELS = level_total();
@@ -82,7 +89,7 @@ module fde_mac (
   // Column c of a level holds its sum bits, then the bits passed through, then
   // the carries from column c-1.
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
-    localparam int TOTAL = offset(level, WIDTH);
+    localparam int TOTAL = int'(OFFSET[level][WIDTH]);
     logic [TOTAL-1:0] bits;
 
     if (level == 0) begin : g_products
@@ -91,7 +98,7 @@ module fde_mac (
         localparam int FIRST = column > 6 ? column - 6 : 0;
         for (genvar tap = 0; tap < 16; tap++) begin : g_tap
           for (genvar term = 0; term < COUNT; term++) begin : g_term
-            assign bits[offset(0, column) + COUNT*tap + term] =
+            assign bits[int'(OFFSET[0][column]) + COUNT*tap + term] =
               taps[tap][FIRST+term] & weights[tap][column-FIRST-term];
           end
         end
@@ -100,11 +107,13 @@ module fde_mac (
       logic [TOTAL-1:0] bits_next;
 
       for (genvar column = 0; column < WIDTH; column++) begin : g_column
-        localparam int BELOW   = height(level - 1, column);
+        localparam int BELOW   = int'(HEIGHT[level-1][column]);
         localparam int GROUPS  = BELOW / 3;
         localparam int PASSED  = BELOW % 3;
-        localparam int SOURCE  = offset(level - 1, column);
-        localparam int TARGET  = offset(level, column);
+        localparam int SOURCE  = int'(OFFSET[level-1][column]);
+        localparam int TARGET  = int'(OFFSET[level][column]);
+        localparam int ABOVE   = int'(HEIGHT[level-1][column+1]);
+        localparam int CARRY   = int'(OFFSET[level][column+1]) + ABOVE / 3 + ABOVE % 3;
 
         for (genvar group = 0; group < GROUPS; group++) begin : g_group
           logic first;
@@ -117,9 +126,7 @@ module fde_mac (
           assign bits_next[TARGET + group] = first ^ second ^ third;
 
           if (column + 1 < WIDTH) begin : g_carry
-            localparam int ABOVE = height(level - 1, column + 1);
-            assign bits_next[offset(level, column + 1) + ABOVE / 3 + ABOVE % 3 + group] =
-              (first & second) | (first & third) | (second & third);
+            assign bits_next[CARRY + group] = (first & second) | (first & third) | (second & third);
           end
         end
 
@@ -128,7 +135,7 @@ module fde_mac (
         end
       end
 
-      if (level == CUT) begin : g_register
+      if (level == FIRST_CUT || level == SECOND_CUT) begin : g_register
         always_ff @(posedge clk) begin
           bits <= bits_next;
         end
@@ -148,38 +155,43 @@ module fde_mac (
     first_point <= in_point;
   end
 
-  // SECOND STAGE
-  logic [1:0][WIDTH-1:0] rows_next;
-  logic [1:0][WIDTH-1:0] rows;
-  logic                  second_valid;
-  logic                  second_pass;
-  logic [5:0]            second_point;
-
-  for (genvar column = 0; column < WIDTH; column++) begin : g_row
-    localparam int LAST  = height(LEVELS, column);
-    localparam int START = offset(LEVELS, column);
-    if (LAST > 0) begin : g_low
-      assign rows_next[0][column] = g_level[LEVELS].bits[START];
-    end else begin : g_low_zero
-      assign rows_next[0][column] = 1'b0;
-    end
-    if (LAST > 1) begin : g_high
-      assign rows_next[1][column] = g_level[LEVELS].bits[START + 1];
-    end else begin : g_high_zero
-      assign rows_next[1][column] = 1'b0;
-    end
-  end
+  // SECOND STAGE CONTROL
+  logic       second_valid;
+  logic       second_pass;
+  logic [5:0] second_point;
 
   always_ff @(posedge clk) begin
-    rows         <= rows_next;
     second_pass  <= first_pass;
     second_point <= first_point;
   end
 
   // FINAL ADD
-  logic [7:0] total;
+  logic [2:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0]      last_sum;
+  logic [WIDTH-1:0]      last_carry;
+  logic [7:0]            total;
 
-  assign total = 8'((rows[0] + rows[1]) >> 6);
+  for (genvar column = 0; column < WIDTH; column++) begin : g_row
+    localparam int LAST  = int'(HEIGHT[LEVELS][column]);
+    localparam int START = int'(OFFSET[LEVELS][column]);
+    for (genvar row = 0; row < 3; row++) begin : g_bit
+      if (row < LAST) begin : g_used
+        assign rows[row][column] = g_level[LEVELS].bits[START + row];
+      end else begin : g_empty
+        assign rows[row][column] = 1'b0;
+      end
+    end
+  end
+
+  fde_csa #(.WIDTH(WIDTH)) u_last_csa (
+    .first  (rows[0]),
+    .second (rows[1]),
+    .third  (rows[2]),
+    .sum    (last_sum),
+    .carry  (last_carry)
+  );
+
+  assign total = 8'((last_sum + last_carry) >> 6);
 
   always_ff @(posedge clk) begin
     out_value <= total;

@@ -62,9 +62,9 @@ module fde_orient (
   always_ff @(posedge clk) begin
     if (start) begin
       bin      <= start_bin;
-      kt_raddr <= 7'd32 + {1'b0, start_bin, 4'd0};
+      kt_raddr <= {3'd2 + {1'b0, start_bin}, 4'd0};
     end else if (issue) begin
-      kt_raddr <= 7'd32 + {1'b0, bin, 4'd0} + {3'd0, fetch_word};
+      kt_raddr <= {3'd2 + {1'b0, bin}, fetch_word};
     end
   end
 
@@ -100,33 +100,75 @@ module fde_orient (
   end
 
   // GRADIENT PRODUCTS
-  logic signed [14:0] product_x;
-  logic signed [14:0] product_y;
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
+  logic [21:0] row_x_sum;
+  logic [21:0] row_x_carry;
+  logic [21:0] row_y_sum;
+  logic [21:0] row_y_carry;
+  logic [21:0] product_x_sum;
+  logic [21:0] product_x_carry;
+  logic [21:0] product_y_sum;
+  logic [21:0] product_y_carry;
+  logic        product_valid;
+  logic        product_first;
+  logic        product_last;
+
+  fde_grad_product u_product_x (
+    .value       (v_value),
+    .coefficient (word[6:0]),
+    .sum         (row_x_sum),
+    .carry       (row_x_carry)
+  );
+
+  fde_grad_product u_product_y (
+    .value       (v_value),
+    .coefficient (word[14:8]),
+    .sum         (row_y_sum),
+    .carry       (row_y_carry)
+  );
 
   always_ff @(posedge clk) begin
-    product_x     <= 15'($signed({1'b0, v_value}) * $signed(word[6:0]));
-    product_y     <= 15'($signed({1'b0, v_value}) * $signed(word[14:8]));
-    product_first <= v_point == 6'd0;
-    product_last  <= v_point == 6'd59;
+    product_x_sum   <= row_x_sum;
+    product_x_carry <= row_x_carry;
+    product_y_sum   <= row_y_sum;
+    product_y_carry <= row_y_carry;
+    product_first   <= v_point == 6'd0;
+    product_last    <= v_point == 6'd59;
   end
 
   // GRADIENT ACCUMULATORS
   logic signed [21:0] gradient_x;
   logic signed [21:0] gradient_y;
   logic               gradient_done;
+  logic [21:0]        base_x;
+  logic [21:0]        base_y;
+  logic [21:0]        next_x_sum;
+  logic [21:0]        next_x_carry;
+  logic [21:0]        next_y_sum;
+  logic [21:0]        next_y_carry;
+
+  assign base_x = product_first ? 22'd0 : gradient_x;
+  assign base_y = product_first ? 22'd0 : gradient_y;
+
+  fde_csa #(.WIDTH(22)) u_csa_x (
+    .first  (base_x),
+    .second (product_x_sum),
+    .third  (product_x_carry),
+    .sum    (next_x_sum),
+    .carry  (next_x_carry)
+  );
+
+  fde_csa #(.WIDTH(22)) u_csa_y (
+    .first  (base_y),
+    .second (product_y_sum),
+    .third  (product_y_carry),
+    .sum    (next_y_sum),
+    .carry  (next_y_carry)
+  );
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      if (product_first) begin
-        gradient_x <= 22'(product_x);
-        gradient_y <= 22'(product_y);
-      end else begin
-        gradient_x <= gradient_x + 22'(product_x);
-        gradient_y <= gradient_y + 22'(product_y);
-      end
+      gradient_x <= next_x_sum + next_x_carry;
+      gradient_y <= next_y_sum + next_y_carry;
     end
   end
 
@@ -195,6 +237,31 @@ module fde_orient (
   logic               second_zero;
   logic               at_least_4;
   logic [31:0]        product_106;
+  logic [31:0]        first_u_wide;
+  logic [31:0]        sum_106;
+  logic [31:0]        carry_106;
+  logic [31:0]        sum_106_final;
+  logic [31:0]        carry_106_final;
+
+  // Multi-operand sums go through explicit carry-save rows, so that synthesis
+  // builds one fast carry-propagate adder and not a chain of full adders.
+  assign first_u_wide = 32'(first_u);
+
+  fde_csa #(.WIDTH(32)) u_csa_106 (
+    .first  (first_u_wide << 6),
+    .second (first_u_wide << 5),
+    .third  (first_u_wide << 3),
+    .sum    (sum_106),
+    .carry  (carry_106)
+  );
+
+  fde_csa #(.WIDTH(32)) u_csa_106_final (
+    .first  (sum_106),
+    .second (carry_106),
+    .third  (first_u_wide << 1),
+    .sum    (sum_106_final),
+    .carry  (carry_106_final)
+  );
 
   always_ff @(posedge clk) begin
     second_quadrant <= first_quadrant;
@@ -203,8 +270,7 @@ module fde_orient (
     second_v_less   <= $signed({4'd0, first_v, 8'd0}) - $signed({3'd0, first_u, 9'd0});
     second_zero     <= first_u == 21'd0;
     at_least_4      <= first_v >= first_u;
-    product_106     <= (32'(first_u) << 6) + (32'(first_u) << 5)
-                     + (32'(first_u) << 3) + (32'(first_u) << 1);
+    product_106     <= sum_106_final + carry_106_final;
   end
 
   logic               third_valid;
@@ -213,8 +279,8 @@ module fde_orient (
   logic               third_zero;
   logic               third_at_least_4;
   logic               odd_half;
-  logic [31:0]        product_low;
-  logic [31:0]        product_high;
+  logic [1:0][31:0]   product_low;    // sum and carry rows
+  logic [1:0][31:0]   product_high;
   logic [31:0]        u_wide;
   logic [31:0]        u_signed_term;
   logic signed [32:0] half_operand;
@@ -224,27 +290,88 @@ module fde_orient (
   assign half_operand  = at_least_4 ? second_v_less : $signed({4'd0, second_v});
 
   // Low side 383 = 256 + 128 - 1 or 51 = 32 + 16 + 2 + 1, high side
-  // 1287 = 1024 + 256 + 8 - 1 or 171 = 128 + 32 + 8 + 2 + 1.
+  // 1287 = 1024 + 256 + 8 - 1 or 171 = 128 + 32 + 8 + 2 + 1. The -u term is ~u
+  // with its +1 placed in the empty bit 0 of the last carry row.
+  logic [31:0] low_sum_first;
+  logic [31:0] low_carry_first;
+  logic [31:0] low_sum;
+  logic [31:0] low_carry;
+  logic [31:0] high_sum_first;
+  logic [31:0] high_carry_first;
+  logic [31:0] high_sum_second;
+  logic [31:0] high_carry_second;
+  logic [31:0] high_sum;
+  logic [31:0] high_carry;
+
+  fde_csa #(.WIDTH(32)) u_csa_low_first (
+    .first  (at_least_4 ? u_wide << 8 : u_wide << 5),
+    .second (at_least_4 ? u_wide << 7 : u_wide << 4),
+    .third  (at_least_4 ? 32'd0 : u_wide << 1),
+    .sum    (low_sum_first),
+    .carry  (low_carry_first)
+  );
+
+  fde_csa #(.WIDTH(32)) u_csa_low (
+    .first  (low_sum_first),
+    .second (low_carry_first),
+    .third  (u_signed_term),
+    .sum    (low_sum),
+    .carry  (low_carry)
+  );
+
+  fde_csa #(.WIDTH(32)) u_csa_high_first (
+    .first  (at_least_4 ? u_wide << 10 : u_wide << 7),
+    .second (at_least_4 ? u_wide << 8 : u_wide << 5),
+    .third  (u_wide << 3),
+    .sum    (high_sum_first),
+    .carry  (high_carry_first)
+  );
+
+  fde_csa #(.WIDTH(32)) u_csa_high_second (
+    .first  (high_sum_first),
+    .second (high_carry_first),
+    .third  (at_least_4 ? 32'd0 : u_wide << 1),
+    .sum    (high_sum_second),
+    .carry  (high_carry_second)
+  );
+
+  fde_csa #(.WIDTH(32)) u_csa_high (
+    .first  (high_sum_second),
+    .second (high_carry_second),
+    .third  (u_signed_term),
+    .sum    (high_sum),
+    .carry  (high_carry)
+  );
+
   always_ff @(posedge clk) begin
     third_quadrant   <= second_quadrant;
     third_v          <= second_v;
     third_zero       <= second_zero;
     third_at_least_4 <= at_least_4;
     odd_half         <= half_operand >= $signed({1'b0, product_106});
-    product_low      <= (at_least_4 ? u_wide << 8 : u_wide << 5)
-                      + (at_least_4 ? u_wide << 7 : u_wide << 4)
-                      + (at_least_4 ? 32'd0 : u_wide << 1)
-                      + u_signed_term + 32'(at_least_4);
-    product_high     <= (at_least_4 ? u_wide << 10 : u_wide << 7)
-                      + (at_least_4 ? u_wide << 8 : u_wide << 5)
-                      + (u_wide << 3)
-                      + (at_least_4 ? 32'd0 : u_wide << 1)
-                      + u_signed_term + 32'(at_least_4);
+    product_low      <= {low_carry | 32'(at_least_4), low_sum};
+    product_high     <= {high_carry | 32'(at_least_4), high_sum};
   end
 
-  logic odd_step;
+  // The last product stays in carry-save form. With P = sum + carry modulo 2^32,
+  // P - 256v - 1 fits in 32 signed bits, and its sign bit is set exactly when
+  // 256v >= P.
+  logic [1:0][31:0] last_product;
+  logic [31:0]      compare_sum;
+  logic [31:0]      compare_carry;
+  logic             odd_step;
 
-  assign odd_step    = 32'(third_v) >= (odd_half ? product_high : product_low);
+  assign last_product = odd_half ? product_high : product_low;
+
+  fde_csa #(.WIDTH(32)) u_csa_compare (
+    .first  (last_product[0]),
+    .second (last_product[1]),
+    .third  (~32'(third_v)),
+    .sum    (compare_sum),
+    .carry  (compare_carry)
+  );
+
+  assign odd_step = 1'((compare_sum + compare_carry) >> 31);
   assign angle_valid = third_valid;
   assign angle       = third_zero ? 5'd0
                                   : {third_quadrant, third_at_least_4, odd_half, odd_step};

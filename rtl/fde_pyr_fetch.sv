@@ -88,7 +88,7 @@ module fde_pyr_fetch (
   logic [47:0]                head_kp;
 
   // The free entry at the write pointer follows the next-patch register, so
-  // pyr_req_ready only has to advance the pointer.
+  // starting a patch only has to advance the pointer.
   always_ff @(posedge clk) begin
     if (tag_count != 3'(TAG_DEPTH)) begin
       tag[tag_write_ptr] <= {next_lane, next_slot, next_kp};
@@ -114,78 +114,83 @@ module fde_pyr_fetch (
   assign {head_lane, head_slot, head_kp} = tag[tag_read_ptr];
 
   // ROW REQUESTS
-  logic        req_active;
-  logic        req_valid;
-  logic [4:0]  req_count;
-  logic [2:0]  req_level;
-  logic [12:0] req_row;
-  logic [12:0] req_x;
-  logic [6:0]  outstanding;
-  logic        req_accept;
-  logic        req_last;
+  logic        gen_active;
+  logic [4:0]  gen_count;
+  logic [2:0]  gen_level;
+  logic [12:0] gen_row;
+  logic [12:0] gen_x;
+  logic        gen_last;
+  logic        push;
+  logic        tail_valid;
+  logic [6:0]  outstanding;        // pushed requests whose rows are not yet registered
   logic [6:0]  outstanding_left;
-  logic        room_after_accept;
-  logic        room_without_accept;
-  logic        start_if_accept;
-  logic        start_if_idle;
-  logic        can_issue;
   logic        rsp_accept;
 
-  assign req_accept = req_valid && pyr_req_ready;
-  assign req_last   = req_count == 5'd31;
-
-  // The bound is checked against rows not yet seen at the response register,
-  // one cycle behind the port, so the count never falls below the true one.
-  assign outstanding_left    = outstanding - {6'd0, rsp_accept};
-  assign room_after_accept   = outstanding_left < 7'(OUTSTANDING_MAX - 1);
-  assign room_without_accept = outstanding_left < 7'(OUTSTANDING_MAX);
-
-  // pyr_req_ready comes late, so both outcomes of the handshake are prepared
-  // from registers and the port only selects between them.
-  assign start_if_accept = next_valid && drop_done && room_after_accept
-                        && (tag_count != 3'(TAG_DEPTH)) && req_last;
-  assign start_if_idle   = next_valid && drop_done && room_without_accept
-                        && (tag_count != 3'(TAG_DEPTH)) && !req_active;
-  assign start_patch     = req_accept ? start_if_accept : start_if_idle;
-  assign can_issue       = req_accept ? room_after_accept : room_without_accept;
+  // A request counts against the bound of 64 from the cycle it is pushed,
+  // and stops counting a cycle after its row is seen at the port, so the
+  // count never falls below the rows that the store really owes.
+  assign outstanding_left = outstanding - {6'd0, rsp_accept};
+  assign gen_last         = gen_count == 5'd31;
+  assign push             = gen_active && !tail_valid && outstanding_left < 7'(OUTSTANDING_MAX);
+  assign start_patch      = next_valid && drop_done && (tag_count != 3'(TAG_DEPTH))
+                         && (!gen_active || (push && gen_last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_active <= 1'b0;
-      req_valid  <= 1'b0;
-    end else if (start_patch) begin
-      req_active <= 1'b1;
-      req_valid  <= 1'b1;
-    end else if (req_accept) begin
-      req_active <= !req_last;
-      req_valid  <= !req_last && can_issue;
-    end else if (req_active && !req_valid) begin
-      req_valid <= can_issue;
+      gen_active  <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      if (start_patch) begin
+        gen_active <= 1'b1;
+      end else if (push && gen_last) begin
+        gen_active <= 1'b0;
+      end
+      outstanding <= outstanding_left + {6'd0, push};
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_patch) begin
-      req_count <= '0;
-      req_level <= next_kp[28:26];
-      req_row   <= next_kp[25:13];
-      req_x     <= next_kp[12:0];
-    end else if (req_accept) begin
-      req_count <= req_count + 5'd1;
-      req_row   <= req_row + 13'd1;
+      gen_count <= '0;
+      gen_level <= next_kp[28:26];
+      gen_row   <= next_kp[25:13];
+      gen_x     <= next_kp[12:0];
+    end else if (push) begin
+      gen_count <= gen_count + 5'd1;
+      gen_row   <= gen_row + 13'd1;
+    end
+  end
+
+  // REQUEST BUFFER
+  // Two requests are held ahead of the port, so pyr_req_ready only selects
+  // whether the port register holds or takes the next one.
+  logic [28:0] tail_addr;
+  logic [28:0] push_addr;
+  logic        pop;
+
+  assign push_addr = {gen_level, gen_row, gen_x};
+  assign pop       = pyr_req_valid && pyr_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pyr_req_valid <= 1'b0;
+      tail_valid    <= 1'b0;
+    end else if (pop || !pyr_req_valid) begin
+      pyr_req_valid <= tail_valid || push;
+      tail_valid    <= 1'b0;
+    end else begin
+      tail_valid <= tail_valid || push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding_left + {6'd0, req_accept};
+    if (pop || !pyr_req_valid) begin
+      pyr_req_addr <= tail_valid ? tail_addr : push_addr;
+    end
+    if (push) begin
+      tail_addr <= push_addr;
     end
   end
-
-  assign pyr_req_valid = req_valid;
-  assign pyr_req_addr  = {req_level, req_row, req_x};
 
   // RESPONSE INPUT REGISTER
   logic         rsp_valid_in;
