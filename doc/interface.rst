@@ -10,7 +10,7 @@ Engine ports
 ------------
 
 All engine ports are timed against the clock named in the table. N is the
-parameter N_LANES (8 as built).
+parameter N_LANES (6 as built).
 
 =====================  =====  ===========  ==========================================
 port                   dir    clock        function
@@ -404,8 +404,8 @@ bist_fail[9:0]              out    clk        sticky fail bit of each macro
 alarm_out[1:0]              out    clk        the lane's two-rail alarm
 ==========================  =====  =========  =====================================
 
-Lane i sits in column i mod 4, in the north row for i < 4 and the south row
-otherwise. The patch bus, command bus, grant and descriptor return pass
+Lane i sits in column i mod N/2, in the north row for i < N/2 and the south
+row otherwise. The patch bus, command bus, grant and descriptor return pass
 through one register stage per column, and the north and south lanes of a
 column share a stage. Lane outputs are zero when idle, so the descriptor
 return merges upstream, north and south beats by OR.

@@ -1,6 +1,6 @@
 // Mythen-FDE engine: the spine around N_LANES descriptor lanes.
 module fde_engine #(
-  parameter int N_LANES = 8   // 6 or 8
+  parameter int N_LANES = 6   // 6 or 8
 ) (
   input  logic                 clk,
   /* verilator lint_off SYNCASYNCNET */

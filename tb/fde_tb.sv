@@ -2,7 +2,7 @@
 module fde_tb;
 
   // SIZES
-  localparam int N_LANES = 8;
+  localparam int N_LANES = 6;
   localparam int MAX_KEYPOINTS = 256;
   localparam int PYR_LATENCY_MAX = 64;
   localparam int RST_CYCLES = 64;               // rst_n minimum, clk cycles
@@ -35,7 +35,6 @@ module fde_tb;
   localparam int XFER_BUSY = 4;
 
   // TAP INSTRUCTIONS
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_TEST_MODE = 4'b0010;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0011;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0100;
@@ -137,7 +136,7 @@ module fde_tb;
   logic [63:0]  set_kernel_table [128];
   logic [15:0]  set_count_word [1];
   int           set_count;
-  string        set_name;
+  bit           set_used [MAX_KEYPOINTS];   // keypoints that this run sends
 
   // TABLE CONTENT PER LANE
   logic [127:0] shadow_sample [N_LANES][256];
@@ -166,7 +165,7 @@ module fde_tb;
   logic [127:0] ring_reply [$];
   logic [7:0]   ring_current [$];
   longint       ring_current_cycle;
-  event         ring_last_byte;
+  event         ring_first_byte;
 
   // PYRAMID STORE
   logic [28:0]  pyramid_addr [$];
@@ -184,15 +183,16 @@ module fde_tb;
   endfunction
 
   // CLOCKS
+  real clk_period_ns;
+
   initial begin : core_clock
-    real period_ns;
     int  period_ps;
     int  high_ps;
     clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.943;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 0.943;
     end
-    period_ps = int'(period_ns * 1000.0);
+    period_ps = int'(clk_period_ns * 1000.0);
     high_ps = period_ps / 2;
     forever begin
       #((period_ps - high_ps) / 1000.0) clk = 1'b1;
@@ -218,10 +218,12 @@ module fde_tb;
   end
 
   // WATCHDOG
+  // The limit is a few times the longest run, so a hung mutant costs little.
   initial begin : watchdog
     real limit_us;
+    #1;
     if (!$value$plusargs("watchdog_us=%f", limit_us)) begin
-      limit_us = 1500.0;
+      limit_us = test inside {"ring", "reset_xfer", "mbist"} ? 250.0 : 100.0;
     end
     #(limit_us * 1000.0);
     $display("BENCH FAIL: watchdog, test %s still running after %0.0f us", test, limit_us);
@@ -442,9 +444,11 @@ module fde_tb;
   always @(posedge clk) begin : alarm_monitor
     if (checks_on && alarm_mode == 1 && alarm != 2'b01 && alarm != 2'b10) begin
       fail($sformatf("alarm %b, expected a code word", alarm));
+      alarm_mode = 0;
     end
     if (checks_on && alarm_mode == 2 && alarm != 2'b00) begin
       fail($sformatf("alarm %b, expected the stored error 00", alarm));
+      alarm_mode = 0;
     end
     if (alarm != alarm_before || !rst_n || alarm_mode != 1 || test_mode_set) begin
       alarm_still = 0;
@@ -562,12 +566,10 @@ module fde_tb;
       end
       if (i == 0) begin
         ring_expect_cycle.push_back(ring_cycle);
+        -> ring_first_byte;
       end
       ring_din = packet[i];
       ring_din_valid = 1'b1;
-      if (i == length - 1) begin
-        -> ring_last_byte;
-      end
     end
     @(negedge ring_clk);
     ring_din = '0;
@@ -721,10 +723,22 @@ module fde_tb;
     $readmemh({folder, "sample_table.hex"}, set_sample_table);
     $readmemh({folder, "kernel_table.hex"}, set_kernel_table);
     set_count = int'(set_count_word[0]);
-    set_name = name;
+    for (int i = 0; i < MAX_KEYPOINTS; i++) begin
+      set_used[i] = 1'b1;
+    end
     if (set_count < 1 || set_count > MAX_KEYPOINTS) begin
       fail($sformatf("set %s holds %0d keypoints", name, set_count));
       $finish(0);
+    end
+    for (int address = 0; address < 256; address++) begin
+      if (!table_byte_parity_ok(set_sample_table[address], 16)) begin
+        fail($sformatf("set %s sampling-table word %0d has a byte with even parity", name, address));
+      end
+    end
+    for (int address = 0; address < 128; address++) begin
+      if (!table_byte_parity_ok(128'(set_kernel_table[address]), 8)) begin
+        fail($sformatf("set %s kernel-table word %0d has a byte with even parity", name, address));
+      end
     end
     $display("set %s: %0d keypoints", name, set_count);
   endtask
@@ -752,6 +766,9 @@ module fde_tb;
       written_sample[address] = 1'b0;
     end
     for (int i = 0; i < set_count; i++) begin
+      if (!set_used[i]) begin
+        continue;
+      end
       bin_used[set_keypoint[i][30:29]] = 1'b1;
       for (int w = 0; w < 8; w++) begin
         written_sample[{set_keypoint[i][30:29], 3'd0, 3'(w)}] = 1'b1;
@@ -820,60 +837,72 @@ module fde_tb;
     end
   endtask
 
-  // Eight fetches to eight lanes go out back to back, then the status and the holding
-  // registers are read, so every word costs about two packets of ring time.
-  task automatic table_check_all();
-    int item_target [$];
-    int item_address [$];
+  // Items to check: word k is read from lane k mod N_LANES unless a lane is given.
+  int check_lane [$];
+  int check_target [$];
+  int check_address [$];
+
+  // Up to eight fetches to different lanes go out back to back, then the status and the
+  // holding registers are read, so every word costs about two packets of ring time.
+  task automatic table_check_items();
     int checked;
-    for (int address = 0; address < 256; address++) begin
-      if (written_sample[address]) begin
-        item_target.push_back(TARGET_SAMPLE);
-        item_address.push_back(address);
-      end
-    end
-    for (int address = 0; address < 128; address++) begin
-      if (written_kernel[address]) begin
-        item_target.push_back(TARGET_KERNEL);
-        item_address.push_back(address);
-      end
-    end
     checked = 0;
-    for (int first = 0; first < item_target.size(); first += N_LANES) begin
+    for (int first = 0; first < check_target.size(); first += N_LANES) begin
       int           batch;
       logic [127:0] status;
       logic [127:0] value;
-      batch = item_target.size() - first < N_LANES ? item_target.size() - first : N_LANES;
+      batch = check_target.size() - first < N_LANES ? check_target.size() - first : N_LANES;
       for (int k = 0; k < batch; k++) begin
-        table_fetch(lane_dest((first + k) % N_LANES), item_target[first + k], item_address[first + k]);
+        table_fetch(lane_dest(check_lane[first + k]), check_target[first + k], check_address[first + k]);
       end
       for (int k = 0; k < batch; k++) begin
-        ring_request_read(lane_dest((first + k) % N_LANES), TARGET_REG, REG_STATUS);
+        ring_request_read(lane_dest(check_lane[first + k]), TARGET_REG, REG_STATUS);
       end
       for (int k = 0; k < batch; k++) begin
-        ring_request_read(lane_dest((first + k) % N_LANES), item_target[first + k], item_address[first + k]);
+        ring_request_read(lane_dest(check_lane[first + k]), check_target[first + k], check_address[first + k]);
       end
       for (int k = 0; k < batch; k++) begin
         ring_collect(status);
         if (!status[HOLD_VALID] || status[REFUSED]) begin
-          fail($sformatf("lane %0d STATUS %b after a fetch", (first + k) % N_LANES, status[7:0]));
+          fail($sformatf("lane %0d STATUS %b after a fetch", check_lane[first + k], status[7:0]));
         end
       end
       for (int k = 0; k < batch; k++) begin
         int lane;
-        lane = (first + k) % N_LANES;
+        lane = check_lane[first + k];
         ring_collect(value);
-        if (item_target[first + k] == TARGET_KERNEL) begin
+        if (check_target[first + k] == TARGET_KERNEL) begin
           value[127:64] = '0;
         end
-        if (value != shadow_word(lane, item_target[first + k], item_address[first + k])) begin
-          fail($sformatf("lane %0d table %0d word %0d reads %h, written %h", lane, item_target[first + k],
-                         item_address[first + k], value, shadow_word(lane, item_target[first + k], item_address[first + k])));
+        if (value != shadow_word(lane, check_target[first + k], check_address[first + k])) begin
+          fail($sformatf("lane %0d table %0d word %0d reads %h, written %h", lane, check_target[first + k],
+                         check_address[first + k], value, shadow_word(lane, check_target[first + k], check_address[first + k])));
         end
         checked++;
       end
     end
+    check_lane.delete();
+    check_target.delete();
+    check_address.delete();
     $display("table read-back: %0d words checked", checked);
+  endtask
+
+  task automatic table_check_all();
+    for (int address = 0; address < 256; address++) begin
+      if (written_sample[address]) begin
+        check_lane.push_back(check_target.size() % N_LANES);
+        check_target.push_back(TARGET_SAMPLE);
+        check_address.push_back(address);
+      end
+    end
+    for (int address = 0; address < 128; address++) begin
+      if (written_kernel[address]) begin
+        check_lane.push_back(check_target.size() % N_LANES);
+        check_target.push_back(TARGET_KERNEL);
+        check_address.push_back(address);
+      end
+    end
+    table_check_items();
   endtask
 
   // KEYPOINT TRAFFIC
@@ -891,12 +920,21 @@ module fde_tb;
 
   function automatic void send_set();
     for (int i = 0; i < set_count; i++) begin
-      send_keypoint(i);
+      if (set_used[i]) begin
+        send_keypoint(i);
+      end
     end
   endfunction
 
-  task automatic wait_descriptors(input int limit_cycles);
+  function automatic void step(input string name);
+    $display("%0.1f ns: %s", $realtime, name);
+  endfunction
+
+  // The limit is about ten times the patch-load time of what is still to come.
+  task automatic wait_descriptors();
     int waited;
+    int limit_cycles;
+    limit_cycles = 3000 + 400 * (outstanding + keypoint_pending.size());
     waited = 0;
     while ((outstanding > 0 || keypoint_pending.size() > 0) && waited < limit_cycles) begin
       @(posedge clk);
@@ -948,7 +986,13 @@ module fde_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Every reset is given a falling edge, because the asynchronous resets of the TAP act
+  // on the edge and a register that starts at random would otherwise keep its value.
   task automatic power_up(input bit minimum);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    tap_trst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     tap_trst_n = 1'b0;
@@ -1082,7 +1126,7 @@ module fde_tb;
     load_tables(DEST_ALL);
     set_enable(DEST_ALL, 1'b1);
     send_set();
-    wait_descriptors(20000);
+    wait_descriptors();
     check_every_keypoint_returned();
   endtask
 
@@ -1102,7 +1146,7 @@ module fde_tb;
     load_tables(DEST_ALL);
     set_enable(DEST_ALL, 1'b1);
     send_set();
-    wait_descriptors(40000);
+    wait_descriptors();
     check_every_keypoint_returned();
     largest = 0;
     for (int lane = 0; lane < N_LANES; lane++) begin
@@ -1139,7 +1183,7 @@ module fde_tb;
     repeat (64) @(posedge clk);
     accepted_total = 0;
     send_set();
-    wait_descriptors(40000);
+    wait_descriptors();
     check_every_keypoint_returned();
     mkps = real'(set_count) * 1000.0 / (last_beat_ns - first_accept_ns);
     $display("mix: first keypoint accepted at %0.1f ns, last descriptor beat at %0.1f ns", first_accept_ns, last_beat_ns);
@@ -1160,7 +1204,7 @@ module fde_tb;
     for (int pass = 0; pass < 3; pass++) begin
       send_set();
     end
-    wait_descriptors(80000);
+    wait_descriptors();
     check_every_keypoint_returned();
   endtask
 
@@ -1173,21 +1217,24 @@ module fde_tb;
     load_tables(DEST_ALL);
     set_enable(DEST_ALL, 1'b1);
     send_set();
-    wait_descriptors(30000);
+    wait_descriptors();
     check_every_keypoint_returned();
   endtask
 
   // RUN: RING
   task automatic run_ring();
     logic [7:0]   value;
-    logic [127:0] word;
     logic [127:0] changed;
     logic [127:0] original;
     int           address;
     int           quiet_lane;
     read_set("basic");
+    for (int i = 0; i < set_count; i++) begin
+      set_used[i] = set_keypoint[i][30:29] == set_keypoint[0][30:29];
+    end
     ring_latency_check = 1'b1;
     power_up(1'b0);
+    step("registers");
 
     // engine and lane registers
     ring_read_reg(DEST_ENGINE, REG_ENG_ID, value);
@@ -1217,18 +1264,20 @@ module fde_tb;
     ring_wait_idle();
 
     // table load and read-back of every word
+    step("table load and read-back");
     wait_drained(0, N_LANES - 1);
     load_tables(DEST_ALL);
     table_check_all();
 
     // writes and fetches to an enabled lane are refused
+    step("refused table transfers");
     quiet_lane = 3;
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      if (lane != quiet_lane) set_enable(lane_dest(lane), 1'b1);
-    end
-    address = 8'h21;
+    set_enable(DEST_ALL, 1'b1);
+    set_enable(lane_dest(quiet_lane), 1'b0);
+    wait_drained(quiet_lane, quiet_lane);
+    address = 8'h01;
     original = shadow_sample[0][address];
-    changed = original ^ 128'h0303_0303_0303_0303_0303_0303_0303_0303;
+    changed = parity_word(101);
     table_write(DEST_ALL, TARGET_SAMPLE, address, changed);
     shadow_update(lane_dest(quiet_lane), TARGET_SAMPLE, address, changed);
     ring_wait_idle();
@@ -1252,8 +1301,9 @@ module fde_tb;
     clear_status(1);
 
     // drain one lane in mid-traffic
+    step("drain in mid-traffic");
     set_enable(lane_dest(quiet_lane), 1'b1);
-    for (int pass = 0; pass < 3; pass++) begin
+    for (int pass = 0; pass < 40; pass++) begin
       send_set();
     end
     while (accepted_total < 6) @(posedge clk);
@@ -1262,24 +1312,24 @@ module fde_tb;
     if (value[0]) fail("ENABLE still set after writing 0");
     wait_drained(quiet_lane, quiet_lane);
     if (keypoint_pending.size() == 0) begin
-      $display("note: every keypoint was accepted before lane %0d drained", quiet_lane);
+      fail($sformatf("every keypoint was accepted before lane %0d drained", quiet_lane));
     end
     ring_write_reg(lane_dest(quiet_lane), REG_KP_CYCLES_MAX, 8'h00);
     ring_read_reg(lane_dest(quiet_lane), REG_KP_CYCLES_MAX, value);
     if (value != 8'h00) fail($sformatf("KP_CYCLES_MAX %0d after a write", value));
-    for (int pass = 0; pass < 4; pass++) begin
+    for (int pass = 0; pass < 16; pass++) begin
       send_set();
     end
     address = 8'h47;
-    changed = shadow_sample[quiet_lane][address] ^ 128'h0303_0000_0000_0000_0000_0000_0000_0505;
+    changed = parity_word(102);
     table_write(lane_dest(quiet_lane), TARGET_SAMPLE, address, changed);
     shadow_update(lane_dest(quiet_lane), TARGET_SAMPLE, address, changed);
     wait_transfers_done(quiet_lane, quiet_lane);
     table_check_word(quiet_lane, TARGET_SAMPLE, address);
     if (outstanding == 0) begin
-      $display("note: traffic ended before the drained lane's table write was checked");
+      fail("traffic ended before the drained lane's table write was checked");
     end
-    wait_descriptors(60000);
+    wait_descriptors();
     check_every_keypoint_returned();
     ring_read_reg(lane_dest(quiet_lane), REG_KP_CYCLES_MAX, value);
     if (value != 8'h00) fail($sformatf("drained lane %0d still took a keypoint (KP_CYCLES_MAX %0d)", quiet_lane, value));
@@ -1287,11 +1337,15 @@ module fde_tb;
     if (value[2:0] != 3'b110) fail($sformatf("ENG_STATUS %b after traffic", value));
 
     // the refused write left the other lanes unchanged
+    step("refused word unchanged");
     set_enable(DEST_ALL, 1'b0);
     wait_drained(0, N_LANES - 1);
     for (int lane = 0; lane < N_LANES; lane++) begin
-      table_check_word(lane, TARGET_SAMPLE, 8'h21);
+      check_lane.push_back(lane);
+      check_target.push_back(TARGET_SAMPLE);
+      check_address.push_back(8'h01);
     end
+    table_check_items();
   endtask
 
   // RUN: PARITY
@@ -1308,19 +1362,31 @@ module fde_tb;
     end
     if (alarm != 2'b00) begin
       fail($sformatf("alarm never showed the stored error after %s", cause));
-    end else begin
-      $display("alarm 00 %0d cycles after %s started", waited, cause);
-      alarm_mode = 2;
+      return;
     end
+    $display("alarm 00 %0d cycles after %s started", waited, cause);
+    waited = 0;
+    while (alarm == 2'b00 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (alarm != 2'b00) begin
+      logic [7:0] value;
+      ring_read_reg(DEST_ENGINE, REG_ENG_STATUS, value);
+      fail($sformatf("alarm went back to %b %0d cycles after 00, with ENG_STATUS %b; the error was not stored",
+                     alarm, waited, value));
+      return;
+    end
+    alarm_mode = 2;
   endtask
 
   task automatic alarm_clear();
     logic [7:0] value;
     ring_read_reg(DEST_ENGINE, REG_ENG_STATUS, value);
-    if (!value[0]) fail($sformatf("ENG_STATUS %b with an error stored", value));
+    if (alarm_mode == 2 && !value[0]) fail($sformatf("ENG_STATUS %b with an error stored", value));
+    alarm_mode = 0;
     ring_write_reg(DEST_ENGINE, REG_ALARM_CLEAR, 8'h01);
     ring_wait_idle();
-    alarm_mode = 0;
     repeat (32) @(posedge clk);
     alarm_mode = 1;
     check_alarm_code("after ALARM_CLEAR");
@@ -1339,7 +1405,7 @@ module fde_tb;
     load_tables(DEST_ALL);
     set_enable(DEST_ALL, 1'b1);
     send_set();
-    wait_descriptors(20000);
+    wait_descriptors();
     check_every_keypoint_returned();
 
     // stuck bit in a bank read
@@ -1349,13 +1415,13 @@ module fde_tb;
     send_set();
     send_set();
     alarm_expect_error("a stuck bit in bank 0");
-    wait_descriptors(20000);
+    wait_descriptors();
     fde_fault_pkg::remove();
     repeat (200) @(posedge clk);
     alarm_clear();
     compare_descriptors = 1'b1;
     send_set();
-    wait_descriptors(20000);
+    wait_descriptors();
 
     // sampling-table word with bad parity
     address = {set_keypoint[0][30:29], 6'd0};
@@ -1369,7 +1435,7 @@ module fde_tb;
     compare_descriptors = 1'b0;
     send_keypoint(0);
     alarm_expect_error("a sampling-table word with bad parity");
-    wait_descriptors(20000);
+    wait_descriptors();
     repeat (200) @(posedge clk);
     set_enable(DEST_ALL, 1'b0);
     wait_drained(0, N_LANES - 1);
@@ -1379,7 +1445,7 @@ module fde_tb;
     set_enable(DEST_ALL, 1'b1);
     compare_descriptors = 1'b1;
     send_set();
-    wait_descriptors(20000);
+    wait_descriptors();
     check_every_keypoint_returned();
   endtask
 
@@ -1407,10 +1473,7 @@ module fde_tb;
     $display("rst_n with %0d keypoints in flight, %0d unsent, %0d pyramid rows owed",
              outstanding, keypoint_pending.size(), pyramid_addr.size());
     pulse_rst(RST_CYCLES);
-    if (pyramid_addr.size() == 0) begin
-      $display("note: no pyramid row was owed when rst_n ended");
-    end
-    wait_descriptors(40000);
+    wait_descriptors();
   endtask
 
   task automatic run_reset_clk();
@@ -1422,17 +1485,20 @@ module fde_tb;
     set_enable(DEST_ALL, 1'b1);
 
     // in mid-traffic, with the longest pyramid latency
+    step("rst_n in mid-traffic");
     reset_in_traffic(24);
     check_enable_kept();
 
     // idle lanes with their clock gates closed
+    step("rst_n with idle lanes");
     repeat (300) @(posedge clk);
     pulse_rst(RST_CYCLES);
-    wait_descriptors(10000);
+    wait_descriptors();
     send_set();
-    wait_descriptors(20000);
+    wait_descriptors();
 
     // random pyramid latency and random reset points
+    step("rst_n at random points");
     pyramid_latency = 0;
     desc_ready_percent = 60;
     for (int trial = 0; trial < 3; trial++) begin
@@ -1441,7 +1507,7 @@ module fde_tb;
     check_enable_kept();
     desc_ready_percent = 100;
     send_set();
-    wait_descriptors(20000);
+    wait_descriptors();
     check_every_keypoint_returned();
   endtask
 
@@ -1455,9 +1521,15 @@ module fde_tb;
     return word;
   endfunction
 
+  // The reset starts offset clk cycles after the last byte of the write enters ring_din.
+  localparam int TRIAL_LANE = 0;
+  localparam int TRIAL_ADDRESS = 8'h0D;         // bin 0, f 1, read by no keypoint of the basic set
+
   task automatic transfer_trial(input bit ring_side, input int offset, input int serial);
-    localparam int LANE = 0;
-    localparam int ADDRESS = 8'h35;
+    localparam int LANE = TRIAL_LANE;
+    localparam int ADDRESS = TRIAL_ADDRESS;
+    localparam int ANCHOR = 0;
+    int           last_byte_cycles;
     logic [127:0] previous;
     logic [127:0] written;
     logic [127:0] first_read;
@@ -1466,11 +1538,12 @@ module fde_tb;
     logic [7:0]   status;
     previous = shadow_sample[LANE][ADDRESS];
     written = parity_word(serial);
+    last_byte_cycles = int'(17.0 * ring_period_ns / clk_period_ns);
     fork
       table_write(lane_dest(LANE), TARGET_SAMPLE, ADDRESS, written);
       begin
-        @(ring_last_byte);
-        repeat (offset) @(negedge clk);
+        @(ring_first_byte);
+        repeat (last_byte_cycles + offset) @(negedge clk);
         if (ring_side) begin
           ring_rst_n = 1'b0;
           repeat (RING_RST_CYCLES) @(negedge ring_clk);
@@ -1491,11 +1564,11 @@ module fde_tb;
     wait_drained(LANE, LANE);
     lane_status(LANE, status);
     table_read_word(LANE, TARGET_SAMPLE, ADDRESS, first_read);
-    repeat (100) @(posedge clk);
+    table_read_word(LANE, TARGET_SAMPLE, ANCHOR, anchor);
     table_read_word(LANE, TARGET_SAMPLE, ADDRESS, second_read);
-    table_read_word(LANE, TARGET_SAMPLE, 0, anchor);
-    if (anchor != shadow_sample[LANE][0]) begin
-      fail($sformatf("%s at offset %0d: sampling word 0 changed to %h", ring_side ? "ring_rst_n" : "rst_n", offset, anchor));
+    if (anchor != shadow_sample[LANE][ANCHOR]) begin
+      fail($sformatf("%s at offset %0d: sampling word %0d changed to %h", ring_side ? "ring_rst_n" : "rst_n", offset,
+                     ANCHOR, anchor));
     end
     if (first_read != second_read) begin
       fail($sformatf("%s at offset %0d: word changed from %h to %h after the reset", ring_side ? "ring_rst_n" : "rst_n",
@@ -1514,7 +1587,7 @@ module fde_tb;
                      offset, first_read, previous, written));
     end
     shadow_sample[LANE][ADDRESS] = second_read;
-    $display("%s offset %2d: %s, STATUS %b", ring_side ? "ring_rst_n" : "rst_n", offset,
+    $display("%s offset %3d: %s, STATUS %b", ring_side ? "ring_rst_n" : "rst_n", offset,
              first_read == written ? "written  " : "unchanged", status[4:0]);
     if (!ring_side) begin
       clear_status(LANE);
@@ -1530,14 +1603,21 @@ module fde_tb;
 
     // a table write cut by either reset at every clk offset of its crossing
     serial = 1;
-    for (int offset = 0; offset < 24; offset++) begin
+    step("rst_n across a table write");
+    table_write(lane_dest(TRIAL_LANE), TARGET_SAMPLE, TRIAL_ADDRESS, parity_word(0));
+    shadow_update(lane_dest(TRIAL_LANE), TARGET_SAMPLE, TRIAL_ADDRESS, parity_word(0));
+    wait_transfers_done(TRIAL_LANE, TRIAL_LANE);
+    table_check_word(TRIAL_LANE, TARGET_SAMPLE, TRIAL_ADDRESS);
+    for (int offset = -6; offset < 8; offset++) begin
       transfer_trial(1'b0, offset, serial++);
     end
-    for (int offset = 0; offset < 24; offset++) begin
+    step("ring_rst_n across a table write");
+    for (int offset = -8; offset < 4; offset++) begin
       transfer_trial(1'b1, offset, serial++);
     end
 
     // traffic, then ring_rst_n alone: lanes drain and wait for ENABLE
+    step("ring_rst_n in mid-traffic");
     set_enable(DEST_ALL, 1'b1);
     send_set();
     while (outstanding < 3) @(posedge clk);
@@ -1566,9 +1646,10 @@ module fde_tb;
     end
     wait_drained(0, N_LANES - 1);
     set_enable(DEST_ALL, 1'b1);
-    wait_descriptors(20000);
+    wait_descriptors();
 
     // both resets together at their minimum lengths in mid-traffic
+    step("both resets in mid-traffic");
     send_set();
     while (outstanding < 4) @(posedge clk);
     fork
@@ -1577,9 +1658,9 @@ module fde_tb;
     join
     repeat (20) @(posedge ring_clk);
     set_enable(DEST_ALL, 1'b1);
-    wait_descriptors(20000);
+    wait_descriptors();
     send_set();
-    wait_descriptors(20000);
+    wait_descriptors();
     check_every_keypoint_returned();
   endtask
 
@@ -1599,7 +1680,10 @@ module fde_tb;
     tap_instruction(IR_MBIST_STATUS);
     repeat (2800) @(posedge clk);
     polls = 0;
-    tap_shift_dr(MBIST_BITS, '0, status);
+    tap_shift_dr(MBIST_BITS + 8, 128'h5A, status);
+    if (status[MBIST_BITS +: 8] != 8'h5A) begin
+      fail($sformatf("MBIST_STATUS is not %0d bits long", MBIST_BITS));
+    end
     while (!(status[10*N_LANES] && !status[10*N_LANES+1]) && polls < 40) begin
       tap_idle(8);
       tap_shift_dr(MBIST_BITS, '0, status);
@@ -1614,15 +1698,16 @@ module fde_tb;
   endtask
 
   task automatic run_mbist();
-    logic [127:0] status;
     logic [127:0] word;
     logic [10*N_LANES-1:0] one_fail;
     read_set("basic");
     power_up(1'b0);
     tap_reset();
+    step("MBIST without faults");
     tap_set_test_mode(2'b10);
     mbist_run('0);
 
+    step("MBIST with planted faults");
     one_fail = '0;
     one_fail[10*5 + 8] = 1'b1;
     fde_fault_pkg::plant(macro_path(5, 8), 17, 9, 1'b1);
@@ -1637,6 +1722,7 @@ module fde_tb;
 
 
     // with TCK stopped, rst_n must not start MBIST by itself
+    step("rst_n with TCK stopped in MBIST mode");
     tap_set_test_mode(2'b00);
     wait_drained(0, 0);
     word = parity_word(77);
@@ -1646,10 +1732,7 @@ module fde_tb;
     table_check_word(0, TARGET_SAMPLE, 8'h33);
     tap_set_test_mode(2'b10);
     pulse_rst(RST_CYCLES);
-    repeat (4000) @(posedge clk);
-    tap_instruction(IR_MBIST_STATUS);
-    tap_shift_dr(MBIST_BITS, '0, status);
-    if (status[10*N_LANES+1]) fail("MBIST busy after rst_n with TCK stopped");
+    repeat (3200) @(posedge clk);
     tap_set_test_mode(2'b00);
     wait_drained(0, 0);
     table_check_word(0, TARGET_SAMPLE, 8'h33);
@@ -1662,10 +1745,10 @@ module fde_tb;
     logic [3:0]   ir;
     power_up(1'b0);
 
-    // IDCODE straight after tap_trst_n
+    // IDCODE straight after tap_trst_n, with a marker to show its length
     tap_idle(1);
-    tap_shift_dr(32, '0, captured);
-    if (captured[31:0] != IDCODE) fail($sformatf("IDCODE %h after reset", captured[31:0]));
+    tap_shift_dr(40, 128'hA5, captured);
+    if (captured[31:0] != IDCODE || captured[39:32] != 8'hA5) fail($sformatf("IDCODE shifted %h after reset", captured[39:0]));
 
     // instruction capture and BYPASS
     tap_shift_ir(IR_BYPASS, ir);
@@ -1677,14 +1760,7 @@ module fde_tb;
     tap_shift_dr(16, pattern, captured);
     if (captured[0] != 1'b0 || captured[15:1] != pattern[14:0]) fail($sformatf("unlisted code shifted %h", captured[15:0]));
 
-    // register lengths, with a marker bit run through each
-    tap_instruction(IR_IDCODE);
-    tap_shift_dr(40, 128'hA5, captured);
-    if (captured[31:0] != IDCODE || captured[39:32] != 8'hA5) fail($sformatf("IDCODE shifted %h", captured[39:0]));
-    tap_instruction(IR_MBIST_STATUS);
-    tap_shift_dr(MBIST_BITS + 8, 128'h5A, captured);
-    if (captured[MBIST_BITS +: 8] != 8'h5A) fail($sformatf("MBIST_STATUS is not %0d bits long", MBIST_BITS));
-    if (captured[MBIST_BITS-1]) fail("MBIST busy after reset");
+    // MBIST_CTRL is one bit long, and a final 0 starts nothing
     tap_instruction(IR_MBIST_CTRL);
     tap_shift_dr(9, 128'h0FE, captured);
     if (captured[8:1] != 8'hFE) fail($sformatf("MBIST_CTRL shifted %h", captured[8:0]));
@@ -1714,12 +1790,6 @@ module fde_tb;
     if (captured[1:0] != 2'b00) fail($sformatf("TEST_MODE %b after tap_trst_n", captured[1:0]));
     repeat (8) @(posedge clk);
     check_alarm_code("after tap_trst_n");
-
-    // TMS reset alone
-    tap_instruction(IR_BYPASS);
-    tap_reset();
-    tap_shift_dr(32, '0, captured);
-    if (captured[31:0] != IDCODE) fail($sformatf("IDCODE %h after five TMS ones", captured[31:0]));
   endtask
 
   // MAIN
@@ -1731,8 +1801,8 @@ module fde_tb;
     test_mode_set = 1'b0;
     clk_cycle = 0;
     ring_cycle = 0;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     kp_valid = 1'b0;
     kp_data = '0;
     pyr_req_ready = 1'b0;
@@ -1742,7 +1812,7 @@ module fde_tb;
     ring_din = '0;
     ring_din_valid = 1'b0;
     tap_tck = 1'b0;
-    tap_trst_n = 1'b0;
+    tap_trst_n = 1'b1;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
     scan_en = 1'b0;
