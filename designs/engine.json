@@ -101,7 +101,7 @@
       "+test=ring",
       "+test=parity",
       "+test=reset_clk",
-      "+test=reset_xfer",
+      "+test=reset_xfer +verilator+rand+reset+2",
       "+test=mbist",
       "+test=strides",
       "+test=tap"

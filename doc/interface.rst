@@ -241,6 +241,10 @@ tap_trst_n              2 tck       puts the TAP in Test-Logic-Reset and clears 
                                     test-mode register
 ======================  ==========  ===================================================
 
+A ring node ignores a packet that was already running when the node left
+reset, so a packet cut by ring_rst_n is never acted on in part. The host
+waits 4 ring_clk cycles after ring_rst_n rises before it sends a packet.
+
 rst_n and ring_rst_n are synchronized into their own domains and used as
 synchronous resets. Each is also synchronized into the other domain, where
 it resets the far end of every handshake between the two, so a table write

@@ -35,9 +35,12 @@ module fde_ring_node (
   logic [1:0] target;
 
   // PACKET POSITION
-  // Saturates at 31, well past the longest packet of 18 bytes
+  // Saturates at 31, well past the longest packet of 18 bytes. Reset parks it
+  // at 31, so a packet already running when reset ends is ignored up to its gap.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n || !in_valid) begin
+    if (!ring_rst_n) begin
+      position <= 5'd31;
+    end else if (!in_valid) begin
       position <= '0;
     end else begin
       position <= position + 5'(position != 5'd31);
