@@ -17,7 +17,7 @@ args = parser.parse_args()
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lefs = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_[RLS]*_1x_220121a.lef")))
-lefs += sorted(glob.glob(os.path.join(kit, "lef", "fake*.lef"))) + args.lef
+lefs += sorted(glob.glob(os.path.join(kit, "lef", "fake*.lef"))) + [os.path.abspath(path) for path in args.lef]
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config

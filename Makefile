@@ -1,0 +1,185 @@
+BUILD   ?= build
+THREADS ?= 8
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+KIT := $(FLOW_HOME)/platforms/asap7
+RTL := $(sort $(wildcard rtl/*.sv))
+
+export BUILD THREADS FLOW_HOME
+export RTL_FILES := $(RTL)
+
+L := $(BUILD)/lane
+E := $(BUILD)/engine
+
+.PHONY: all synth-lane place-lane gpl-lane views-lane report-lane \
+        synth-engine place-engine report-engine check-floorplan ci \
+        cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff clean-lane clean-engine FORCE
+
+all: place-lane place-engine check-floorplan
+
+# CONTENT STAMPS
+# A stage's .sum holds the hashes of its inputs and is rewritten only when one of them
+# changes, so a stage reruns on content and never on dates alone.
+define sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# openroad LEVEL SCRIPT STAGE
+define openroad
+	@echo "$(1): $(3)"
+	@STAGE=$(3) openroad -no_init -no_splash -exit -threads $(THREADS) flow/$(1)/$(2).tcl \
+	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# report LEVEL MODES
+# Placed timing at SS, one session a mode, four at a time with one thread each.
+define report
+	@echo "$(1): placed timing"
+	@printf '%s\n' $(2) | xargs -P 4 -I {} sh -c \
+	  'LEVEL=$(1) MODE={} ODB=$< openroad -no_init -no_splash -exit flow/lib/report.tcl > $(BUILD)/$(1)/logs/report_{}.log 2>&1 \
+	   || { tail -20 $(BUILD)/$(1)/logs/report_{}.log; exit 1; }'
+	@for mode in $(2); do grep -h "^$(1) " $(BUILD)/$(1)/logs/report_$$mode.log; done | tee $@
+endef
+
+# gate LEVEL MODES
+# Every mode's SDC on the globally placed database. An STA warning that an object was
+# not found means a constraint matched nothing, and fails the gate like a check does.
+define gate
+	@echo "$(1): gate"
+	@printf '%s\n' $(2) | xargs -P 4 -I {} sh -c \
+	  'LEVEL=$(1) MODE={} ODB=$< openroad -no_init -no_splash -exit flow/lib/gate.tcl > $(BUILD)/$(1)/logs/gate_{}.log 2>&1 \
+	   || { grep -h "GATE\|Error" $(BUILD)/$(1)/logs/gate_{}.log; exit 1; }'
+	@! grep -H "WARNING STA.*not found" $(foreach m,$(2),$(BUILD)/$(1)/logs/gate_$(m).log)
+	@grep -h "^GATE" $(foreach m,$(2),$(BUILD)/$(1)/logs/gate_$(m).log)
+	@touch $@
+endef
+
+# KIT LIBERTY
+KIT_GZ := $(wildcard $(foreach g,AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120,\
+            $(foreach c,SS FF TT,$(foreach v,LVT RVT SLVT,\
+            $(KIT)/lib/NLDM/asap7sc7p5t_$(subst %,$(v)_$(c)_nldm,$(g)).lib.gz))))
+KIT_LIB := $(patsubst $(KIT)/lib/NLDM/%.gz,$(BUILD)/kit/%,$(KIT_GZ))
+
+$(BUILD)/kit/%.lib: $(KIT)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+STAGE_LIB := flow/lib/kit.tcl flow/lib/util.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl
+
+# LANE
+$(L)/synth.sum: $(RTL) flow/lane/synth.tcl flow/lib/kit.tcl FORCE ; $(sum)
+$(L)/synth.v: $(L)/synth.sum | $(KIT_LIB)
+	@echo "lane: synth"
+	@yosys -q -l $(L)/logs/synth.log -c flow/lane/synth.tcl > /dev/null || { tail -30 $(L)/logs/synth.log; exit 1; }
+
+LANE_SETUP := flow/lane/setup.tcl flow/lane/clock.tcl $(STAGE_LIB) constraints/lane/func.sdc
+
+$(L)/floorplan.sum: $(L)/synth.v $(LANE_SETUP) flow/lane/floorplan.tcl rtl/fde_engine.sv FORCE ; $(sum)
+$(L)/floorplan.odb: $(L)/floorplan.sum
+	$(call openroad,lane,floorplan,floorplan)
+
+$(L)/pdn.sum: $(L)/floorplan.odb $(LANE_SETUP) flow/lane/pdn.tcl FORCE ; $(sum)
+$(L)/pdn.odb: $(L)/pdn.sum
+	$(call openroad,lane,pdn,pdn)
+
+$(L)/gpl.sum: $(L)/pdn.odb $(LANE_SETUP) flow/lane/place.tcl FORCE ; $(sum)
+$(L)/gpl.odb: $(L)/gpl.sum
+	$(call openroad,lane,place,gpl)
+
+$(L)/resized.sum: $(L)/gpl.odb $(LANE_SETUP) flow/lane/place.tcl FORCE ; $(sum)
+$(L)/resized.odb: $(L)/resized.sum
+	$(call openroad,lane,place,resized)
+
+$(L)/repaired.sum: $(L)/resized.odb $(LANE_SETUP) flow/lane/place.tcl FORCE ; $(sum)
+$(L)/repaired.odb: $(L)/repaired.sum
+	$(call openroad,lane,place,repaired)
+
+$(L)/placed.sum: $(L)/repaired.odb $(LANE_SETUP) flow/lane/place.tcl FORCE ; $(sum)
+$(L)/placed.odb: $(L)/placed.sum
+	$(call openroad,lane,place,placed)
+
+# Timing views of the placed lane, one corner a session.
+$(L)/views.sum: $(L)/placed.odb $(LANE_SETUP) flow/lane/views.tcl FORCE ; $(sum)
+$(L)/fde_lane.lef: $(L)/views.sum
+	@echo "lane: views"
+	@for corner in FF TT SS; do \
+	  CORNER=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) flow/lane/views.tcl \
+	    > $(L)/logs/views_$$corner.log 2>&1 || { tail -20 $(L)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+$(L)/gpl.check: $(L)/gpl.odb flow/lib/gate.tcl $(wildcard constraints/lane/*.sdc)
+	$(call gate,lane,func shift capture mbist)
+
+$(L)/reports/timing.txt: $(L)/placed.odb flow/lib/report.tcl $(wildcard constraints/lane/*.sdc)
+	$(call report,lane,func shift capture mbist)
+
+synth-lane: $(L)/synth.v
+gpl-lane: $(L)/gpl.check
+place-lane: $(L)/placed.odb $(L)/reports/timing.txt
+views-lane: $(L)/fde_lane.lef
+report-lane: $(L)/reports/timing.txt
+
+# ENGINE
+$(E)/synth.sum: $(RTL) flow/engine/synth.tcl flow/lib/kit.tcl FORCE ; $(sum)
+$(E)/synth.v: $(E)/synth.sum | $(KIT_LIB)
+	@echo "engine: synth"
+	@yosys -q -l $(E)/logs/synth.log -c flow/engine/synth.tcl > /dev/null || { tail -30 $(E)/logs/synth.log; exit 1; }
+
+ENGINE_SETUP := flow/engine/setup.tcl flow/engine/clock.tcl $(STAGE_LIB) constraints/engine/func.sdc \
+                $(L)/fde_lane.lef
+
+$(E)/floorplan.sum: $(E)/synth.v $(ENGINE_SETUP) flow/engine/floorplan.tcl FORCE ; $(sum)
+$(E)/floorplan.odb: $(E)/floorplan.sum
+	$(call openroad,engine,floorplan,floorplan)
+
+$(E)/pdn.sum: $(E)/floorplan.odb $(ENGINE_SETUP) flow/engine/pdn.tcl FORCE ; $(sum)
+$(E)/pdn.odb: $(E)/pdn.sum
+	$(call openroad,engine,pdn,pdn)
+
+$(E)/gpl.sum: $(E)/pdn.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/gpl.odb: $(E)/gpl.sum
+	$(call openroad,engine,place,gpl)
+
+$(E)/resized.sum: $(E)/gpl.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/resized.odb: $(E)/resized.sum
+	$(call openroad,engine,place,resized)
+
+$(E)/repaired.sum: $(E)/resized.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/repaired.odb: $(E)/repaired.sum
+	$(call openroad,engine,place,repaired)
+
+$(E)/placed.sum: $(E)/repaired.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/placed.odb: $(E)/placed.sum
+	$(call openroad,engine,place,placed)
+
+$(E)/reports/timing.txt: $(E)/placed.odb flow/lib/report.tcl $(wildcard constraints/engine/*.sdc)
+	$(call report,engine,func shift capture mbist tap)
+
+synth-engine: $(E)/synth.v
+place-engine: $(E)/placed.odb $(E)/reports/timing.txt
+report-engine: $(E)/reports/timing.txt
+
+# CHECKS
+check-floorplan: $(L)/placed.odb $(E)/placed.odb
+	python3 flow/check_floorplan.py lane $(L)/placed.odb
+	python3 flow/check_floorplan.py engine $(E)/placed.odb
+
+ci: gpl-lane
+	python3 flow/check_floorplan.py lane $(L)/gpl.odb
+
+# LATER STAGES
+cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff:
+	@echo "make $@: this stage is not built yet; the flow ends at detailed placement (make place-lane, make place-engine)" >&2
+	@exit 1
+
+# Only flow products are removed, since other work may share these folders.
+FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports
+clean-lane:
+	cd $(L) && rm -rf $(FLOW_PRODUCTS)
+clean-engine:
+	cd $(E) && rm -rf $(FLOW_PRODUCTS)

@@ -1,0 +1,94 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 8000 [get_ports ring_clk]
+create_clock -name tap_tck -period 40000 [get_ports tap_tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# MODE
+# The test-mode bits are left free, so every path from a TAP register into the core is
+# timed. The tester holds scan_en and the scan inputs low while it drives the TAP.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_in*]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# KEYPOINT PORT
+set_input_delay {*}[at_mean_arrival clk] -max 380 [get_ports {kp_valid kp_data*}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {kp_valid kp_data*}]
+set_output_delay {*}[at_mean_arrival clk] -max 380 [get_ports kp_ready]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports kp_ready]
+
+# PYRAMID PORT
+set_input_delay {*}[at_mean_arrival clk] -max 470 [get_ports {pyr_req_ready pyr_rsp_*}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {pyr_req_ready pyr_rsp_*}]
+set_output_delay {*}[at_mean_arrival clk] -max 470 [get_ports {pyr_req_valid pyr_req_addr*}]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {pyr_req_valid pyr_req_addr*}]
+
+# DESCRIPTOR PORT
+set_input_delay {*}[at_mean_arrival clk] -max 425 [get_ports desc_tready]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports desc_tready]
+set_output_delay {*}[at_mean_arrival clk] -max 425 [get_ports {desc_tvalid desc_tdata* desc_tlast desc_tuser*}]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports {desc_tvalid desc_tdata* desc_tlast desc_tuser*}]
+
+# ALARM
+set_output_delay {*}[at_mean_arrival clk] -max 425 [get_ports alarm*]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports alarm*]
+
+# SCAN PORTS
+# Outside shift nothing samples scan_out, which keeps a plain register-to-port bound.
+set_output_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
+
+# RING PORT
+set_input_delay {*}[at_mean_arrival ring_clk] -max 3200 [get_ports ring_din*]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_din*]
+set_output_delay {*}[at_mean_arrival ring_clk] -max 3200 [get_ports ring_dout*]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_dout*]
+
+# TAP PORT
+set_input_delay {*}[at_mean_arrival tap_tck] -max 20000 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}[at_mean_arrival tap_tck] -min 0 [get_ports {tap_tms tap_tdi}]
+# TDO is launched on the falling edge of TCK, so its 20 ns count from that edge.
+set_output_delay {*}[at_mean_arrival tap_tck] -clock_fall -max 20000 [get_ports tap_tdo]
+set_output_delay {*}[at_mean_arrival tap_tck] -clock_fall -min 0 [get_ports tap_tdo]
+
+# RESETS
+# The three reset ports are asynchronous. Each reaches only synchronizers, the scan-mode
+# bypass that feeds the first reset register, and the TAP's asynchronous clears, so each
+# is bounded by one clk period (TCK's half period for tap_trst_n) and has no hold check.
+# The zero input delays only start the bounded paths.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}[at_mean_arrival tap_tck] 0 [get_ports tap_trst_n]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 20000 -ignore_clock_latency -from [get_ports tap_trst_n]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n tap_trst_n}]
+
+# CROSSINGS
+# clk and ring_clk are asynchronous. Table transfers hold their data across a toggle
+# handshake and status bits pass two-flop synchronizers, so every crossing is bounded by
+# one clk period and has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# tap_tck is asynchronous to clk. The MBIST start and done pass toggle synchronizers and the
+# fail bits are read only after done has crossed, so these crossings take the same bound.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
+
+# The test-mode register changes only in Update-DR of TEST_MODE, and the tester lets at
+# least one TCK period (40 ns) pass before it uses the new mode, so paths from the register
+# to the lanes and the spine are bounded by two clk periods instead of one.
+set_max_delay 1886 -ignore_clock_latency -from [get_cells -filter "ref_name =~ DFF*" {u_tap/test_mode[*]*}] -to [get_clocks clk]

@@ -1,0 +1,61 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 8000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views exist at the typical corner only, so their cells carry 10% both ways.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128 */fakeram7_128x64}]
+
+# MODE
+# MBIST at core speed: MBIST mode set by the TAP, scan held off.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 1 [get_ports mbist_mode]
+set_case_analysis 0 [get_ports scan_en]
+# Scan inputs are held low outside shift, so they only feed the first SI pin of each chain.
+set_case_analysis 0 [get_ports scan_in*]
+
+# ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CLK INTERFACE
+# Patch bus, command, grant, return and MBIST ports are registered in the lane and in the
+# spine, so the spine and its wires take 500 ps of the period and the lane the rest.
+set core_inputs [get_ports {rst_n pb_* cmd_* disp_busy gr_* bist_valid bist_we bist_addr* bist_data bist_clear}]
+set core_outputs [get_ports {lane_ready rel_* dr_* bist_fail* alarm_out*}]
+set_input_delay {*}[at_mean_arrival clk] -max 500 $core_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 500 $core_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $core_outputs
+
+# lane_id and idle_sel are tied at the top, so they are timed as arriving with the clock.
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {lane_id* idle_sel*}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {lane_id* idle_sel*}]
+
+# Outside shift nothing samples scan_out, which keeps a plain register-to-port bound.
+set_output_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
+
+# RING INTERFACE
+set ring_inputs [get_ports {ring_rst_n ring_in*}]
+set ring_outputs [get_ports {ring_rst_out_n ring_out*}]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 4000 $ring_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_inputs
+set_output_delay {*}[at_mean_arrival ring_clk] -max 4000 $ring_outputs
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_outputs
+
+# CROSSINGS
+# clk and ring_clk are asynchronous. Table transfers hold their data across a toggle
+# handshake and status bits pass two-flop synchronizers, so every crossing is bounded
+# by one clk period and has no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,64 @@
+# STAGE ORDER
+set flow_stages {floorplan pdn gpl resized repaired placed}
+
+proc previous_stage {stage} {
+  global flow_stages
+  set index [lsearch -exact $flow_stages $stage]
+  if {$index < 1} {
+    error "no stage before $stage"
+  }
+  return [lindex $flow_stages [expr {$index - 1}]]
+}
+
+# DATABASE OUTPUT
+proc save_stage {stage} {
+  global out
+  write_db $out/$stage.odb.tmp
+  file rename -force $out/$stage.odb.tmp $out/$stage.odb
+}
+
+# CELL COUNT
+# Placed cells leave out taps, fill and macros, as the cell budget counts them.
+proc count_cells {} {
+  set cells 0
+  set area 0.0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return [list $cells $area]
+}
+
+# CONSTRAINTS WITHOUT SOME COMMANDS
+# The flow reads the functional SDC without its case analysis, so that scan_en and the
+# test-mode nets get buffered and every mode's paths are seen by repair.
+proc read_sdc_without {file commands} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach command $commands {
+    regsub -all -line "^$command .*\$" $text "" text
+  }
+  uplevel #0 $text
+}
+
+# THRESHOLD-VOLTAGE MIX
+# Share of placed cells in each flavour, by the master's suffix (SLVT at most 35%).
+proc report_vt_mix {} {
+  set counts [dict create L 0 R 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} continue
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    dict incr counts $flavour
+    incr total
+  }
+  dict for {flavour count} $counts {
+    puts [format "vt mix: %-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / max(1, $total)}]]
+  }
+}
