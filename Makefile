@@ -16,7 +16,8 @@ E := $(BUILD)/engine
 
 .PHONY: all synth-lane place-lane gpl-lane views-lane report-lane \
         synth-engine place-engine report-engine check-floorplan ci \
-        cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff clean-lane clean-engine FORCE
+        cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff clean-lane clean-engine FORCE \
+        ci-tests ci-function-lane ci-function-engine ci-flow-lane ci-early-engine
 
 all: place-lane place-engine check-floorplan
 
@@ -169,8 +170,32 @@ check-floorplan: $(L)/placed.odb $(E)/placed.odb
 	python3 flow/check_floorplan.py lane $(L)/placed.odb
 	python3 flow/check_floorplan.py engine $(E)/placed.odb
 
-ci: gpl-lane
+# CONTINUOUS INTEGRATION
+# Function checks of both levels run beside the lane's flow to global placement;
+# each signoff run has its own output folder, since a run empties it.
+SIGNOFF_JOBS ?= 4
+
+ci-tests:
+	python3 tests/test_model.py
+	python3 tests/tworail/run.py --build $(BUILD)/tworail
+	! python3 tests/tworail/run.py --build $(BUILD)/tworail-bad --same-idle > $(BUILD)/tworail-bad.log 2>&1
+	@echo "tworail: the same-idle configuration fails, as it must"
+
+ci-function-lane:
+	signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lane
+
+ci-function-engine:
+	signoff run signoff/engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/engine
+
+ci-flow-lane: gpl-lane
 	python3 flow/check_floorplan.py lane $(L)/gpl.odb
+	signoff run signoff/lane.toml --early $(L)/gpl.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lane.early
+
+ci-early-engine: $(E)/synth.v
+	signoff run signoff/engine.toml --early $(E)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/engine.early
+
+ci:
+	$(MAKE) -j 5 --output-sync=target ci-flow-lane ci-function-lane ci-function-engine ci-early-engine ci-tests
 
 # LATER STAGES
 cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff:

@@ -53,3 +53,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, in placement order"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["alarm*"]
+modes = ["func", "shift", "capture", "mbist", "tap"]
+output_ns = [0.0, 0.425]       # read by the safety manager on clk, as the descriptor port
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "mbist", "tap"]
+output_ns = [0.0, 0.425]       # functional flop outputs, unused outside shift

@@ -47,8 +47,8 @@ set_output_delay {*}[at_mean_arrival clk] -max 425 [get_ports alarm*]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports alarm*]
 
 # SCAN PORTS
-# Outside shift nothing samples scan_out, which keeps a plain register-to-port bound.
-set_output_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_out*]
+# Outside shift nothing samples scan_out, which keeps the budget of the descriptor port.
+set_output_delay {*}[at_mean_arrival clk] -max 425 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
 
 # RING PORT

@@ -36,12 +36,12 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
 set_output_delay {*}[at_mean_arrival clk] -max 500 $core_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $core_outputs
 
-# lane_id and idle_sel are tied at the top, so they are timed as arriving with the clock.
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports {lane_id* idle_sel*}]
+# lane_id and idle_sel are tied at the top, so they are timed as arriving 50 ps after the clock.
+set_input_delay {*}[at_mean_arrival clk] -max 50 [get_ports {lane_id* idle_sel*}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {lane_id* idle_sel*}]
 
-# Outside shift nothing samples scan_out, which keeps a plain register-to-port bound.
-set_output_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_out*]
+# Outside shift nothing samples scan_out, which keeps the budget of the other lane outputs.
+set_output_delay {*}[at_mean_arrival clk] -max 500 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
 
 # RING INTERFACE
