@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 RTL := $(sort $(wildcard rtl/*.sv))
 

@@ -1,4 +1,3 @@
-# Abstract and timing model of the placed lane for one corner ($CORNER).
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 

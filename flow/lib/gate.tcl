@@ -1,6 +1,3 @@
-# CI gate on a globally placed database: LEVEL, MODE and ODB come from the environment.
-# It fails on an unconstrained endpoint, an illegal macro or an unconnected supply pin.
-# A constraint that matches nothing shows as an STA warning, which make turns into a failure.
 source flow/lib/kit.tcl
 
 set level $::env(LEVEL)

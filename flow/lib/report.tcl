@@ -1,4 +1,3 @@
-# Placed timing of one mode at SS: LEVEL, MODE and ODB come from the environment.
 source flow/lib/kit.tcl
 
 set level $::env(LEVEL)
