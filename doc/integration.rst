@@ -1,9 +1,8 @@
 Mythen-FDE integration notes
 ============================
 
-fde_engine is delivered as one hard macro with its lanes merged in. Its first
-estimated outline with eight lanes is 589 x 295 um, and the measured outline
-replaces that figure once the engine is placed. The ports, formats, register
+fde_engine is delivered as one hard macro with its six lanes merged in. Its
+placed outline is 520.4 x 261.4 um (run E3 in runs/). The ports, formats, register
 maps and reset behaviour are in the interface note, and the structure and
 budgets behind them in the specification. These notes collect what the chip
 team needs to place, connect, power and test the engine.
@@ -144,7 +143,7 @@ outline. The engine keeps 1.9% static drop at the workload's power from the
 bumps to the lane pins, and each lane keeps 0.5% inside it. A sparser bump map
 needs a new IR run before it is accepted.
 
-The macros take an estimated 132 mW with eight lanes (99 mW with six). The
+The macros take an estimated 99 mW with six lanes. The
 total power is reported by sign-off from the workload run.
 
 Alarm

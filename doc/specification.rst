@@ -37,12 +37,12 @@ built (see `Choice of N_LANES`_).
      - fde_lane
      - signoff/lane.toml, designs/lane.json, signoff/lane.limits.toml
      - 26,000 cells, 10 macros
-     - not yet run
+     - 37,606 cells (run P3), 10 macros
    * - engine
      - fde_engine
      - signoff/engine.toml, designs/engine.json, signoff/engine.limits.toml
      - 15,000 cells of its own, N_LANES lanes
-     - not yet run
+     - 16,408 cells of its own (run E3), 6 lanes
 
 Corners are the kit's SS (0.63 V, 100 C) for setup and hold, FF (0.77 V, 0 C)
 for hold and
@@ -688,15 +688,16 @@ in flops will come out larger.
      - 3W + 32 um by 2H + 46 um
      - 514.6 x 257.3 um (2.00)
    * - lane outline, measured
-     - placed lane
-     - not yet run
+     - placed lane, run P3, 51.4% utilization
+     - 164.1 x 109.1 um
    * - engine outline, measured
-     - placed engine
-     - not yet run
+     - placed engine, run E3, six lanes
+     - 520.4 x 261.4 um (1.99)
 
 With eight lanes the two bank columns (4 x 28.0 = 112 um plus halos) fit the
 124 um lane height. With six lanes the lane is only 106 um high, so the banks
-must be arranged as two rows of four instead.
+must be arranged differently. The placed lane (run P3) holds them as four
+stacks of two banks around two crossbar channels.
 
 Clock tree
 ~~~~~~~~~~
@@ -921,11 +922,11 @@ that the RTL instantiates (ICGx1 and AO22x1).
      - at most 150
      - 144
      - not yet run
-   * - mkps
+   * - mkps (six lanes)
      - test=mix, 64 keypoints (16 at large scale bins), pyramid latency 24
        cycles, desc_tready always high
      - at least 24
-     - 29.7
+     - 29.62
      - not yet run
 
 The mix run counts from the first keypoint accepted to the last descriptor
@@ -955,14 +956,17 @@ or below 29,714 cells. The lane is never shrunk or padded to move the total.
      - value
      - source
    * - lane, L
-     - not yet run
-     - placed lane
+     - 37,606
+     - placed lane, run P3
    * - spine, T
-     - not yet run
-     - placed engine, lanes excluded
+     - 16,408
+     - placed engine, lanes excluded, run E3
    * - 7L + T
-     - not yet run
-     -
+     - 279,650
+     - above 223,000, so six lanes
+   * - 6L + T and 8L + T
+     - 242,044 and 317,256
+     - 19,044 and 94,256 from 223,000
    * - N_LANES
-     - 8 (planned)
-     -
+     - 6
+     - fde_engine parameter default
