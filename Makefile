@@ -178,9 +178,10 @@ SIGNOFF_JOBS ?= 4
 
 ci-tests:
 	python3 tests/test_model.py
-	python3 tests/tworail/run.py --build $(BUILD)/tworail
-	! python3 tests/tworail/run.py --build $(BUILD)/tworail-bad --same-idle > $(BUILD)/tworail-bad.log 2>&1
-	@echo "tworail: the same-idle configuration fails, as it must"
+	python3 tests/tworail/run.py --lanes 6 --build $(BUILD)/tworail
+	! python3 tests/tworail/run.py --lanes 6 --build $(BUILD)/tworail-bad --same-idle > $(BUILD)/tworail-bad.log 2>&1
+	grep -E "^tworail: FAIL, [1-9][0-9]* misses" $(BUILD)/tworail-bad.log
+	@echo "tworail: the same-idle configuration fails on undetected faults, as it must"
 
 ci-function-lane:
 	signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lane
