@@ -200,7 +200,7 @@ ci:
 	$(MAKE) -j 5 --output-sync=target ci-flow-lane ci-function-lane ci-function-engine ci-early-engine ci-tests
 
 # LATER STAGES
-cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff:
+cts-lane cts-engine route-lane route-engine eco-lane eco-engine gds-lane gds-engine signoff:
 	@echo "make $@: this stage is not built yet; the flow ends at detailed placement (make place-lane, make place-engine)" >&2
 	@exit 1
 

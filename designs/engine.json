@@ -46,6 +46,7 @@
     "rtl/fde_toggle_sync.sv",
     "rtl/fde_tworail_cell.sv",
     "rtl/fde_tworail_tree.sv",
+    "rtl/fde_word_buffer.sv",
     "rtl/fde_xbar.sv"
   ],
   "inc": [],

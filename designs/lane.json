@@ -33,6 +33,7 @@
     "rtl/fde_table_xfer.sv",
     "rtl/fde_tworail_cell.sv",
     "rtl/fde_tworail_tree.sv",
+    "rtl/fde_word_buffer.sv",
     "rtl/fde_xbar.sv"
   ],
   "inc": [],

@@ -112,7 +112,6 @@ module fde_lane_seq (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] word;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [127:0] next_word;
 
   assign occupied_low = 3'(word_valid) + 3'(next_valid) + 3'(arrive) + 3'(st_ren)
                       <= 3'd1 + 3'(extract_last);
@@ -153,39 +152,25 @@ module fde_lane_seq (
   // POINT WORDS
   // The current word shifts down by one point per issue, so the point in use
   // is always in bits 15:0.
-  logic       take_next;
-  logic       take_read;
   logic [5:0] point_count;
   logic       pass;
 
   assign extract      = word_valid && (!point_valid || point_ready);
   assign extract_last = extract && (point_count[2:0] == 3'd7 || point_count == 6'd59);
-  assign take_next    = extract_last && next_valid;
-  assign take_read    = arrive && (!word_valid || (extract_last && !next_valid));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-      next_valid <= 1'b0;
-    end else begin
-      if (extract_last)
-        word_valid <= next_valid || arrive;
-      else if (arrive)
-        word_valid <= 1'b1;
-      next_valid <= (next_valid && !take_next) || (arrive && !take_read);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_next)
-      word <= next_word;
-    else if (take_read)
-      word <= st_rdata;
-    else if (extract)
-      word <= {16'd0, word[127:16]};
-    if (arrive && !take_read)
-      next_word <= st_rdata;
-  end
+  fde_word_buffer #(
+    .WIDTH (128)
+  ) u_point_words (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .arrive     (arrive),
+    .rdata      (st_rdata),
+    .shift      (extract),
+    .shift_last (extract_last),
+    .word_valid (word_valid),
+    .next_valid (next_valid),
+    .word       (word)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

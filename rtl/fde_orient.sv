@@ -31,7 +31,6 @@ module fde_orient (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] word;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0] next_word;
 
   assign consume      = v_valid && !v_pass;
   assign consume_last = consume && v_point[1:0] == 2'd3;
@@ -69,35 +68,19 @@ module fde_orient (
   end
 
   // COEFFICIENT WORDS
-  logic take_next;
-  logic take_read;
-
-  assign take_next = consume_last && next_valid;
-  assign take_read = arrive && (!word_valid || (consume_last && !next_valid));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_valid <= 1'b0;
-      next_valid <= 1'b0;
-    end else begin
-      if (consume_last)
-        word_valid <= next_valid || arrive;
-      else if (arrive)
-        word_valid <= 1'b1;
-      next_valid <= (next_valid && !take_next) || (arrive && !take_read);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_next)
-      word <= next_word;
-    else if (take_read)
-      word <= kt_rdata;
-    else if (consume)
-      word <= {16'd0, word[63:16]};
-    if (arrive && !take_read)
-      next_word <= kt_rdata;
-  end
+  fde_word_buffer #(
+    .WIDTH (64)
+  ) u_coefficient_words (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .arrive     (arrive),
+    .rdata      (kt_rdata),
+    .shift      (consume),
+    .shift_last (consume_last),
+    .word_valid (word_valid),
+    .next_valid (next_valid),
+    .word       (word)
+  );
 
   // GRADIENT PRODUCTS
   logic [21:0] row_x_sum;
