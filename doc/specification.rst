@@ -955,6 +955,12 @@ or below 29,714 cells. The lane is never shrunk or padded to move the total.
    * - placed cells
      - value
      - source
+   * - lane, synthesized
+     - 37,526 and 10 macros
+     - first synthesis of the lane
+   * - spine, synthesized
+     - 13,558
+     - first synthesis of the engine, lanes as black boxes
    * - lane, L
      - 37,606
      - placed lane, run P3
