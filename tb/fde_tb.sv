@@ -157,6 +157,12 @@ module fde_tb;
   real         last_beat_ns;
   logic [47:0] keypoint_pending [$];
 
+  // Keypoints built by the bench have no set entry: only their angle is known, and every
+  // copy of one case must give the same descriptor, whichever lane runs it.
+  int           tag_angle [int];
+  int           tag_case [int];
+  logic [511:0] case_bits [int];
+
   // RING TRAFFIC
   logic [7:0]   packet [$];
   logic [7:0]   ring_expect_bytes [$];
@@ -424,6 +430,20 @@ module fde_tb;
     tag_state[tag] = RETURNED;
     outstanding--;
     returned_total++;
+    if (tag_angle.exists(tag)) begin
+      checked_total++;
+      if (int'(user[52:48]) != tag_angle[tag]) begin
+        fail($sformatf("case %0d (%h): angle %0d, expected %0d", tag_case[tag], user[47:0], user[52:48], tag_angle[tag]));
+      end
+      if (!case_bits.exists(tag_case[tag])) begin
+        case_bits[tag_case[tag]] = bits;
+      end else if (bits != case_bits[tag_case[tag]]) begin
+        fail($sformatf("case %0d (%h): %0d descriptor bits differ from an earlier copy", tag_case[tag], user[47:0],
+                       count_ones(bits[255:0] ^ case_bits[tag_case[tag]][255:0])
+                       + count_ones(bits[511:256] ^ case_bits[tag_case[tag]][511:256])));
+      end
+      return;
+    end
     if (!compare_descriptors) begin
       return;
     end
@@ -915,7 +935,20 @@ module fde_tb;
     tag_state[tag] = QUEUED;
     tag_index[tag] = index;
     tag_word[tag] = word;
+    tag_angle.delete(tag);
     keypoint_pending.push_back(word);
+  endfunction
+
+  function automatic void send_case(input logic [30:0] position, input int angle, input int case_id);
+    int tag;
+    tag = next_tag;
+    next_tag = next_tag == 17'h1FFFF ? 1 : next_tag + 1;
+    tag_state[tag] = QUEUED;
+    tag_index[tag] = 0;
+    tag_word[tag] = {17'(tag), position};
+    tag_angle[tag] = angle;
+    tag_case[tag] = case_id;
+    keypoint_pending.push_back(tag_word[tag]);
   endfunction
 
   function automatic void send_set();
@@ -1095,6 +1128,34 @@ module fde_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // As the two tasks above, but leaving Shift after split bits for two cycles in Pause and
+  // coming back through Exit2, then passing Pause once more on the way to Update.
+  task automatic tap_shift_paused(input bit instruction, input int length, input int split,
+                                  input logic [127:0] data_in, output logic [127:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, tdo);
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == split - 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic tap_set_test_mode(input logic [1:0] mode);
     logic [127:0] captured;
     tap_instruction(IR_TEST_MODE);
@@ -1119,14 +1180,275 @@ module fde_tb;
   endtask
 
   // RUN: BASIC
+  task automatic check_not_drained();
+    logic [7:0] status;
+    repeat (8) @(posedge ring_clk);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      lane_status(lane, status);
+      if (status[DRAINED]) fail($sformatf("lane %0d STATUS %b: DRAINED with ENABLE set", lane, status));
+    end
+  endtask
+
+  // Every lane gets a spare sampling word and then its complement, so each bit of the
+  // table and of the holding register is read back as 0 and as 1.
+  task automatic table_toggle_words();
+    int           spare [2];
+    int           found;
+    logic [127:0] word;
+    found = 0;
+    for (int address = 255; address >= 0 && found < 2; address--) begin
+      if (!written_sample[address]) begin
+        spare[found] = address;
+        found++;
+      end
+    end
+    word = parity_word(55);
+    for (int k = 0; k < 2; k++) begin
+      table_write(DEST_ALL, TARGET_SAMPLE, spare[k], k == 0 ? word : ~word);
+      shadow_update(DEST_ALL, TARGET_SAMPLE, spare[k], k == 0 ? word : ~word);
+    end
+    wait_transfers_done(0, N_LANES - 1);
+    for (int k = 0; k < 2; k++) begin
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        check_lane.push_back(lane);
+        check_target.push_back(TARGET_SAMPLE);
+        check_address.push_back(spare[k]);
+      end
+    end
+    table_check_items();
+  endtask
+
+  // ORIENTATION MODEL
+  localparam int TAN_STEP [8] = '{0, 51, 106, 171, 256, 383, 618, 1287};
+
+  function automatic int patch_pixel(input logic [47:0] keypoint, input int column, input int row);
+    logic [7:0] value;
+    value = pixel(keypoint[28:26], (int'(keypoint[12:0]) + column) & 8191, (int'(keypoint[25:13]) + row) & 8191);
+    return int'(value[7:1]);
+  endfunction
+
+  // Smoothed value of pass-1 point p, from the set's tables
+  function automatic int pass1_value(input logic [47:0] keypoint, input int point);
+    logic [127:0] word;
+    logic [7:0]   low;
+    logic [7:0]   high;
+    int           kernel;
+    int           stride;
+    int           half;
+    int           x0;
+    int           y0;
+    int           tap;
+    int           sum;
+    word = set_sample_table[{keypoint[30:29], 3'd0, 3'(point / 8)}];
+    low = word[16*(point % 8) +: 8];
+    high = word[16*(point % 8) + 8 +: 8];
+    kernel = int'({high[5], low[6:5]});
+    stride = int'(set_kernel_table[16][8*kernel +: 2]);
+    if (stride == 0) begin
+      stride = 1;
+    end
+    half = stride == 1 ? 1 : stride == 2 ? 3 : 4;
+    x0 = 16 + int'($signed(low[4:0])) - half;
+    y0 = 16 + int'($signed(high[4:0])) - half;
+    sum = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        tap = 4 * j + i;
+        sum += int'(set_kernel_table[2*kernel + tap/8][8*(tap % 8) +: 7]) * patch_pixel(keypoint, x0 + stride*i, y0 + stride*j);
+      end
+    end
+    return (sum >> 6) & 255;
+  endfunction
+
+  function automatic int angle_of(input longint gx, input longint gy);
+    int     quadrant;
+    int     step;
+    longint u;
+    longint v;
+    if (gx > 0 && gy >= 0) begin
+      quadrant = 0;
+      u = gx;
+      v = gy;
+    end else if (gx <= 0 && gy > 0) begin
+      quadrant = 1;
+      u = gy;
+      v = -gx;
+    end else if (gx < 0 && gy <= 0) begin
+      quadrant = 2;
+      u = -gx;
+      v = -gy;
+    end else if (gx >= 0 && gy < 0) begin
+      quadrant = 3;
+      u = -gy;
+      v = gx;
+    end else begin
+      return 0;
+    end
+    step = 0;
+    for (int k = 1; k < 8; k++) begin
+      step += int'(256 * v >= u * TAN_STEP[k]);
+    end
+    return 8 * quadrant + step;
+  endfunction
+
+  function automatic logic [7:0] coefficient_byte(input int value);
+    logic [6:0] data;
+    data = 7'(value);
+    return {~^data, data};
+  endfunction
+
+  // Coefficients that put the gradient just past angle step k: 0 <= 256 gy - T[k] gx < 128.
+  // gy comes from the two largest samples and gx from one other point, and bit 3 of gx is
+  // kept set so that the low rows of the carry-save products carry.
+  function automatic bit boundary_case(input int values [60], input int step, output int cx [60], output int cy [60]);
+    int     second;
+    int     third;
+    longint gx;
+    longint low;
+    longint high;
+    longint rest;
+    second = 0;
+    for (int p = 0; p < 60; p++) begin
+      cx[p] = 0;
+      cy[p] = 0;
+      second = values[p] > values[second] ? p : second;
+    end
+    third = -1;
+    for (int p = 0; p < 60; p++) begin
+      if (values[p] != values[second] && values[p] > 0 && (third < 0 || values[p] > values[third])) begin
+        third = p;
+      end
+    end
+    if (third < 0) begin
+      return 1'b0;
+    end
+    for (int first = 0; first < 60; first++) begin
+      if (first == second || first == third || values[first] == 0) begin
+        continue;
+      end
+      for (int a = 1; a < 64; a++) begin
+        gx = longint'(a) * values[first];
+        if (!gx[3]) begin
+          continue;
+        end
+        low = (gx * TAN_STEP[step] + 255) / 256;
+        high = (gx * TAN_STEP[step] + 127) / 256;
+        for (longint gy = low; gy <= high; gy++) begin
+          for (int b = -64; b < 64; b++) begin
+            rest = gy - longint'(b) * values[second];
+            if (rest % values[third] == 0 && rest / values[third] >= -64 && rest / values[third] < 64) begin
+              cx[first] = a;
+              cy[second] = b;
+              cy[third] = int'(rest / values[third]);
+              return 1'b1;
+            end
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // One keypoint position with each scale bin, and coefficients that place its gradient
+  // just past steps 7, 3, 5 and 1, whose products are 1287u, 171u, 383u and 51u. Every
+  // lane runs a copy of each case.
+  localparam int CASE_STEP [4] = '{7, 3, 5, 1};
+
+  task automatic angle_boundaries();
+    logic [47:0] keypoint;
+    int          values [60];
+    int          cx [60];
+    int          cy [60];
+    int          angle [4];
+    bit          found [4];
+    longint      gx;
+    longint      gy;
+    logic [63:0] word;
+    int          address;
+
+    // bench model against the vector set
+    keypoint = set_keypoint[0];
+    gx = 0;
+    gy = 0;
+    for (int p = 0; p < 60; p++) begin
+      word = set_kernel_table[32 + 16*keypoint[30:29] + p/4];
+      gx += longint'($signed(word[16*(p % 4) +: 7])) * pass1_value(keypoint, p);
+      gy += longint'($signed(word[16*(p % 4) + 8 +: 7])) * pass1_value(keypoint, p);
+    end
+    if (angle_of(gx, gy) != int'(set_expected[0][516:512])) begin
+      fail($sformatf("bench orientation model gives angle %0d for keypoint 0, the set %0d", angle_of(gx, gy),
+                     set_expected[0][516:512]));
+      return;
+    end
+
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    for (int bin = 0; bin < 4; bin++) begin
+      keypoint[30:29] = 2'(bin);
+      for (int p = 0; p < 60; p++) begin
+        values[p] = pass1_value(keypoint, p);
+      end
+      found[bin] = boundary_case(values, CASE_STEP[bin], cx, cy);
+      if (!found[bin]) begin
+        fail($sformatf("no coefficients put bin %0d just past angle step %0d", bin, CASE_STEP[bin]));
+        continue;
+      end
+      gx = 0;
+      gy = 0;
+      for (int p = 0; p < 60; p++) begin
+        gx += longint'(cx[p]) * values[p];
+        gy += longint'(cy[p]) * values[p];
+      end
+      angle[bin] = angle_of(gx, gy);
+      for (int m = 0; m < 15; m++) begin
+        for (int k = 0; k < 4; k++) begin
+          word[16*k +: 8] = coefficient_byte(cx[4*m + k]);
+          word[16*k + 8 +: 8] = coefficient_byte(cy[4*m + k]);
+        end
+        table_write(DEST_ALL, TARGET_KERNEL, 32 + 16*bin + m, 128'(word));
+        shadow_update(DEST_ALL, TARGET_KERNEL, 32 + 16*bin + m, 128'(word));
+      end
+      // pass-1 pattern (bin, 0) and pass-2 pattern (bin, f)
+      for (int w = 0; w < 16; w++) begin
+        address = {2'(bin), w < 8 ? 3'd0 : 3'(angle[bin]), 3'(w)};
+        if (!written_sample[address]) begin
+          table_write(DEST_ALL, TARGET_SAMPLE, address, set_sample_table[address]);
+          shadow_update(DEST_ALL, TARGET_SAMPLE, address, set_sample_table[address]);
+          written_sample[address] = 1'b1;
+        end
+      end
+      $display("angle case %0d: bin %0d, gx %0d, gy %0d, angle %0d", bin, bin, gx, gy, angle[bin]);
+    end
+    wait_transfers_done(0, N_LANES - 1);
+    set_enable(DEST_ALL, 1'b1);
+    for (int bin = 0; bin < 4; bin++) begin
+      if (found[bin]) begin
+        for (int copy = 0; copy < N_LANES; copy++) begin
+          send_case({2'(bin), keypoint[28:0]}, angle[bin], bin);
+        end
+      end
+    end
+    wait_descriptors();
+  endtask
+
   task automatic run_basic();
     read_set("basic");
     power_up(1'b0);
     wait_drained(0, N_LANES - 1);
     load_tables(DEST_ALL);
     set_enable(DEST_ALL, 1'b1);
+    check_not_drained();
     send_set();
     wait_descriptors();
+    check_every_keypoint_returned();
+
+    step("table words with every bit toggled");
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_toggle_words();
+
+    step("gradients at the angle steps");
+    angle_boundaries();
     check_every_keypoint_returned();
   endtask
 
@@ -1154,6 +1476,8 @@ module fde_tb;
       $display("lane %0d KP_CYCLES_MAX %0d", lane, cycles);
       if (cycles == 0) begin
         fail($sformatf("lane %0d reports no keypoint", lane));
+      end else if (cycles <= 8'd120) begin
+        fail($sformatf("lane %0d KP_CYCLES_MAX %0d, below the 120 sample cycles of every keypoint", lane, cycles));
       end
       if (int'(cycles) > largest) begin
         largest = int'(cycles);
@@ -1206,10 +1530,38 @@ module fde_tb;
     end
     wait_descriptors();
     check_every_keypoint_returned();
+
+    // With desc_tready low the engine holds one descriptor, so with N_LANES + 1 keypoints
+    // every lane is left holding one, and no lane may drain while it does.
+    step("descriptors held in every lane");
+    desc_ready_percent = 0;
+    kp_gap_percent = 0;
+    for (int i = 0; i <= N_LANES; i++) begin
+      send_keypoint(i % set_count);
+    end
+    while (keypoint_pending.size() > 0 || pyramid_addr.size() > 0) @(posedge clk);
+    repeat (600) @(posedge clk);
+    set_enable(DEST_ALL, 1'b0);
+    repeat (64) @(posedge clk);
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      logic [7:0] status;
+      lane_status(lane, status);
+      if (status[DRAINED]) fail($sformatf("lane %0d set DRAINED while holding a descriptor", lane));
+    end
+    desc_ready_percent = 40;
+    wait_descriptors();
+    check_every_keypoint_returned();
+    wait_drained(0, N_LANES - 1);
   endtask
 
   // RUN: STRIDES
+  // A lane spends at least a keypoint's sample cycles on it and at most 30 more, so the
+  // largest KP_CYCLES_MAX lies within 30 cycles above the costliest keypoint.
   task automatic run_strides();
+    logic [7:0] cycles;
+    int         costliest;
+    int         cheapest;
+    int         largest;
     read_set("strides");
     pyramid_latency = 0;
     power_up(1'b0);
@@ -1219,6 +1571,25 @@ module fde_tb;
     send_set();
     wait_descriptors();
     check_every_keypoint_returned();
+
+    costliest = 0;
+    cheapest = 255;
+    for (int i = 0; i < set_count; i++) begin
+      costliest = int'(set_cost[i]) > costliest ? int'(set_cost[i]) : costliest;
+      cheapest = int'(set_cost[i]) < cheapest ? int'(set_cost[i]) : cheapest;
+    end
+    largest = 0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      ring_read_reg(lane_dest(lane), REG_KP_CYCLES_MAX, cycles);
+      $display("lane %0d KP_CYCLES_MAX %0d", lane, cycles);
+      if (cycles != 0 && int'(cycles) <= cheapest) begin
+        fail($sformatf("lane %0d KP_CYCLES_MAX %0d, below the cheapest keypoint's %0d sample cycles", lane, cycles, cheapest));
+      end
+      largest = int'(cycles) > largest ? int'(cycles) : largest;
+    end
+    if (largest <= costliest || largest > costliest + 30) begin
+      fail($sformatf("largest KP_CYCLES_MAX %0d, expected %0d to %0d", largest, costliest + 1, costliest + 30));
+    end
   endtask
 
   // RUN: RING
@@ -1509,6 +1880,43 @@ module fde_tb;
     send_set();
     wait_descriptors();
     check_every_keypoint_returned();
+
+    // lanes enabled one ring cycle apart, then lane 0 after lane 1
+    step("rst_n with every lane disabled, then lanes enabled in turn");
+    first_loaded_lane(-1, 0);
+    first_loaded_lane(1, 1);
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors();
+    check_every_keypoint_returned();
+  endtask
+
+  // rst_n empties the kernel registers, and pulse_rst leaves one keypoint queued while no
+  // lane is enabled. Every lane takes the same number of cycles to load its 17 kernel
+  // words, so the keypoint must go to the lane whose ENABLE was set first. With first < 0
+  // a broadcast enables every lane, lane 0 first; otherwise lane first is enabled one
+  // packet ahead of lane 0.
+  task automatic first_loaded_lane(input int first, input int winner);
+    logic [7:0] cycles;
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    pulse_rst(RST_CYCLES);
+    repeat (RST_CYCLES + 16) @(posedge clk);
+    if (first < 0) begin
+      ring_write_reg(DEST_ALL, REG_CTRL, 8'h01);
+    end else begin
+      ring_write_reg(lane_dest(first), REG_CTRL, 8'h01);
+      ring_write_reg(lane_dest(0), REG_CTRL, 8'h01);
+    end
+    ring_wait_idle();
+    wait_descriptors();
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      ring_read_reg(lane_dest(lane), REG_KP_CYCLES_MAX, cycles);
+      if ((cycles != 0) != (lane == winner)) begin
+        fail($sformatf("keypoint queued before the enables: lane %0d KP_CYCLES_MAX %0d, expected it on lane %0d",
+                       lane, cycles, winner));
+      end
+    end
   endtask
 
   // RUN: RESET_XFER
@@ -1720,6 +2128,11 @@ module fde_tb;
     mbist_run(one_fail);
     fde_fault_pkg::remove();
 
+    // the path matches every macro of every lane, so every collar has to fail
+    fde_fault_pkg::plant("u_lane.", 21, 5, 1'b1);
+    mbist_run('1);
+    fde_fault_pkg::remove();
+
 
     // with TCK stopped, rst_n must not start MBIST by itself
     step("rst_n with TCK stopped in MBIST mode");
@@ -1749,6 +2162,14 @@ module fde_tb;
     tap_idle(1);
     tap_shift_dr(40, 128'hA5, captured);
     if (captured[31:0] != IDCODE || captured[39:32] != 8'hA5) fail($sformatf("IDCODE shifted %h after reset", captured[39:0]));
+
+    // the same through Pause-DR, then BYPASS loaded through Pause-IR
+    tap_shift_paused(1'b0, 40, 13, 128'h5A, captured);
+    if (captured[31:0] != IDCODE || captured[39:32] != 8'h5A) fail($sformatf("IDCODE shifted %h through Pause-DR", captured[39:0]));
+    tap_shift_paused(1'b1, 4, 2, 128'(IR_BYPASS), captured);
+    if (captured[3:0] != 4'b0101) fail($sformatf("instruction register captured %b through Pause-IR", captured[3:0]));
+    tap_shift_dr(16, 128'h3C4B, captured);
+    if (captured[0] != 1'b0 || captured[15:1] != 15'h3C4B) fail($sformatf("BYPASS shifted %h after Pause-IR", captured[15:0]));
 
     // instruction capture and BYPASS
     tap_shift_ir(IR_BYPASS, ir);
