@@ -120,11 +120,47 @@ $(L)/gpl.check: $(L)/gpl.odb flow/lib/gate.tcl $(wildcard constraints/lane/*.sdc
 $(L)/reports/timing.txt: $(L)/placed.odb flow/lib/report.tcl $(wildcard constraints/lane/*.sdc)
 	$(call report,lane,func shift capture mbist)
 
+# Clock tree and routing. Setup is repaired at SS and hold at FF, both corners in one session.
+$(L)/cts.sum: $(L)/placed.odb $(LANE_SETUP) flow/lane/cts.tcl FORCE ; $(sum)
+$(L)/cts.odb: $(L)/cts.sum
+	$(call openroad,lane,cts,cts)
+
+$(L)/grt.sum: $(L)/cts.odb $(LANE_SETUP) flow/lane/route.tcl FORCE ; $(sum)
+$(L)/grt.odb: $(L)/grt.sum
+	$(call openroad,lane,route,grt)
+
+$(L)/routed.sum: $(L)/grt.odb $(LANE_SETUP) flow/lane/route.tcl FORCE ; $(sum)
+$(L)/routed.odb: $(L)/routed.sum
+	$(call openroad,lane,route,routed)
+
+$(L)/final.sum: $(L)/routed.odb flow/lane/route.tcl FORCE ; $(sum)
+$(L)/final.odb: $(L)/final.sum
+	$(call openroad,lane,route,final)
+
+# KLayout finds the LEFs from the DEF's folder, so the layer file is written for $(L).
+# The fake SRAMs have LEF views only, and their cells stay empty in the GDS.
+KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach v,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
+           $(foreach m,fakeregfile_64x64 fakeram_256x128 fakeram7_128x64,$(KIT)/lef/$(m).lef)
+KIT_GDS := $(foreach v,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+
+$(L)/final.gds: $(L)/final.odb
+	@echo "lane: gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(L)/klayout.lyt --lef-files $(KIT_LEF) --reference-dir $(L) > $(L)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fde_lane -rd in_def=$(L)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	  -rd tech_file=$(L)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >> $(L)/logs/gds.log 2>&1 \
+	  || { tail -20 $(L)/logs/gds.log; exit 1; }
+	@! grep -i "error\|no such\|not found" $(L)/logs/gds.log
+
 synth-lane: $(L)/synth.v
 gpl-lane: $(L)/gpl.check
 place-lane: $(L)/placed.odb $(L)/reports/timing.txt
 views-lane: $(L)/fde_lane.lef
 report-lane: $(L)/reports/timing.txt
+cts-lane: $(L)/cts.odb
+route-lane: $(L)/routed.odb
+gds-lane: $(L)/final.gds
 
 # ENGINE
 $(E)/synth.sum: $(RTL) flow/engine/synth.tcl flow/lib/kit.tcl FORCE ; $(sum)
@@ -200,12 +236,12 @@ ci:
 	$(MAKE) -j 5 --output-sync=target ci-flow-lane ci-function-lane ci-function-engine ci-early-engine ci-tests
 
 # LATER STAGES
-cts-lane cts-engine route-lane route-engine eco-lane eco-engine gds-lane gds-engine signoff:
-	@echo "make $@: this stage is not built yet; the flow ends at detailed placement (make place-lane, make place-engine)" >&2
+cts-engine route-engine eco-lane eco-engine gds-engine signoff:
+	@echo "make $@: this stage is not built yet; the lane flow ends at its GDS (make gds-lane), the engine flow at detailed placement (make place-engine)" >&2
 	@exit 1
 
 # Only flow products are removed, since other work may share these folders.
-FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports
+FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def final.def final.gds routed.spef klayout.lyt abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports
 clean-lane:
 	cd $(L) && rm -rf $(FLOW_PRODUCTS)
 clean-engine:

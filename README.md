@@ -44,7 +44,7 @@ Closed:
   levels, with a floorplan check (flow/check_floorplan.py).
 
 Open (each with its row in signoff/pending):
-- lane mutants: 24 of 30 caught, against a bar of 85%;
+- lane mutants: 25 of 30 caught, against a bar of 85% (engine 29 of 30);
 - clock trees, routing, GDS, views from a routed lane, and every layout,
   deck, timing and netlist check of sign-off;
 - coverage, gate-level simulation, flat timing, the scan shift and MBIST
