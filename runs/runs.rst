@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. Slack is the worst over the modes at
 SS, from flow/lib/report.tcl on the placed database with ideal clocks and
-placement parasitics. No run has reached clock tree synthesis or routing, so
-hold, overflow and DRC columns are empty.
+placement parasitics, except C1 and R3 (propagated clocks, placement or
+global-route parasitics, hold at FF). No run has reached detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,25 @@ hold, overflow and DRC columns are empty.
      - 16,408
      - 520.4 x 261.4
      - `E1 to E3 <engine_placement.rst>`_
+   * - C1
+     - lane
+     - clock tree, repaired
+     - +8.3 (func, SS)
+     - 0
+     - +3.6 ps (FF)
+     - not run
+     - not run
+     - 44,314 with hold buffers
+     - 164.1 x 109.1
+     - `R1 to R3 <lane_route.rst>`_
+   * - R3
+     - lane
+     - global route, failed
+     - +3.3 after repair
+     - 0
+     - +5.0 ps (FF)
+     - 102 (GRT-0116)
+     - not run
+     - 44,768
+     - 164.1 x 109.1
+     - `R1 to R3 <lane_route.rst>`_

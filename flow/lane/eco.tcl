@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.005
+repair_timing -hold -hold_margin 5
 repair_timing -setup
 detailed_placement
 foreach inst $unchanged {

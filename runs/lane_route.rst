@@ -1,0 +1,106 @@
+Lane clock tree and global routing, runs R1 to R3
+=================================================
+
+The lane was rebuilt from synthesis, since the RTL had gained fde_word_buffer
+after P3, and taken through clock tree synthesis and global routing with
+flow/lane/cts.tcl and flow/lane/route.tcl. Each stage loads the SS and FF
+views in one session, so setup is repaired at SS and hold at FF. The mode pins
+stay free as in placement, so hold repair also covers the scan shift paths.
+Final figures of a stage are in functional mode (the case analysis of
+func.sdc applied after repair). The "before repair" lines below are over all
+modes. Every figure rests on the typical-only SRAM views and on placement or
+global-route parasitics, so all of them are estimates.
+
+Clock tree
+----------
+
+The tree uses BUFx12 LVT buffers, and its wires are timed on M5. Port delays
+refer to the mean register arrival, which exists only once the tree is built,
+so the SDC is read again after the tree with ``::clock_tree_built`` set. The
+tree and its repair are the same in all three runs::
+
+  cts: before repair
+  worst slack max -20.76
+  worst slack min -85.54
+  [INFO RSZ-0046] Found 2530 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 5203 hold buffers.
+
+Most hold endpoints are scan inputs (SI) of neighbouring flops, which shift
+mode times at FF. The 5,203 buffers add 4.0% of cell area. Insertion delay at
+SS is 259 to 414 ps. The 155 ps spread lies between registers of the sample
+bank behind different clock gates::
+
+  259.19         network latency u_core/u_sample_regs/g_sample[39].held_true[4]$_DFF_P_/CLK
+         413.85 network latency u_core/u_sample_regs/g_sample[30].held_inverted[7]$_DFF_P_/CLK
+
+R1 and R2: reroute after hold repair stalled
+--------------------------------------------
+
+Global routing on M2 to M6 (0.25 adjustment) had no overflow, with M2 and M3
+at 42% and 43% usage, and took 46 s. Setup lost about 60 ps from the
+placement estimate to the routed wires, and repair on those wires recovered
+it::
+
+  grt: before repair
+  worst slack max -39.03
+  worst slack min -12.93
+  final | 0 | 5 | 1 | 0 | 0 | +0.0% | 3.255 | 0.0 | 0.0 | 0 | u_core/u_seq/st_raddr\[3\]$_SDFFE_PP0P_/D
+  [INFO RSZ-0032] Inserted 420 hold buffers.
+
+R1 routed the 420 hold buffers incrementally, and R2 routed the design again
+in full. Both printed the line below and were still routing 6 and
+3 minutes later, when they were stopped::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+
+A stack trace of R2 showed the router in maze routing, where
+``FastRouteCore::CalculatePartialSlack`` ran a full STA update of both
+corners (``sta::Sta::slack``, ``Search::findRequireds``) for every pass.
+Timing-driven global routing is now off (``-critical_nets_percentage 0``).
+The repair already uses routed parasitics, so little is lost.
+
+R3
+--
+
+R3 repaired the same way (451 hold buffers) and then failed in the full
+reroute. Routing now ran its 50 extra passes without STA, but the hold
+buffers had crowded a few regions, mostly on M3::
+
+  M3              490777        222017           45.24%             0 /  5 / 63
+  Total          1923891        591875           30.76%             6 /  7 / 102
+  [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage saves no database, so the lane stops at the clock tree. The
+overflow of 102 is small against 1.92 M resources, and the next run should
+try one of the following:
+
+- routing the hold buffers incrementally without timing-driven routing
+- a lower adjustment on M3 and M4 for the reroute only
+- fewer hold buffers, by balancing the gated branches of the tree
+
+==================  ==========  ==========  ==========
+figure              placed      cts         grt (R3)
+==================  ==========  ==========  ==========
+setup WNS (SS)      5.2 ps      8.3 ps      3.3 ps after repair (all modes)
+setup TNS (SS)      0 ps        0 ps        not saved
+hold WNS (FF)       not run     3.6 ps      5.0 ps after repair (all modes)
+hold TNS (FF)       not run     0 ps        not saved
+GRT overflow        not run     not run     102 (0 before repair)
+cells               37,861      44,314      44,768
+cell area (um2)     5,412.7     6,027.2     not saved
+==================  ==========  ==========  ==========
+
+Cell counts leave out taps, fill and the 10 macros. The placed slack is with
+ideal clocks.
+
+Not run or not checked
+----------------------
+
+- Detailed routing, extraction and stream-out were not run on this design.
+  The GDS recipe was only tried on an unrouted DEF of an earlier placement.
+- Antennas are not checked, because the kit LEFs carry no antenna rules.
+- Shift, capture and MBIST modes were not reported on their own. Their paths
+  were repaired, since the mode pins stay free in the flow.
+- The 155 ps spread between gated branches was not reduced, and it accounts
+  for many of the hold buffers.
