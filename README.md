@@ -9,13 +9,16 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
 ![Placed engine: six lanes in two mirrored rows about the spine](doc/images/engine_placed.png)
 
-The design is not signed off. The flow ends at detailed placement, so no
-level has a clock tree, routing, GDS or a whole sign-off run yet.
+The design is not signed off. The engine flow ends at detailed placement.
+The lane has a repaired clock tree, but its global route overflows after
+hold repair (run R3), so no level has routing, GDS or a whole sign-off run
+yet.
 
 ## Targets and results
 
-Figures are from commit acc0aed and the runs named in the last column
-(runs/runs.rst). Placed timing is at SS with ideal clocks.
+Placement figures come from the runs named in the last column
+(runs/runs.rst), made on the RTL of commit 9e4b81f; the bench figures were
+repeated on commit 1525e13. Placed timing is at SS with ideal clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,7 +32,9 @@ Figures are from commit acc0aed and the runs named in the last column
 | scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 703 to 704, top 4 x 1,083 | P3, E3 |
 | placed cells | about 223,000 | 6 x 37,606 + 16,408 = 242,044 | P3, E3 |
 | N_LANES | 6 or 8, nearer 223,000 | 6 (eight would give 318,847) | P3, E3 |
-| hold, routing, DRC, LVS, IR, power | limits files | not run | |
+| lane hold at FF after the clock tree | 0 ps or more | +3.6 ps (5,203 hold buffers) | C1 |
+| lane global route overflow | 0 | 102 after hold repair | R3 |
+| routing, DRC, LVS, IR, power | limits files | not run | |
 
 ## Status
 
@@ -45,8 +50,10 @@ Closed:
 
 Open (each with its row in signoff/pending):
 - lane mutants: 25 of 30 caught, against a bar of 85% (engine 29 of 30);
-- clock trees, routing, GDS, views from a routed lane, and every layout,
-  deck, timing and netlist check of sign-off;
+- engine clock tree, routing of both levels (the lane's global route
+  overflows after hold repair), GDS, views from a routed lane, the ECO
+  scripts (written, never run), and every layout, deck, timing and netlist
+  check of sign-off;
 - coverage, gate-level simulation, flat timing, the scan shift and MBIST
   netlist simulations and the four-state run.
 
