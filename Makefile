@@ -71,7 +71,7 @@ $(BUILD)/kit/%.lib: $(KIT)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-STAGE_LIB := flow/lib/kit.tcl flow/lib/util.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl
+STAGE_LIB := flow/lib/kit.tcl flow/lib/util.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/tree.tcl
 
 # LANE
 $(L)/synth.sum: $(RTL) flow/lane/synth.tcl flow/lib/kit.tcl FORCE ; $(sum)
@@ -105,9 +105,10 @@ $(L)/placed.sum: $(L)/repaired.odb $(LANE_SETUP) flow/lane/place.tcl FORCE ; $(s
 $(L)/placed.odb: $(L)/placed.sum
 	$(call openroad,lane,place,placed)
 
-# Timing views of the placed lane, one corner a session.
-$(L)/views.sum: $(L)/placed.odb $(LANE_SETUP) flow/lane/views.tcl FORCE ; $(sum)
-$(L)/fde_lane.lef: $(L)/views.sum
+# Timing views of the routed lane, one corner a session, since with several corners
+# loaded the fast view gets the slow clock-to-output.
+$(L)/views.sum: $(L)/final.odb $(L)/final.spef flow/lane/views.tcl constraints/lane/func.sdc FORCE ; $(sum)
+$(L)/views/fde_lane.lef $(L)/views/fde_lane_ss.lib $(L)/views/fde_lane_tt.lib $(L)/views/fde_lane_ff.lib &: $(L)/views.sum
 	@echo "lane: views"
 	@for corner in FF TT SS; do \
 	  CORNER=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) flow/lane/views.tcl \
@@ -133,9 +134,10 @@ $(L)/routed.sum: $(L)/grt.odb $(LANE_SETUP) flow/lane/route.tcl FORCE ; $(sum)
 $(L)/routed.odb: $(L)/routed.sum
 	$(call openroad,lane,route,routed)
 
-$(L)/final.sum: $(L)/routed.odb flow/lane/route.tcl FORCE ; $(sum)
+$(L)/final.sum: $(L)/routed.odb flow/lane/route.tcl flow/lib/scan.tcl FORCE ; $(sum)
 $(L)/final.odb: $(L)/final.sum
 	$(call openroad,lane,route,final)
+$(L)/final.spef $(L)/final.v $(L)/scan_chains.txt: $(L)/final.odb
 
 # KLayout finds the LEFs from the DEF's folder, so the layer file is written for $(L).
 # The fake SRAMs have LEF views only, and their cells stay empty in the GDS.
@@ -143,20 +145,25 @@ KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach v,L R SL,$(KIT)/lef/asa
            $(foreach m,fakeregfile_64x64 fakeram_256x128 fakeram7_128x64,$(KIT)/lef/$(m).lef)
 KIT_GDS := $(foreach v,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 
-$(L)/final.gds: $(L)/final.odb
-	@echo "lane: gds"
+# gds LEVEL TOP LEFS GDS
+define gds
+	@echo "$(1): gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(L)/klayout.lyt --lef-files $(KIT_LEF) --reference-dir $(L) > $(L)/logs/gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fde_lane -rd in_def=$(L)/final.def \
-	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
-	  -rd tech_file=$(L)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >> $(L)/logs/gds.log 2>&1 \
-	  || { tail -20 $(L)/logs/gds.log; exit 1; }
-	@! grep -i "error\|no such\|not found" $(L)/logs/gds.log
+	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(3) --reference-dir $(BUILD)/$(1) > $(BUILD)/$(1)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(4)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@! grep -i "error\|no such\|not found" $(BUILD)/$(1)/logs/gds.log
+endef
+
+$(L)/final.gds: $(L)/final.odb
+	$(call gds,lane,fde_lane,$(KIT_LEF),$(KIT_GDS))
 
 synth-lane: $(L)/synth.v
 gpl-lane: $(L)/gpl.check
 place-lane: $(L)/placed.odb $(L)/reports/timing.txt
-views-lane: $(L)/fde_lane.lef
+views-lane: $(L)/views/fde_lane.lef
 report-lane: $(L)/reports/timing.txt
 cts-lane: $(L)/cts.odb
 route-lane: $(L)/routed.odb
@@ -169,7 +176,7 @@ $(E)/synth.v: $(E)/synth.sum | $(KIT_LIB)
 	@yosys -q -l $(E)/logs/synth.log -c flow/engine/synth.tcl > /dev/null || { tail -30 $(E)/logs/synth.log; exit 1; }
 
 ENGINE_SETUP := flow/engine/setup.tcl flow/engine/clock.tcl $(STAGE_LIB) constraints/engine/func.sdc \
-                $(L)/fde_lane.lef
+                $(L)/views/fde_lane.lef $(L)/views/fde_lane_ss.lib
 
 $(E)/floorplan.sum: $(E)/synth.v $(ENGINE_SETUP) flow/engine/floorplan.tcl FORCE ; $(sum)
 $(E)/floorplan.odb: $(E)/floorplan.sum
@@ -198,9 +205,35 @@ $(E)/placed.odb: $(E)/placed.sum
 $(E)/reports/timing.txt: $(E)/placed.odb flow/lib/report.tcl $(wildcard constraints/engine/*.sdc)
 	$(call report,engine,func shift capture mbist tap)
 
+# Clock tree and routing, on the lanes' routed views.
+ENGINE_ROUTE := $(ENGINE_SETUP) flow/engine/views.tcl flow/lib/stage_report.tcl $(L)/views/fde_lane_ff.lib
+
+$(E)/cts.sum: $(E)/placed.odb $(ENGINE_ROUTE) flow/engine/cts.tcl FORCE ; $(sum)
+$(E)/cts.odb: $(E)/cts.sum
+	$(call openroad,engine,cts,cts)
+
+$(E)/grt.sum: $(E)/cts.odb $(ENGINE_ROUTE) flow/engine/route.tcl FORCE ; $(sum)
+$(E)/grt.odb: $(E)/grt.sum
+	$(call openroad,engine,route,grt)
+
+$(E)/routed.sum: $(E)/grt.odb $(ENGINE_ROUTE) flow/engine/route.tcl FORCE ; $(sum)
+$(E)/routed.odb: $(E)/routed.sum
+	$(call openroad,engine,route,routed)
+
+$(E)/final.sum: $(E)/routed.odb $(L)/scan_chains.txt flow/engine/route.tcl flow/lib/scan.tcl FORCE ; $(sum)
+$(E)/final.odb: $(E)/final.sum
+	$(call openroad,engine,route,final)
+$(E)/final.spef $(E)/final.v $(E)/scan_chains.txt: $(E)/final.odb
+
+$(E)/final.gds: $(E)/final.odb $(L)/final.gds
+	$(call gds,engine,fde_engine,$(KIT_LEF) $(L)/views/fde_lane.lef,$(KIT_GDS) $(L)/final.gds)
+
 synth-engine: $(E)/synth.v
 place-engine: $(E)/placed.odb $(E)/reports/timing.txt
 report-engine: $(E)/reports/timing.txt
+cts-engine: $(E)/cts.odb
+route-engine: $(E)/routed.odb
+gds-engine: $(E)/final.gds
 
 # CHECKS
 check-floorplan: $(L)/placed.odb $(E)/placed.odb
@@ -236,7 +269,7 @@ ci:
 	$(MAKE) -j 5 --output-sync=target ci-flow-lane ci-function-lane ci-function-engine ci-early-engine ci-tests
 
 # LATER STAGES
-cts-engine route-engine eco-lane eco-engine gds-engine signoff:
+eco-lane eco-engine signoff:
 	@echo "make $@: this stage is not built yet; the lane flow ends at its GDS (make gds-lane), the engine flow at detailed placement (make place-engine)" >&2
 	@exit 1
 

@@ -1,4 +1,4 @@
-include = "signoff/engine.limits.toml"
+include = ["signoff/engine.limits.toml", "signoff/engine.bumps.toml"]
 design = "designs/engine.json"
 patience = 4
 
@@ -53,6 +53,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, in placement order"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next"
 
 # PORT BUDGETS
 [[timing.port]]

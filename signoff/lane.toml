@@ -43,6 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, in placement order"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next"
+
 # PORT BUDGETS
 # Derived from the engine: of the 913 ps left after uncertainty, the spine's
 # column stage, wire and top-tree skew take 500 ps outside the lane.
@@ -78,3 +83,37 @@ output_ns = [0.0, 0.5]         # functional flop outputs, unused outside shift
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# CROSSINGS
+# clk and ring_clk are asynchronous. Every crossing is listed for all modes, since the
+# test modes leave both clocks and the handshakes in place.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cross_reset.core_ack", "u_cross_reset.core_request", "u_cross_reset.ring_ack", "u_cross_reset.ring_request", "u_ctrl.enable", "u_ctrl.quiet_count", "u_ctrl.send_toggle", "u_ctrl.send_ack_ring", "u_ctrl.clear_toggle", "u_table_xfer.request_toggle", "u_table_xfer.ack_toggle"]
+reason = "reset handshake, enable, drained status and transfer toggles, each from one register into a two-flop synchronizer (fde_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_xfer.send_data", "u_table_xfer.send_addr", "u_table_xfer.send_target", "u_table_xfer.send_fetch"]
+reason = "a table word, its address and target are held in ring_clk registers from the request toggle until its acknowledge, and clk loads them only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_xfer.word", "u_table_xfer.refused_core"]
+reason = "the fetched word and the refusal are held in clk registers from the acknowledge toggle until the next request, and ring_clk uses them only on the synchronized acknowledge (done)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.send_tag", "u_ctrl.send_value"]
+reason = "a status value is held in clk registers from its send toggle until the acknowledge, and ring_clk loads it only on the synchronized send toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "lane_id is tied to a constant at the top and never changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_table_xfer.hold_data"]
+to = ["scan_out"]
+reason = "chain 7 ends on a ring_clk register; scan_out is sampled by the tester in shift mode only, where both clocks are its shift clock"

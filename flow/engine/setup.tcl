@@ -12,14 +12,14 @@ set_thread_count $::env(THREADS)
 foreach lib [concat [kit_cell_libs SS] [kit_macro_libs]] {
   read_liberty $lib
 }
-read_liberty $::env(BUILD)/lane/fde_lane_SS.lib
+read_liberty $::env(BUILD)/lane/views/fde_lane_ss.lib
 
 # DESIGN
 if {$stage eq "floorplan"} {
   foreach lef [kit_lefs] {
     read_lef $lef
   }
-  read_lef $::env(BUILD)/lane/fde_lane.lef
+  read_lef $::env(BUILD)/lane/views/fde_lane.lef
   read_verilog $out/synth.v
   link_design $top
 } else {

@@ -34,13 +34,20 @@ set ::clock_tree_built 1
 read_sdc_without constraints/lane/func.sdc set_case_analysis
 estimate_parasitics -placement
 
+# GATED BRANCHES
+source flow/lib/tree.tcl
+balance_clock_gates clk BUFx2_ASAP7_75t_L 20.0 8
+balance_clock_gates ring_clk BUFx2_ASAP7_75t_L 20.0 8
+detailed_placement
+estimate_parasitics -placement
+
 puts "cts: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 global_connect

@@ -36,14 +36,15 @@ switch $stage {
     report_worst_slack -min
 
     # REPAIR ON ROUTED WIRES
+    # Only the nets that repair touches are routed again, since a full reroute after
+    # hold repair overflowed on M3.
+    global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 8
     detailed_placement
     check_placement -verbose
-
-    # REROUTE
-    global_route -critical_nets_percentage 0 -congestion_report_file $out/reports/congestion_repaired.rpt -verbose
+    global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $out/reports/congestion_repaired.rpt
     global_connect
     save_stage grt
 
@@ -72,8 +73,12 @@ switch $stage {
   }
 
   final {
-    # STREAM-OUT INPUT
+    # HAND-OFF
+    source flow/lib/scan.tcl
     write_def $out/final.def
+    write_verilog $out/final.v
+    file copy -force $out/routed.spef $out/final.spef
+    scan_write_chains $out/scan_chains.txt 8 {scan_in[%d]} {scan_out[%d]}
     save_stage final
     read_spef -corner slow $out/routed.spef
     read_spef -corner fast $out/routed.spef

@@ -9,7 +9,7 @@ foreach lib [concat [kit_cell_libs SS] [kit_macro_libs]] {
   read_liberty $lib
 }
 if {$level eq "engine"} {
-  read_liberty $::env(BUILD)/lane/fde_lane_SS.lib
+  read_liberty $::env(BUILD)/lane/views/fde_lane_ss.lib
 }
 read_db $::env(ODB)
 read_sdc constraints/$level/$mode.sdc

@@ -137,6 +137,54 @@ proc serpentine {insts band_um} {
   return $ordered
 }
 
+# Nearest clock gate above a clock pin's net, or the root where there is none.
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return root }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return root }
+    set net [$iterm getNet]
+  }
+  return root
+}
+
+# Flops grouped by clock gate, groups in serpentine order of their centres, and each
+# group in serpentine order. Neighbours in a chain then share the last branch of the
+# tree, so shift paths see little skew and need few hold buffers.
+proc gate_order {insts band_um} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_gate [[$inst findITerm CLK] getNet]] $inst
+  }
+  set centres {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set row [expr {int($sum_y / $count / ($band_um * $dbu))}]
+    set along [expr {$row % 2 ? -$sum_x / $count : $sum_x / $count}]
+    lappend centres [list $row $along $gate]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $centres]] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $entry 2]] $band_um]
+  }
+  puts "scan: [dict size $groups] clock-gate groups"
+  return $ordered
+}
+
 # Stitch chains in placement order. Flops of each clock port are ordered apart and the
 # orders joined, so a chain changes trees at most once, through a DLLx1 lockup latch
 # clocked like the flop that launches into it.
@@ -152,7 +200,7 @@ proc scan_stitch {chains in_format out_format first_index band_um} {
   set order {}
   foreach source [lsort [dict keys $by_clock]] {
     puts "scan: [llength [dict get $by_clock $source]] flops on clock '$source'"
-    lappend order {*}[serpentine [dict get $by_clock $source] $band_um]
+    lappend order {*}[gate_order [dict get $by_clock $source] $band_um]
   }
   set total [llength $order]
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
@@ -213,4 +261,125 @@ proc scan_stitch {chains in_format out_format first_index band_um} {
     puts "scan: chain $index has [llength $members] flops"
   }
   puts "scan: $latches lockup latches"
+}
+
+# CHAIN DEFINITION
+# Chains are traced from the database, through buffers and inverters, so the written
+# definition holds what the layout holds. A hard block's chain counts its own flops,
+# read from that block's definition.
+proc scan_next_loads {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net inversions
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $inversions] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[string match DLLx* $master] && $pin eq "D"} {
+        lappend found [list latch $inst $inversions]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
+        lappend found [list block $inst $inversions $chain]
+      } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        lappend pending [list [$output getNet] [expr {$inversions + ($kind eq "INV")}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_write_chains {file count in_format out_format {block_chains ""}} {
+  set lengths [dict create]
+  if {$block_chains ne ""} {
+    set handle [open $block_chains]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^chain (\d+) \S+ \S+ (\d+) \d+ (\d)$} $line -> index flops invert]} {
+        dict set lengths $index [list $flops $invert]
+      }
+    }
+    close $handle
+  }
+  set block [ord::get_db_block]
+  set handle [open $file.tmp w]
+  puts $handle "# Scan chains of [$block getName], traced from the database by flow/lib/scan.tcl"
+  set failures 0
+  for {set index 0} {$index < $count} {incr index} {
+    set in_port [format $in_format $index]
+    set out_port [format $out_format $index]
+    set net [[$block findBTerm $in_port] getNet]
+    set elements {}
+    set flops 0
+    set latches 0
+    set parity 0
+    set ended ""
+    while {$ended eq ""} {
+      set loads [scan_next_loads $net]
+      set scan_loads [lsearch -all -inline -not -index 0 $loads port]
+      set ports [lsearch -all -inline -index 0 $loads port]
+      set own [lsearch -exact -inline -index 1 $ports $out_port]
+      if {[llength $scan_loads] == 0 && $own ne ""} {
+        set parity [expr {($parity + [lindex $own 2]) % 2}]
+        set ended $out_port
+        break
+      }
+      if {[llength $scan_loads] != 1} {
+        set ended "broken after [llength $elements] elements ([llength $scan_loads] scan loads, [llength $ports] ports)"
+        break
+      }
+      lassign [lindex $scan_loads 0] kind inst inversions chain
+      set parity [expr {($parity + $inversions) % 2}]
+      switch $kind {
+        flop {
+          lappend elements [list [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName]]
+          incr flops
+          set parity [expr {($parity + 1) % 2}]
+          set net [[$inst findITerm QN] getNet]
+        }
+        latch {
+          lappend elements [list [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName]]
+          incr latches
+          set net [[$inst findITerm Q] getNet]
+        }
+        block {
+          lappend elements [list "[string map {\\ ""} [$inst getName]]:$chain" [[$inst getMaster] getName]]
+          lassign [dict get $lengths $chain] block_flops invert
+          incr flops $block_flops
+          set parity [expr {($parity + $invert) % 2}]
+          set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        }
+      }
+      if {$net eq "NULL"} {
+        set ended "broken after [llength $elements] elements (no output net)"
+      }
+    }
+    if {$ended ne $out_port} {
+      puts "scan: chain $index from $in_port is $ended, not at $out_port"
+      incr failures
+      continue
+    }
+    puts $handle "chain $index $in_port $out_port $flops $latches $parity"
+    set position 0
+    foreach element $elements {
+      puts $handle "$index $position [join $element]"
+      incr position
+    }
+    puts "scan: chain $index traced, $flops flops, $latches lockup latches, invert $parity"
+  }
+  close $handle
+  if {$failures} {
+    error "scan: $failures chains could not be traced"
+  }
+  file rename -force $file.tmp $file
 }

@@ -1,0 +1,79 @@
+source flow/lib/kit.tcl
+source flow/lib/util.tcl
+
+set out $::env(BUILD)/engine
+set stage $::env(STAGE)
+set_thread_count $::env(THREADS)
+source flow/engine/views.tcl
+read_db $out/[dict get {grt cts routed grt final routed} $stage].odb
+set ::clock_tree_built 1
+read_sdc_without constraints/engine/func.sdc set_case_analysis
+
+source $kit_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+set signal_layers M2-M7
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+switch $stage {
+  grt {
+    # GLOBAL ROUTE
+    # Timing-driven routing is off: it runs a full STA update in every maze pass.
+    pin_access
+    global_route -critical_nets_percentage 0 -congestion_report_file $out/reports/congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    puts "grt: before repair"
+    report_worst_slack -max
+    report_worst_slack -min
+
+    # REPAIR ON ROUTED WIRES
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin 8
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $out/reports/congestion_repaired.rpt
+    global_connect
+    save_stage grt
+
+    estimate_parasitics -global_routing
+  }
+
+  routed {
+    # DETAILED ROUTE
+    detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $out/reports/route_antennas.rpt
+
+    # FILL
+    filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+    check_placement -verbose
+    global_connect
+    save_stage routed
+
+    # EXTRACTION
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $out/routed.spef
+    read_spef -corner slow $out/routed.spef
+    read_spef -corner fast $out/routed.spef
+  }
+
+  final {
+    # HAND-OFF
+    source flow/lib/scan.tcl
+    source flow/lib/floorplan.tcl
+    write_def $out/final.def
+    write_verilog $out/final.v
+    file copy -force $out/routed.spef $out/final.spef
+    set lanes [llength [find_macros fde_lane]]
+    scan_write_chains $out/scan_chains.txt [expr {8 * $lanes + 4}] {scan_in[%d]} {scan_out[%d]} \
+      $::env(BUILD)/lane/scan_chains.txt
+    save_stage final
+    read_spef -corner slow $out/routed.spef
+    read_spef -corner fast $out/routed.spef
+  }
+}
+
+source flow/lib/stage_report.tcl
+stage_report constraints/engine/func.sdc $stage
