@@ -15,10 +15,10 @@ export RTL_FILES := $(RTL)
 L := $(BUILD)/lane
 E := $(BUILD)/engine
 
-.PHONY: all synth-lane place-lane gpl-lane views-lane report-lane \
+.PHONY: pictures all synth-lane place-lane gpl-lane views-lane report-lane \
         synth-engine place-engine report-engine check-floorplan ci \
         cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff clean-lane clean-engine FORCE \
-        ci-tests ci-function-lane ci-function-engine ci-flow-lane ci-early-engine
+        ci-tests ci-function-lane ci-function-engine ci-flow-lane ci-early-engine netsim-lane netsim-engine fourstate
 
 all: place-lane place-engine check-floorplan
 
@@ -235,6 +235,13 @@ cts-engine: $(E)/cts.odb
 route-engine: $(E)/routed.odb
 gds-engine: $(E)/final.gds
 
+# LAYOUT PICTURES
+# Committed into doc/images with the README; drawn from the final DEFs by KLayout.
+PYTHON_EXE ?= python3
+pictures: $(L)/final.odb $(E)/final.odb
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/lib/picture.py $(L)/final.def doc/images/lane_final.png
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/lib/picture.py $(E)/final.def doc/images/engine_final.png --lef $(L)/views/fde_lane.lef
+
 # CHECKS
 check-floorplan: $(L)/placed.odb $(E)/placed.odb
 	python3 flow/check_floorplan.py lane $(L)/placed.odb
@@ -253,10 +260,10 @@ ci-tests:
 	@echo "tworail: the same-idle configuration fails on undetected faults, as it must"
 
 ci-function-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lane
+	signoff run signoff/lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/lane
 
 ci-function-engine:
-	signoff run signoff/engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/engine
+	signoff run signoff/engine.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/engine
 
 ci-flow-lane: gpl-lane
 	python3 flow/check_floorplan.py lane $(L)/gpl.odb
@@ -266,11 +273,65 @@ ci-early-engine: $(E)/synth.v
 	signoff run signoff/engine.toml --early $(E)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/engine.early
 
 ci:
-	$(MAKE) -j 5 --output-sync=target ci-flow-lane ci-function-lane ci-function-engine ci-early-engine ci-tests
+	$(MAKE) -j 6 --output-sync=target ci-flow-lane ci-function-lane ci-function-engine ci-early-engine ci-tests fourstate
 
-# LATER STAGES
-eco-lane eco-engine signoff:
-	@echo "make $@: this stage is not built yet; the lane flow ends at its GDS (make gds-lane), the engine flow at detailed placement (make place-engine)" >&2
+# NETLIST SIMULATIONS
+# Scan shift through every chain and MBIST through the TAP on the final netlists. Each
+# must also fail on its bad case: a broken chain, a wrong fail bit.
+NETSIM := python3 tests/netlist/run.py --work $(BUILD)/netsim
+
+netsim-lane: $(L)/final.v $(L)/scan_chains.txt
+	@mkdir -p $(BUILD)/netsim
+	$(NETSIM) scan lane
+	$(NETSIM) mbist lane
+	! $(NETSIM) scan lane --bad swap > $(BUILD)/netsim/lane-bad-swap.log 2>&1
+	grep -q "^scan lane --bad swap: FAIL, chains 2 5" $(BUILD)/netsim/lane-bad-swap.log
+	! $(NETSIM) scan lane --bad latch > $(BUILD)/netsim/lane-bad-latch.log 2>&1
+	grep -q "^scan lane --bad latch: FAIL, chains [0-9]" $(BUILD)/netsim/lane-bad-latch.log
+	! $(NETSIM) mbist lane --bad > $(BUILD)/netsim/lane-bad-mbist.log 2>&1
+	grep -q "^mbist lane --bad: FAIL, fail bits differ" $(BUILD)/netsim/lane-bad-mbist.log
+
+netsim-engine: $(E)/final.v $(E)/scan_chains.txt $(L)/final.v
+	@mkdir -p $(BUILD)/netsim
+	$(NETSIM) scan engine
+	$(NETSIM) mbist engine
+	! $(NETSIM) mbist engine --bad > $(BUILD)/netsim/engine-bad-mbist.log 2>&1
+	grep -q "^mbist engine --bad: FAIL, fail bits differ" $(BUILD)/netsim/engine-bad-mbist.log
+
+# SIGN-OFF
+# Both levels to GDS, then signoff whole on each, then the checks that it does not make.
+# Every step runs, and the target fails at the end if any of them failed.
+SO := $(BUILD)/signoff
+CHECKS := $(BUILD)/checks
+
+signoff: $(L)/final.gds $(E)/final.gds $(L)/views/fde_lane.lef $(L)/scan_chains.txt $(E)/scan_chains.txt
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/failed
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out $(SO)/lane || touch $(CHECKS)/failed
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SO)/engine || touch $(CHECKS)/failed
+	$(MAKE) netsim-lane netsim-engine fourstate || touch $(CHECKS)/failed
+	python3 flow/check/targets.py lane --odb $(L)/final.odb --chains $(L)/scan_chains.txt || touch $(CHECKS)/failed
+	python3 flow/check/targets.py engine --odb $(E)/final.odb --chains $(E)/scan_chains.txt || touch $(CHECKS)/failed
+	python3 flow/check/clocks.py lane --design $(L)/final.odb --spef '$(SO)/lane/parasitics/{corner}.spef' \
+	  --jobs 2 --threads 4 --out $(CHECKS)/clocks || touch $(CHECKS)/failed
+	python3 flow/check/clocks.py engine --design $(E)/final.odb --spef '$(SO)/engine/parasitics/{corner}.spef' \
+	  --lane-lib '$(L)/views/fde_lane_{lower}.lib' --jobs 2 --threads 4 --out $(CHECKS)/clocks || touch $(CHECKS)/failed
+	python3 flow/check/flat_timing.py --engine-netlist $(SO)/engine/layout/final.v --lane-netlist $(SO)/lane/layout/final.v \
+	  --engine-spef '$(SO)/engine/parasitics/{corner}.spef' --lane-spef '$(SO)/lane/parasitics/{corner}.spef' \
+	  --jobs 2 --threads 4 --out $(CHECKS)/flat || touch $(CHECKS)/failed
+	@if [ -e $(CHECKS)/failed ]; then echo "make signoff: some step failed, see above" >&2; exit 1; fi
+
+# FOUR-STATE RUN
+# No control output may be unknown after reset; the queue without its count reset must fail.
+fourstate:
+	@mkdir -p $(BUILD)
+	python3 tests/fourstate/run.py --build $(BUILD)/fourstate
+	python3 tests/fourstate/run.py --together --rst-cycles 128 --build $(BUILD)/fourstate-together
+	! python3 tests/fourstate/run.py --bad --build $(BUILD)/fourstate-bad > $(BUILD)/fourstate-bad.log 2>&1
+	grep -E "^fourstate: FAIL, .*kp_ready unknown from cycle" $(BUILD)/fourstate-bad.log
+	@echo "fourstate: the queue without its count reset fails on kp_ready, as it must"
+
+eco-lane eco-engine:
+	@echo "make $@: no ECO round is defined yet" >&2
 	@exit 1
 
 # Only flow products are removed, since other work may share these folders.

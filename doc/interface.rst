@@ -253,6 +253,15 @@ write cut short by rst_n sets CUT_SHORT. The minimum lengths cover the
 synchronizers in both directions and the reset pipeline to the lanes. After
 rst_n ends, kp_ready rises within 8 cycles.
 
+At power-up, and whenever both resets are asserted together, rst_n must stay
+asserted until ring_rst_n has reached the last lane: for at least
+N_LANES + 5 ring_clk cycles after ring_rst_n is asserted, and at least 128
+clk cycles in all. The ring reset passes from node to node, one ring_clk cycle
+each, so at 64 clk cycles the last lanes of a six-lane engine with an 8 ns
+ring clock still held an unknown ENABLE when rst_n ended, and could load
+their kernel registers from an unwritten table (the four-state run,
+tests/fourstate, shows alarm unknown from cycle 80 in that case).
+
 Tables
 ------
 

@@ -709,6 +709,15 @@ Every lane port other than clocks, resets, scan and static inputs is
 registered inside the lane, so the lane boundary is timed by the 500 ps and
 413 ps split above.
 
+The tree builder (TritonCTS) puts clock gates and SRAM clock pins on one macro
+tree and leaves them spread by more than 100 ps, which in the lane skewed the
+sample registers behind 60 gates against each other. After the tree is built
+we add BUFx2 delay cells ahead of each early gate and SRAM clock pin, one per
+round, until the mean arrival of its registers lies within one step (about
+20 ps at SS) of the mean arrival of the ungated registers. A hard block's
+clock pin is left as the tree builder placed it, since its insertion delay
+from the timing model already sets its arrival. Late gates are not moved.
+
 Power grid and IR drop
 ----------------------
 
@@ -789,7 +798,16 @@ are ordered by placement after global placement, and their lengths lie within
 5% of each other at each level. Lane chains go straight to engine ports, scan
 index 8i + k for chain k of lane i and 8N + j for spine chain j. SDFHx1 has
 only an inverted output, so a chain inverts at every cell, and the scan chain
-definition records it.
+definition records it. Within a clock, flops are grouped by their clock gate,
+the groups are taken in serpentine order of their centres, and each group in
+serpentine order, so that shift neighbours share the last branch of the tree.
+
+The flow writes the definition (build/LEVEL/scan_chains.txt) from the final
+database by tracing each chain from its scan_in port through buffers to its
+scan_out port. A line ``chain INDEX IN OUT FLOPS LATCHES INVERT`` opens each
+chain, and one line ``INDEX POSITION INSTANCE CELL`` follows for each flop,
+lockup latch or lane chain (``INSTANCE:CHAIN``) in shift order. scan_out
+equals scan_in delayed by FLOPS shift cycles, inverted when INVERT is 1.
 
 * Clock gates are ICGx1 cells whose test enable is scan_en.
 * A lockup latch (DLLx1, clocked by the launching clock) sits wherever a chain

@@ -22,8 +22,11 @@ module fde_compare
     logic [7:0] second_inverted;
     logic [8:0] carry;
 
-    assign first           = sample_true[PAIR_A[pair]];
-    assign second_inverted = sample_inverted[PAIR_B[pair]];
+    localparam int FIRST  = pair_a(pair);
+    localparam int SECOND = pair_b(pair);
+
+    assign first           = sample_true[FIRST];
+    assign second_inverted = sample_inverted[SECOND];
     assign carry[0]        = 1'b0;
 
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit

@@ -432,6 +432,20 @@ module fde_engine #(
   // CONFIGURATION RING
   logic error_stored;
   logic alarm_clear;
+  logic status_empty;
+  logic status_idle;
+
+  // Status bits cross to ring_clk from registers, since a gate ahead of a
+  // synchronizer can glitch while its inputs change.
+  always_ff @(posedge clk) begin
+    if (!rst_test_n) begin
+      status_empty <= 1'b1;
+      status_idle  <= 1'b1;
+    end else begin
+      status_empty <= queue_empty;
+      status_idle  <= slots_free && !(|dr_req[N_COLUMNS]) && output_idle;
+    end
+  end
 
   fde_ring_master u_ring_master (
     .ring_clk        (ring_clk),
@@ -446,8 +460,8 @@ module fde_engine #(
     .lane_ring_byte  (ring_byte[0]),
     .lane_ring_rst_n (ring_rst_chain_n[0]),
     .error_stored    (error_stored),
-    .queue_empty     (queue_empty),
-    .lanes_idle      (slots_free && !(|dr_req[N_COLUMNS]) && output_idle),
+    .queue_empty     (status_empty),
+    .lanes_idle      (status_idle),
     .alarm_clear     (alarm_clear)
   );
 

@@ -104,3 +104,49 @@ Not run or not checked
   were repaired, since the mode pins stay free in the flow.
 - The 155 ps spread between gated branches was not reduced, and it accounts
   for many of the hold buffers.
+
+C2 and R4: balanced clock gates
+-------------------------------
+
+The 155 ps spread of C1 came from the clock gates, not from the register tree.
+TritonCTS puts the 84 gates and the SRAM clock pins on its macro tree
+(``Clock net "clk" for macros has 102 sinks``) and left their clock pins
+between 98 and 326 ps, while the 2,259 ungated registers arrived within
+377 to 401 ps. A sample group behind an early gate therefore met its
+neighbours 60 to 100 ps early, and every shift path across two groups
+needed hold buffers. ``-balance_levels`` is obsolete in this OpenROAD and
+changed nothing.
+
+Two changes followed, both in the flow:
+
+- flow/lib/tree.tcl adds BUFx2 cells ahead of each early gate and SRAM clock
+  pin, one per round, until the mean arrival of its registers is within one
+  step of the ungated registers' mean (395.0 ps at SS).
+- flow/lib/scan.tcl groups the flops of each clock by their clock gate, so
+  shift neighbours share the last branch of the tree.
+
+Global routing after repair now reroutes only the touched nets
+(``global_route -start_incremental`` and ``-end_incremental``), and the hold
+margin is 8 ps, to leave room for the 4 to 6 ps that flat timing loses
+against a block timed alone::
+
+  balance clk round 1: register mean 395.0 ps, 102 gates, 22 buffers
+  ...
+  balance clk: register mean 395.0 ps, worst gate offset 31.7 ps
+  [INFO RSZ-0032] Inserted 1955 hold buffers.
+  Total          1923886        582923           30.30%             0 /  0 /  0
+
+==================  ==========  ==========  ==========  ==========
+figure              C1          C2          R3 (grt)    R4 (grt)
+==================  ==========  ==========  ==========  ==========
+latency at SS       259-414 ps  324-432 ps  not saved   see below
+hold buffers (cts)  5,203       1,955
+setup WNS (SS)      8.3 ps      1.1 ps      3.3 ps      2.0 ps
+hold WNS (FF)       3.6 ps      8.0 ps      5.0 ps      -0.4 ps
+hold buffers (grt)                          451         200
+GRT overflow                                102         0
+cells               44,314      41,775      44,768      42,939
+==================  ==========  ==========  ==========  ==========
+
+The hold figure at R4 is one endpoint at -0.43 ps after repair. Latency is
+from ``report_clock_latency`` and counts the SRAM clock pins.

@@ -69,3 +69,43 @@ output_ns = [0.0, 0.425]       # read by the safety manager on clk, as the descr
 name = ["scan_out*"]
 modes = ["func", "capture", "mbist", "tap"]
 output_ns = [0.0, 0.425]       # functional flop outputs, unused outside shift
+
+# CROSSINGS
+# clk, ring_clk and tap_tck are asynchronous to each other.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_alarm.error_stored", "status_empty", "status_idle", "u_ring_master.u_clear_sync.src_toggle", "u_mbist.ack_toggle", "u_mbist.done", "u_tap.start_toggle"]
+reason = "engine status bits, the alarm clear toggle and the MBIST start, acknowledge and done handshake, each from one register into a two-flop synchronizer (fde_sync, fde_toggle_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "asynchronous resets, released through reset synchronizers of each clock they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets directly while the clocks are its own"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "TRST clears the TAP asynchronously and is released while TCK is stopped, so no TAP register sees the release near a clock edge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode"]
+reason = "the test-mode register is written through the TAP before a test and held for all of it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.fail"]
+reason = "the fail vector holds from done until the next start, and the tester captures it into the MBIST_STATUS data register only after the synchronized done bit reads 1"
+
+[[crossing]]
+scheme = "other"
+from = ["g_lane", "u_ring_master.u_node.out_byte"]
+to = ["scan_out"]
+reason = "these chains end on ring_clk registers; scan_out is sampled by the tester in shift mode only, where every clock is its shift clock"

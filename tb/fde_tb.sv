@@ -1156,6 +1156,20 @@ module fde_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // From Run-Test/Idle through Capture straight to Exit1 and Update, shifting nothing. TDI is
+  // held high, so a shift taken by mistake would change the register.
+  task automatic tap_capture_update(input bit instruction);
+    bit tdo;
+    tap_step(1'b1, 1'b1, tdo);
+    if (instruction) begin
+      tap_step(1'b1, 1'b1, tdo);
+    end
+    tap_step(1'b0, 1'b1, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b0, 1'b1, tdo);
+  endtask
+
   task automatic tap_set_test_mode(input logic [1:0] mode);
     logic [127:0] captured;
     tap_instruction(IR_TEST_MODE);
@@ -2211,6 +2225,38 @@ module fde_tb;
     if (captured[1:0] != 2'b00) fail($sformatf("TEST_MODE %b after tap_trst_n", captured[1:0]));
     repeat (8) @(posedge clk);
     check_alarm_code("after tap_trst_n");
+
+    // Capture-DR and Capture-IR straight to Exit1: the test mode is written back unchanged,
+    // and the instruction becomes the captured 0101, an unlisted code that selects BYPASS
+    tap_set_test_mode(2'b10);
+    tap_capture_update(1'b0);
+    tap_shift_dr(2, 128'h2, captured);
+    if (captured[1:0] != 2'b10) fail($sformatf("TEST_MODE reads %b after an update with no shift", captured[1:0]));
+    tap_set_test_mode(2'b00);
+    tap_capture_update(1'b1);
+    tap_shift_dr(40, 128'h96, captured);
+    if (captured[0] != 1'b0 || captured[8:1] != 8'h96) fail($sformatf("instruction 0101 from an IR update with no shift shifted %h", captured[39:0]));
+
+    // a start without MBIST mode runs nothing: busy clears and done stays low
+    step("MBIST start without MBIST mode");
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(1, 128'h1, captured);
+    tap_instruction(IR_MBIST_STATUS);
+    begin
+      int polls;
+      polls = 0;
+      captured = '0;
+      captured[10*N_LANES+1] = 1'b1;
+      while (captured[10*N_LANES+1] && polls < 20) begin
+        tap_idle(4);
+        tap_shift_dr(MBIST_BITS, '0, captured);
+        polls++;
+      end
+    end
+    if (captured[MBIST_BITS-1:0] != '0) begin
+      fail($sformatf("MBIST_STATUS done %b busy %b fail %h after a start without MBIST mode", captured[10*N_LANES],
+                     captured[10*N_LANES+1], captured[10*N_LANES-1:0]));
+    end
   endtask
 
   // MAIN
