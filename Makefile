@@ -71,7 +71,7 @@ $(BUILD)/kit/%.lib: $(KIT)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-STAGE_LIB := flow/lib/kit.tcl flow/lib/util.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/tree.tcl
+STAGE_LIB := flow/lib/kit.tcl flow/lib/util.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl
 
 # LANE
 $(L)/synth.sum: $(RTL) flow/lane/synth.tcl flow/lib/kit.tcl FORCE ; $(sum)
@@ -122,7 +122,7 @@ $(L)/reports/timing.txt: $(L)/placed.odb flow/lib/report.tcl $(wildcard constrai
 	$(call report,lane,func shift capture mbist)
 
 # Clock tree and routing. Setup is repaired at SS and hold at FF, both corners in one session.
-$(L)/cts.sum: $(L)/placed.odb $(LANE_SETUP) flow/lane/cts.tcl FORCE ; $(sum)
+$(L)/cts.sum: $(L)/placed.odb $(LANE_SETUP) flow/lane/cts.tcl flow/lib/tree.tcl FORCE ; $(sum)
 $(L)/cts.odb: $(L)/cts.sum
 	$(call openroad,lane,cts,cts)
 
@@ -208,7 +208,7 @@ $(E)/reports/timing.txt: $(E)/placed.odb flow/lib/report.tcl $(wildcard constrai
 # Clock tree and routing, on the lanes' routed views.
 ENGINE_ROUTE := $(ENGINE_SETUP) flow/engine/views.tcl flow/lib/stage_report.tcl $(L)/views/fde_lane_ff.lib
 
-$(E)/cts.sum: $(E)/placed.odb $(ENGINE_ROUTE) flow/engine/cts.tcl FORCE ; $(sum)
+$(E)/cts.sum: $(E)/placed.odb $(ENGINE_ROUTE) flow/engine/cts.tcl flow/lib/tree.tcl FORCE ; $(sum)
 $(E)/cts.odb: $(E)/cts.sum
 	$(call openroad,engine,cts,cts)
 

@@ -133,3 +133,21 @@ second reading of the plan against the requirements.
      - The TAP end of the handshake is cleared asynchronously by rst_n, and
        only the release is synchronized to tap_tck.
      - bench run test=mbist (TCK stopped, rst_n pulsed, no MBIST starts)
+   * - R3-1
+     - With rst_n and ring_rst_n released together at their minimum lengths
+       (64 clk, 16 ring_clk), the ring reset reaches lanes 4 and 5 only
+       after rst_n has ended, so they sample an unknown ENABLE and may load
+       their kernel registers from an unwritten table (alarm unknown from
+       cycle 80).
+     - serious
+     - The interface requires rst_n to stay asserted for N_LANES + 5
+       ring_clk cycles after ring_rst_n, and 128 clk cycles in all.
+     - tests/fourstate --together --rst-cycles 128 (passes; at 64 cycles
+       the same run fails)
+   * - R3-2
+     - The engine status bits "all lanes idle" and "queue empty" reached
+       the ring_clk synchronizer through gates, which can glitch while
+       their inputs change.
+     - minor
+     - Both bits are registered in clk before they cross.
+     - signoff crossings (engine)

@@ -13,9 +13,12 @@ source flow/engine/clock.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# CLOCK TREE
-# The lanes' clock pins carry their insertion delay in the views (max_clock_tree_path),
-# so the tree reaches them that much ahead of the spine registers.
+# SPINE TREE
+# With the lanes on its macro tree, the tree builder delayed the whole spine by the
+# lanes' insertion (17 delay buffers, 830 ps at SS) and left the gates 280 ps apart.
+# The lane clock pins are therefore taken off before the tree is built.
+source flow/lib/floorplan.tcl
+set lane_pins [detach_block_clocks fde_lane {clk ring_clk}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
@@ -27,6 +30,21 @@ estimate_parasitics -placement
 
 # GATED BRANCHES
 balance_clock_gates clk BUFx2_ASAP7_75t_L 20.0 8
+
+# LANE TREES
+# Each lane clock pin must lead the spine registers by the lane's own insertion delay,
+# the midpoint of its view's clock tree path at SS.
+set lane_lib $::env(BUILD)/lane/views/fde_lane_ss.lib
+foreach clock {clk ring_clk} {
+  set net [attach_block_clocks $lane_pins $clock BUFx24_ASAP7_75t_L]
+  # The tree builder stops on this net (CTS-0065, a wire longer than its tables), so
+  # the long wires get repeaters instead.
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 80
+  detailed_placement
+  estimate_parasitics -placement
+  balance_block_clocks $clock $net [block_insertion $lane_lib $clock] BUFx4_ASAP7_75t_L 20.0 16
+}
 detailed_placement
 estimate_parasitics -placement
 

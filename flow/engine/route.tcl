@@ -13,14 +13,17 @@ source $kit_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock M4-M7
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The spine holds some 3,000 hold buffers on the port buses (min input delay 0), and
+# at 0.25 the first route overflowed on M6 (4,681). Congestion is reported, not fatal,
+# so that detailed routing can judge it.
+set_global_routing_layer_adjustment $signal_layers 0.15
 
 switch $stage {
   grt {
     # GLOBAL ROUTE
     # Timing-driven routing is off: it runs a full STA update in every maze pass.
     pin_access
-    global_route -critical_nets_percentage 0 -congestion_report_file $out/reports/congestion.rpt -verbose
+    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion.rpt -verbose
     estimate_parasitics -global_routing
     puts "grt: before repair"
     report_worst_slack -max
@@ -33,7 +36,7 @@ switch $stage {
     repair_timing -hold -hold_margin 8
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $out/reports/congestion_repaired.rpt
+    global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion_repaired.rpt
     global_connect
     save_stage grt
 

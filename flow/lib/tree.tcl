@@ -120,3 +120,107 @@ proc balance_clock_gates {clock_port buffer step_ps rounds} {
   }
   puts [format "balance %s: register mean %.1f ps, worst gate offset %.1f ps" $clock_port $target $worst]
 }
+
+# HARD BLOCK CLOCK PINS
+# Midpoint of a block's clock insertion delay, from its timing model at the slow corner.
+proc block_insertion {lib_file pin} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "tree: no pin $pin in $lib_file"
+  }
+  set end [string first "pin(" $text [expr {$start + 5}]]
+  set block [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set values {}
+  foreach kind {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"} $kind]
+    if {![regexp $pattern $block -> value]} {
+      error "tree: no ${kind}_clock_tree_path on $pin in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Block clock pins leave their clock net before the tree is built, so the tree builder
+# neither balances the spine to them nor delays the spine by their whole insertion.
+proc detach_block_clocks {master terms} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach term $terms {
+      set iterm [$inst findITerm $term]
+      if {[$iterm getNet] eq "NULL"} continue
+      lappend detached [list $inst $term]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# The block pins get a net of their own from the clock port, behind one root buffer.
+proc attach_block_clocks {detached clock_port root_buffer} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set box [[$block findBTerm $clock_port] getBBox]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] "block_clock_root_$clock_port"]
+  $root setLocation [$box xMin] [$box yMax]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "block_clock_$clock_port"]
+  [$root findITerm Y] connect $net
+  foreach entry $detached {
+    lassign $entry inst term
+    if {$term eq $clock_port} {
+      [$inst findITerm $term] connect $net
+    }
+  }
+  return $net
+}
+
+# Each block pin is brought to the spine registers' mean arrival less the block's own
+# insertion: early pins get delay buffers ahead of them, and when the pins are late,
+# the spine tree gets one ahead of its root instead.
+proc balance_block_clocks {clock_port block_net insertion buffer step_ps rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm $clock_port] getNet]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [clock_gate_groups $clock_port] root_pins groups
+    set target [expr {[mean_arrival $root_pins] - $insertion}]
+    set pins [tree_sinks $block_net]
+    set latest -1e9
+    set inserted 0
+    foreach pin $pins {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      if {$target - $arrival < $step_ps} continue
+      set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+      set box [$iterm getBBox]
+      incr inserted
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name "block_delay_${clock_port}_${round}_$inserted" -net_name "block_delay_${clock_port}_${round}_${inserted}_net"
+    }
+    if {$latest - $target > $step_ps} {
+      # Pins are late: delay every other load of the port net.
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getInst] getName] eq "block_clock_root_$clock_port"} continue
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set box [[$block findBTerm $clock_port] getBBox]
+      incr inserted
+      insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]] \
+        -buffer_name "spine_delay_${clock_port}_$round" -net_name "spine_delay_${clock_port}_${round}_net"
+    }
+    puts [format "blocks %s round %d: register mean %.1f ps, pin target %.1f ps, latest pin %.1f ps, %d buffers" \
+      $clock_port $round [mean_arrival $root_pins] $target $latest $inserted]
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+  }
+}
