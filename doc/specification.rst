@@ -714,9 +714,19 @@ tree and leaves them spread by more than 100 ps, which in the lane skewed the
 sample registers behind 60 gates against each other. After the tree is built
 we add BUFx2 delay cells ahead of each early gate and SRAM clock pin, one per
 round, until the mean arrival of its registers lies within one step (about
-20 ps at SS) of the mean arrival of the ungated registers. A hard block's
-clock pin is left as the tree builder placed it, since its insertion delay
-from the timing model already sets its arrival. Late gates are not moved.
+20 ps at SS) of the mean arrival of the ungated registers. Late gates are not
+moved.
+
+In the engine the lane clock pins are taken off the clock nets before the
+tree is built. With them on its macro tree, the tree builder delayed the whole
+spine by the lanes' insertion (17 delay buffers, about 830 ps at SS). The
+spine tree is built alone, and each clock then gets a second net from its
+port, behind a BUFx24 root and repeaters, that reaches only the lane pins. A
+lane pin must lead the spine registers by the lane's own insertion, taken as
+the midpoint of min_clock_tree_path and max_clock_tree_path in the lane's SS
+view (355 ps for clk, 166 ps for ring_clk in the views of the lane's global
+route). BUFx4 delay cells go ahead of early pins, and when the pins are late,
+ahead of the spine tree's root.
 
 Power grid and IR drop
 ----------------------

@@ -20,6 +20,23 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 
 switch $stage {
   grt {
+    # TREE-STAGE HOLD BUFFERS
+    # The spine had no room for the 3,261 hold buffers of the tree stage, which sit on
+    # the port buses (minimum input delay 0). Legalization spread their chains over
+    # hundreds of micrometres, with 800 ps slews. They are removed, and hold is repaired
+    # once on routed wires, with the kit's delay cells, so fewer cells are needed.
+    set hold_buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend hold_buffers [$inst getName]
+      }
+    }
+    if {[llength $hold_buffers]} {
+      remove_buffers {*}$hold_buffers
+    }
+    puts "grt: removed [llength $hold_buffers] hold buffers"
+    detailed_placement
+
     # GLOBAL ROUTE
     # Timing-driven routing is off: it runs a full STA update in every maze pass.
     pin_access
@@ -33,7 +50,8 @@ switch $stage {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 8
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin 5
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion_repaired.rpt
