@@ -694,6 +694,15 @@ in flops will come out larger.
      - placed engine, run E3, six lanes
      - 520.4 x 261.4 um (1.99)
 
+At RTL freeze (commit 1e3d972) the outline is derived from the placed lane
+of that RTL: 5,413.9 um2 of standard cells, 88.6 um2 of taps and 3,638.3 um2
+of macros, 9,140.8 um2 in all. At 52% that is a core of 17,578 um2, and with
+3W + 32 um = 2 (2H + 46 um) the lane core is 163.5 x 107.6 um and the engine
+522.5 x 261.2 um. The built lane core is 163.2 x 108.0 um (17,630 um2, 51.9%
+placed), within the row and track grid of the derived one, so the outline
+stands. The clock tree, hold buffers and repair then add 9.5% of cell area,
+and the routed lane holds 54.8%.
+
 With eight lanes the two bank columns (4 x 28.0 = 112 um plus halos) fit the
 124 um lane height. With six lanes the lane is only 106 um high, so the banks
 must be arranged differently. The placed lane (run P3) holds them as four

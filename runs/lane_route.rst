@@ -150,3 +150,53 @@ cells               44,314      41,775      44,768      42,939
 
 The hold figure at R4 is one endpoint at -0.43 ps after repair. Latency is
 from ``report_clock_latency`` and counts the SRAM clock pins.
+
+R5: detailed route and the first whole sign-off run
+---------------------------------------------------
+
+Detailed routing of R4 ran 2 h 09 min on 8 threads, on a machine shared with
+the verification runs, and ended clean::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  all modes: worst setup 6.7 ps, worst hold -1.6 ps
+
+The final stage wrote the DEF, the netlist, the SPEF and the scan chain
+definition traced from the database (8 chains of 711 or 712 flops, one
+lockup latch). The GDS was streamed with the kit cells, and the fake SRAMs
+stay empty cells. The views were written from the routed lane with its
+SPEF, one corner a session and no driving cell. They give clk an insertion
+of 273 to 368 ps at SS, 35 ps less at the midpoint than the global-route
+views that the engine was built on.
+
+The whole run (``signoff run signoff/lane.toml``, 64 minutes at -j 4) ended
+``SIGNOFF FAIL``, but only because the pending list still held rows for
+checks that now pass: size, equiv, rtl, structure, placement, macros, grid,
+routing, antenna, drc, lvs, corners and parasitics. Those rows are removed.
+What remains is listed in signoff/pending:
+
+==========  =====================================================================
+check       result of R5
+==========  =====================================================================
+slack       setup +6.7 ps at SS; hold -1.6 ps at FF (1 endpoint); shift hold
+            -144 ps on 181 crossing endpoints
+clocks      one port register 59 ps from the mean (limit 47 ps); clock slew
+            40.6 ps at TT (limit 60 ps)
+electrical  one net at 0.376 ns slew at SS (limit 0.32 ns), 13 pins
+gatesim     20 of 22; test=mbist plants no fault in the flat netlist
+crossings   13 of 14; a missing gated_by on one synchronizer
+power, ir   the workload ran ring_clk at 2 ns
+mutants     25 of 30 (bar 85%)
+==========  =====================================================================
+
+Figures of the run: 42,939 cells (5,926.9 um2), 54.8% utilization, wire
+length 338,616 um, clock latency 342 ps and skew 80 ps at SS. Own checks on
+the same layout: targets.py lane passes; clocks.py lane (flow SPEF) gives clk
+299 to 432 ps at SS with 80 ps skew and 205 ps worst slew at an SRAM clock
+pin, ring_clk 157 to 201 ps; make netsim-lane passes on the final netlist
+(8 chains at 0 and +-1 ns between the clocks, MBIST of 10 macros with a
+planted fault), and its three bad cases fail as they must.
+
+Not run: the ECO round for the one hold endpoint, the slew net and the port
+register; clocks.py on sign-off's own SPEFs, whose net names it does not
+match (1,910 names not found), so the flow's SPEF stood in.

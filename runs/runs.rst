@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack is the worst over the modes at
 SS, from flow/lib/report.tcl on the placed database with ideal clocks and
 placement parasitics, except C1 and R3 (propagated clocks, placement or
-global-route parasitics, hold at FF). No run has reached detailed routing.
+global-route parasitics, hold at FF), and the clock-tree and route runs
+below them (propagated clocks, functional mode, hold at FF). R5 is the first
+routed run; its slack is sign-off's, from extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,69 @@ global-route parasitics, hold at FF). No run has reached detailed routing.
      - 44,768
      - 164.1 x 109.1
      - `R1 to R3 <lane_route.rst>`_
+   * - C2
+     - lane
+     - clock tree, gates balanced
+     - 1.1
+     - 0
+     - 8.0 (1,955 buffers)
+     - not run
+     - not run
+     - 41,775
+     - 164.3 x 109.1
+     - `C2 and R4 <lane_route.rst>`_
+   * - R4
+     - lane
+     - global route, incremental repair
+     - 2.0
+     - 0
+     - -0.4 (1 endpoint)
+     - 0
+     - not run
+     - 42,939
+     - 164.3 x 109.1
+     - `C2 and R4 <lane_route.rst>`_
+   * - R5
+     - lane
+     - detailed route, fill, GDS, views
+     - 6.7 (SS)
+     - 0
+     - -1.6 func FF (1 endpoint); -144 shift SS (181 endpoints)
+     - 0
+     - 0 (router), sign-off DRC pass
+     - 42,939
+     - 164.3 x 109.1
+     - `R5 <lane_route.rst>`_
+   * - T1
+     - engine
+     - clock tree, lanes on the macro tree
+     - -193.7
+     - -4,125
+     - 7.1 (3,044 buffers)
+     - 4,681 (grt)
+     - not run
+     - 21,586
+     - 520.7 x 261.4
+     - `T1 to T3 <engine_route.rst>`_
+   * - T2
+     - engine
+     - clock tree, lane pins on their own nets
+     - -99.4
+     - -986
+     - 8.0 (3,261 buffers)
+     - not run
+     - not run
+     - 20,633
+     - 520.7 x 261.4
+     - `T1 to T3 <engine_route.rst>`_
+   * - T3
+     - engine
+     - global route, hold repaired once
+     - -91.1
+     - -769
+     - -17.0
+     - 0
+     - not run
+     - 19,419
+     - 520.7 x 261.4
+     - `T1 to T3 <engine_route.rst>`_

@@ -28,6 +28,11 @@ sdc = ["constraints/engine/mbist.sdc"]
 name = "tap"
 sdc = ["constraints/engine/tap.sdc"]
 
+# POWER
+# The workload run takes the ring clock at its signed-off 8 ns, not the bench's 2 ns.
+[power]
+workload = "test=workload +ring_ns=8"
+
 # MACROS
 [[macro]]
 name = "fde_lane"

@@ -20,8 +20,25 @@ package fde_fault_pkg;
     fault_on = 1'b0;
   endfunction
 
-  function automatic bit path_matches(string path);
+  // A flat netlist names the macro \g_bank[0].u_bank/u_ram, so escapes are dropped
+  // and hierarchy separators read as dots before the match.
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] == "/") begin
+        plain = {plain, "."};
+      end else if (path[index] != "\\" && path[index] != " ") begin
+        plain = {plain, string'(path[index])};
+      end
+    end
+    return plain;
+  endfunction
+
+  function automatic bit path_matches(string raw_path);
     int length;
+    string path;
+    path = plain_path(raw_path);
     length = fault_path.len();
     if (length == 0 || length > path.len()) begin
       return 1'b0;

@@ -1,0 +1,77 @@
+Engine clock tree and routing, runs T1 to T3
+============================================
+
+The engine was placed again on the lane views written from the lane's global
+route (run R4), since the routed lane was not ready. Those views put the lane
+clk insertion at 304 to 405 ps at SS (midpoint 355 ps) and ring_clk at 152 to
+180 ps. Each stage loads SS and FF in one session, so setup is repaired at SS
+and hold at FF. Figures are estimates on placement or global-route
+parasitics, with typical-only SRAM views inside the lane views.
+
+T1: lanes on the tree builder's macro tree
+------------------------------------------
+
+TritonCTS put the six lane clock pins and the 29 spine clock gates on one
+macro tree and balanced the spine registers to the lanes' insertion. It did so
+with a chain of delay buffers ahead of the register tree, which put the spine
+registers at 700 to 915 ps, and the gates up to 280 ps late::
+
+  ARR 866.4 u_fetch/rsp_pixels[94]$_DFF_P_/CLK
+  ARR 914.7 u_alarm/alarm[1]$_SDFF_PN0_/CLK
+  [INFO RSZ-0032] Inserted 3044 hold buffers.
+  all modes: worst setup -193.7 ps, worst hold 7.1 ps
+
+The hold buffers sit on the port buses (pyr_rsp_data, kp_data), whose
+minimum input delay is 0 ps at the mean arrival. The spine had no room for
+them, and global routing overflowed on M6 (``Total ... 32 / 31 / 4681``,
+``GRT-0116``).
+
+T2: a net of their own for the lane pins
+----------------------------------------
+
+The lane clock pins now leave their nets before the tree is built. The spine
+tree alone has a register mean of 526 ps, and the gate balancing brings every
+gate within 11.5 ps of it. Each clock then gets a BUFx24 root at its port,
+repeaters from ``repair_clock_nets``, and BUFx4 delay cells, until every lane
+pin leads the spine mean by the lane insertion. The trunk from the south
+edge to the lane pins took up to 388 ps (clk) and 548 ps (ring_clk), so the
+spine root got six and fifteen delay cells::
+
+  blocks clk round 9: register mean 678.2 ps, pin target 323.7 ps, latest pin 338.6 ps, 0 buffers
+  blocks ring_clk round 15: register mean 572.7 ps, pin target 406.9 ps, latest pin 420.9 ps, 0 buffers
+  [INFO RSZ-0032] Inserted 3261 hold buffers.
+  all modes: worst setup -99.4 ps, worst hold 8.0 ps
+
+A second tree-builder call on the lane net stopped with CTS-0065 (a wire
+longer than its tables), hence the repeaters.
+
+T3: hold repaired once, on routed wires
+---------------------------------------
+
+At global route the 3,261 hold buffers of T2 had chains with 800 ps slews,
+since legalization had spread them, and the worst setup path read -6.3 ns.
+The global-route stage now removes them (``Removed 2752 buffers``), routes,
+and repairs hold once with the kit's HB delay cells allowed. At an adjustment
+of 0.15 the route had no overflow (13.6% usage). Hold repair stopped at
+-19 ps on the pyr_rsp_data inputs, where setup leaves no room.
+
+==================  ===========  ===========  ===========
+figure              T1 (cts)     T2 (cts)     T3 (grt)
+==================  ===========  ===========  ===========
+spine clk mean      838 ps       678 ps       678 ps
+setup WNS (SS)      -193.7 ps    -99.4 ps     -91.1 ps
+setup TNS (SS)      -4,125 ps    -986 ps      -769 ps
+hold WNS (FF)       7.1 ps       8.0 ps       -17.0 ps
+hold buffers        3,044        3,261        24 and 63 resized
+GRT overflow        4,681        not run      0
+cells               21,586       20,633       19,419
+==================  ===========  ===========  ===========
+
+Not run or not checked
+----------------------
+
+- The setup misses were not analysed path by path beyond the first ones (the
+  scan_out and pyr_req_valid outputs and the pyr_rsp_data inputs).
+- The engine was built on lane views of the lane's global route. The routed
+  lane's views give 273 to 368 ps for clk (midpoint 320 ps), 35 ps less than
+  the tree was balanced to; sign-off and flat timing use the routed views.
