@@ -35,9 +35,11 @@ the repository.
    * - SDC
      - one file per mode (func, shift, capture, mbist, tap), in ps and fF
    * - scan chain definition
-     - for each of the 8 x N_LANES + 4 chains its scan_in and scan_out bit,
-       length and cell order. SDFHx1 has only an inverted output, so the
-       definition marks the inversion at every cell
+     - build/engine/scan_chains.txt, traced from the final database: for each
+       of the 8 x N_LANES + 4 chains its scan_in and scan_out bit, length,
+       lockup latches and cell order, and whether scan_out is inverted
+       (SDFHx1 has only an inverted output). The format is in the
+       specification's scan section
    * - TAP and MBIST register map
      - the TAP section of the interface note
 
@@ -83,7 +85,10 @@ Clocks and resets
      - asynchronous clear of the TAP and the test-mode register
 
 kp_ready rises within 8 cycles after rst_n ends. Each reset may be asserted
-alone, and what that does is stated in the interface note.
+alone, and what that does is stated in the interface note. At power-up, and
+whenever rst_n and ring_rst_n are asserted together, rst_n must stay
+asserted for at least N_LANES + 5 ring_clk cycles after ring_rst_n, and 128
+clk cycles in all, so that the ring reset has reached the last lane.
 
 The engine's clock insertion delay is given by its Liberty views, and the
 chip's tree is balanced to it. Every port budget counts from the mean clock

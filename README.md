@@ -73,7 +73,7 @@ Open (each failing sign-off item has its row in signoff/pending):
 ## Use
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD, Verilator, KLayout's Python module and Python 3. The
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module and Python 3. The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs:
