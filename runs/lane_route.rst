@@ -184,7 +184,9 @@ clocks      one port register 59 ps from the mean (limit 47 ps); clock slew
             40.6 ps at TT (limit 60 ps)
 electrical  one net at 0.376 ns slew at SS (limit 0.32 ns), 13 pins
 gatesim     20 of 22; test=mbist plants no fault in the flat netlist
-crossings   13 of 14; a missing gated_by on one synchronizer
+crossings   13 of 14; the reset-handshake clears between synchronizer stages
+            were not under gated_by. With both added, ``--only crossings``
+            passes (14 of 15 items, the fifteenth being the stale pending row)
 power, ir   the workload ran ring_clk at 2 ns
 mutants     25 of 30 (bar 85%)
 ==========  =====================================================================

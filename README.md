@@ -67,7 +67,8 @@ Open (each failing sign-off item has its row in signoff/pending):
   clk-ring_clk crossings (no exception for them in shift.sdc yet), and 13
   slew pins on one net; the ECO scripts have not run;
 - lane power and IR: the workload ran ring_clk at 2 ns; the configuration now
-  gives it 8 ns, not yet rerun whole;
+  gives it 8 ns, not yet rerun whole; gate-level MBIST run (fault planting by
+  name, fixed in the model, not rerun);
 - lane mutants: 25 of 30 caught, against a bar of 85%.
 
 ## Use
