@@ -75,3 +75,22 @@ Not run or not checked
 - The engine was built on lane views of the lane's global route. The routed
   lane's views give 273 to 368 ps for clk (midpoint 320 ps), 35 ps less than
   the tree was balanced to; sign-off and flat timing use the routed views.
+
+T4: detailed route, not finished
+--------------------------------
+
+Detailed routing of T3 started at 14:04 on 6 threads, beside the lane's
+sign-off run and CI. Its violation count after each pass fell as below, and
+the run was still in its fifth optimization pass, at about ten violations,
+when this record was written. The engine therefore has no routed database,
+GDS, final netlist or SPEF in this pass, and neither its whole sign-off run,
+flat timing nor the engine netlist simulations have run::
+
+  [INFO DRT-0199]   Number of violations = 12189.
+  [INFO DRT-0199]   Number of violations = 3017.
+  [INFO DRT-0199]   Number of violations = 1990.
+  [INFO DRT-0199]   Number of violations = 310.
+  [INFO DRT-0199]   Number of violations = 186.
+  [INFO DRT-0199]   Number of violations = 78.
+  [INFO DRT-0199]   Number of violations = 35.
+  [INFO DRT-0199]   Number of violations = 20.

@@ -176,3 +176,14 @@ routed run; its slack is sign-off's, from extracted parasitics.
      - 19,419
      - 520.7 x 261.4
      - `T1 to T3 <engine_route.rst>`_
+   * - T4
+     - engine
+     - detailed route, unfinished
+     - not measured
+     - not measured
+     - not measured
+     - 0 (grt)
+     - about 10 router violations at the last pass seen
+     - 19,419
+     - 520.7 x 261.4
+     - `T4 <engine_route.rst>`_
