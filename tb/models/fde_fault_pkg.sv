@@ -20,16 +20,29 @@ package fde_fault_pkg;
     fault_on = 1'b0;
   endfunction
 
-  // A flat netlist names the macro \g_bank[0].u_bank/u_ram, so escapes are dropped
-  // and hierarchy separators read as dots before the match.
+  // A flat netlist names the macro \g_bank[0].u_bank/u_ram, and a flattened copy of it
+  // \u_g_bank[0].u_bank.u_ram. Before the match, escapes are dropped, hierarchy separators
+  // read as dots, and every "u_" at the start of a path segment is dropped, in the planted
+  // path too, so that all three spellings meet.
   function automatic string plain_path(string path);
     string plain;
+    int    index;
+    bit    segment_start;
     plain = "";
-    for (int index = 0; index < path.len(); index++) begin
-      if (path[index] == "/") begin
-        plain = {plain, "."};
-      end else if (path[index] != "\\" && path[index] != " ") begin
-        plain = {plain, string'(path[index])};
+    segment_start = 1'b1;
+    index = 0;
+    while (index < path.len()) begin
+      if (segment_start && index + 1 < path.len() && path[index] == "u" && path[index + 1] == "_") begin
+        index += 2;
+      end else begin
+        if (path[index] == "/" || path[index] == ".") begin
+          plain = {plain, "."};
+          segment_start = 1'b1;
+        end else if (path[index] != "\\" && path[index] != " ") begin
+          plain = {plain, string'(path[index])};
+          segment_start = 1'b0;
+        end
+        index++;
       end
     end
     return plain;
@@ -38,13 +51,15 @@ package fde_fault_pkg;
   function automatic bit path_matches(string raw_path);
     int length;
     string path;
+    string wanted;
     path = plain_path(raw_path);
-    length = fault_path.len();
+    wanted = plain_path(fault_path);
+    length = wanted.len();
     if (length == 0 || length > path.len()) begin
       return 1'b0;
     end
     for (int start = 0; start + length <= path.len(); start++) begin
-      if (path.substr(start, start + length - 1) == fault_path) begin
+      if (path.substr(start, start + length - 1) == wanted) begin
         return 1'b1;
       end
     end
