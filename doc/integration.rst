@@ -192,6 +192,12 @@ entered through the TAP:
 #. Scan: with scan mode set, the tester drives clk and ring_clk from one
    100 MHz scan clock and controls scan_en. The reset synchronizers are
    bypassed in scan mode, so rst_n and ring_rst_n act directly in capture.
+   A capture pulse at the scan clock (scan_en low in shift mode) reaches both
+   trees, and the registers that receive a clk/ring_clk crossing (the first
+   stage of each synchronizer and the handshake data registers) have no hold
+   check from the other clock in any mode. Patterns treat what those
+   registers capture in such a pulse as unknown; at-speed capture
+   (capture.sdc) treats the crossings as asynchronous too.
 #. MBIST: with MBIST mode set, load MBIST_CTRL (0011) and shift a 1, which
    starts March C- in Update-DR. The run takes about 2,630 clk cycles (2.5 us
    at 1.06 GHz). Then load MBIST_STATUS (0100) and poll until busy is 0 and

@@ -1,6 +1,7 @@
 # CLOCKS
 # clk and ring_clk are both driven by the 100 MHz tester clock in shift, so they are
-# timed together with no crossing exceptions.
+# timed together. Only hold into D pins between them is left out (see CLK AND RING_CLK
+# CROSSINGS below).
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -52,3 +53,25 @@ set_input_delay {*}[at_mean_arrival ring_clk] -max 4000 $ring_inputs
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_inputs
 set_output_delay {*}[at_mean_arrival ring_clk] -max 4000 $ring_outputs
 set_output_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_outputs
+
+# CLK AND RING_CLK CROSSINGS
+# D pins of the registers of each clock.
+proc data_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -cells]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# In shift, clk and ring_clk are one tester clock and are timed together. Between the two
+# clocks, a D pin is the input of a functional crossing: the first stage of a synchronizer
+# or a handshake register, whose hold is checked in no other mode either (func, capture,
+# mbist). A scan flop takes D only with scan_en low, that is in a slow capture pulse, and a
+# pattern treats these flops as unknown after such a pulse (see doc/integration.rst). The
+# scan path between the two trees runs through SI pins and lockup latches, which keep their
+# hold check here.
+set_false_path -hold -from [get_clocks clk] -to [data_pins ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [data_pins clk]
