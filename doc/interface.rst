@@ -176,6 +176,12 @@ REFUSED. One that arrives while the previous transfer is still crossing is
 dropped and sets REFUSED too. A transfer takes at most 3 ring_clk cycles
 plus 4 clk cycles, so packets sent back to back never meet a busy handshake.
 
+In MBIST mode the collars own the tables, so a write or fetch that a drained
+lane accepts is held, with XFER_BUSY set, until MBIST mode ends. It then runs
+if the lane is still drained, and is refused with REFUSED if ENABLE was set
+in the meantime. The bound of 3 ring_clk plus 4 clk cycles does not apply to
+a held transfer.
+
 Lane registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

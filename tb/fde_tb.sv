@@ -1731,6 +1731,31 @@ module fde_tb;
       check_address.push_back(8'h01);
     end
     table_check_items();
+
+    // The collar owns the tables in MBIST mode, so a write sent then cannot run yet. Once
+    // ENABLE has taken the lane out of DRAINED it must not run at all, and ends refused.
+    step("table write held in MBIST mode");
+    tap_reset();
+    tap_set_test_mode(2'b10);
+    address = 8'h01;
+    table_write(lane_dest(0), TARGET_SAMPLE, address, parity_word(103));
+    ring_wait_idle();
+    set_enable(lane_dest(0), 1'b1);
+    lane_status(0, value);
+    for (int polls = 0; value[DRAINED] && polls < 20; polls++) begin
+      lane_status(0, value);
+    end
+    if (value[DRAINED]) fail($sformatf("lane 0 STATUS %b: DRAINED with ENABLE set in MBIST mode", value));
+    tap_set_test_mode(2'b00);
+    repeat (40) @(posedge ring_clk);
+    lane_status(0, value);
+    if (!value[REFUSED] || value[XFER_BUSY]) begin
+      fail($sformatf("lane 0 STATUS %b after leaving MBIST mode with a table write held and ENABLE set", value));
+    end
+    clear_status(0);
+    set_enable(lane_dest(0), 1'b0);
+    wait_drained(0, 0);
+    table_check_word(0, TARGET_SAMPLE, address);
   endtask
 
   // RUN: PARITY
