@@ -134,6 +134,12 @@ $(L)/routed.sum: $(L)/grt.odb $(LANE_SETUP) flow/lane/route.tcl FORCE ; $(sum)
 $(L)/routed.odb: $(L)/routed.sum
 	$(call openroad,lane,route,routed)
 
+# ECO round on the routed lane: hold of the scan ports, the last hold and slew misses.
+# Its database does not feed the final stage yet.
+$(L)/eco.sum: $(L)/routed.odb $(LANE_SETUP) flow/lane/eco.tcl flow/lib/eco.tcl FORCE ; $(sum)
+$(L)/eco.odb: $(L)/eco.sum
+	$(call openroad,lane,eco,eco)
+
 $(L)/final.sum: $(L)/routed.odb flow/lane/route.tcl flow/lib/scan.tcl FORCE ; $(sum)
 $(L)/final.odb: $(L)/final.sum
 	$(call openroad,lane,route,final)
@@ -330,12 +336,13 @@ fourstate:
 	grep -E "^fourstate: FAIL, .*kp_ready unknown from cycle" $(BUILD)/fourstate-bad.log
 	@echo "fourstate: the queue without its count reset fails on kp_ready, as it must"
 
-eco-lane eco-engine:
-	@echo "make $@: no ECO round is defined yet" >&2
+eco-lane: $(L)/eco.odb
+eco-engine:
+	@echo "make $@: no ECO round is defined for the engine yet" >&2
 	@exit 1
 
 # Only flow products are removed, since other work may share these folders.
-FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def final.def final.gds routed.spef klayout.lyt abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports
+FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def final.def final.gds routed.spef eco.spef klayout.lyt abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports
 clean-lane:
 	cd $(L) && rm -rf $(FLOW_PRODUCTS)
 clean-engine:
