@@ -64,6 +64,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to the next"
 
+[[allow]]
+what = "unread_input"
+names = ["pyr_rsp_data[0]", "pyr_rsp_data[8]", "pyr_rsp_data[16]", "pyr_rsp_data[24]", "pyr_rsp_data[32]", "pyr_rsp_data[40]", "pyr_rsp_data[48]", "pyr_rsp_data[56]", "pyr_rsp_data[64]", "pyr_rsp_data[72]", "pyr_rsp_data[80]", "pyr_rsp_data[88]", "pyr_rsp_data[96]", "pyr_rsp_data[104]", "pyr_rsp_data[112]", "pyr_rsp_data[120]", "pyr_rsp_data[128]", "pyr_rsp_data[136]", "pyr_rsp_data[144]", "pyr_rsp_data[152]", "pyr_rsp_data[160]", "pyr_rsp_data[168]", "pyr_rsp_data[176]", "pyr_rsp_data[184]", "pyr_rsp_data[192]", "pyr_rsp_data[200]", "pyr_rsp_data[208]", "pyr_rsp_data[216]", "pyr_rsp_data[224]", "pyr_rsp_data[232]", "pyr_rsp_data[240]", "pyr_rsp_data[248]"]
+reason = "the engine stores seven-bit pixels, pixel[7:1] with odd parity in bit 7, so bit 0 of every response byte is dropped at the input register"
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["alarm*"]
@@ -80,19 +85,20 @@ output_ns = [0.0, 0.425]       # functional flop outputs, unused outside shift
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_alarm.error_stored", "status_empty", "status_idle", "u_ring_master.u_clear_sync.src_toggle", "u_mbist.ack_toggle", "u_mbist.done", "u_tap.start_toggle"]
-reason = "engine status bits, the alarm clear toggle and the MBIST start, acknowledge and done handshake, each from one register into a two-flop synchronizer (fde_sync, fde_toggle_sync)"
+gated_by = ["rst_alarm_early_n"]
+reason = "engine status bits, the alarm clear toggle and the MBIST start, acknowledge and done handshake, each from one register into a two-flop synchronizer (fde_sync, fde_toggle_sync); the core reset register rst_alarm_early_n clears the clk-side stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func", "mbist", "tap"]
+modes = ["func", "mbist"]
 reason = "asynchronous resets, released through reset synchronizers of each clock they reach"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets directly while the clocks are its own"
+modes = ["shift", "capture", "tap"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets directly while the clocks are its own; the tap mode leaves the test-mode bits free, so the bypass is open there too"
 
 [[crossing]]
 scheme = "other"
@@ -111,6 +117,6 @@ reason = "the fail vector holds from done until the next start, and the tester c
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane", "u_ring_master.u_node.out_byte"]
+from = ["g_lane[*].u_lane.scan_out", "u_ring_master.u_node.out_byte"]
 to = ["scan_out"]
 reason = "these chains end on ring_clk registers; scan_out is sampled by the tester in shift mode only, where every clock is its shift clock"

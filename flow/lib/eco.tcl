@@ -94,15 +94,16 @@ proc eco_end {report} {
       }
     }
   }
-  # Neighbours of those cells. The router can lose the access points of an untouched
-  # neighbour's pins (DRT-1231) unless its nets are routed again as well.
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  # Neighbours in the same row. The router can lose the access points of an untouched
+  # neighbour's pins (DRT-1231) unless its nets are routed again as well. A box of 2 um
+  # all round tore up 14,647 nets and left 17,150 violations after the first pass.
+  set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
   foreach inst $changed_insts {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
+    set y0 [expr {[$box yMin] + 1}]
     set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
+    set y1 [expr {[$box yMax] - 1}]
     foreach other [eco_insts_in $x0 $y0 $x1 $y1] {
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
