@@ -317,12 +317,14 @@ signoff: $(L)/final.gds $(E)/final.gds $(L)/views/fde_lane.lef $(L)/scan_chains.
 	$(MAKE) netsim-lane netsim-engine fourstate || touch $(CHECKS)/failed
 	python3 flow/check/targets.py lane --odb $(L)/final.odb --chains $(L)/scan_chains.txt || touch $(CHECKS)/failed
 	python3 flow/check/targets.py engine --odb $(E)/final.odb --chains $(E)/scan_chains.txt || touch $(CHECKS)/failed
-	python3 flow/check/clocks.py lane --design $(L)/final.odb --spef '$(SO)/lane/parasitics/{corner}.spef' \
+	# The flow's own extraction: sign-off's SPEFs take '|' as their divider, and these
+	# sta sessions match none of their names (3 million not found in the engine).
+	python3 flow/check/clocks.py lane --design $(L)/final.odb --spef $(L)/final.spef \
 	  --jobs 2 --threads 4 --out $(CHECKS)/clocks || touch $(CHECKS)/failed
-	python3 flow/check/clocks.py engine --design $(E)/final.odb --spef '$(SO)/engine/parasitics/{corner}.spef' \
+	python3 flow/check/clocks.py engine --design $(E)/final.odb --spef $(E)/final.spef \
 	  --lane-lib '$(L)/views/fde_lane_{lower}.lib' --jobs 2 --threads 4 --out $(CHECKS)/clocks || touch $(CHECKS)/failed
-	python3 flow/check/flat_timing.py --engine-netlist $(SO)/engine/layout/final.v --lane-netlist $(SO)/lane/layout/final.v \
-	  --engine-spef '$(SO)/engine/parasitics/{corner}.spef' --lane-spef '$(SO)/lane/parasitics/{corner}.spef' \
+	python3 flow/check/flat_timing.py --engine-netlist $(E)/final.v --lane-netlist $(L)/final.v \
+	  --engine-spef $(E)/final.spef --lane-spef $(L)/final.spef \
 	  --jobs 2 --threads 4 --out $(CHECKS)/flat || touch $(CHECKS)/failed
 	@if [ -e $(CHECKS)/failed ]; then echo "make signoff: some step failed, see above" >&2; exit 1; fi
 

@@ -94,3 +94,25 @@ flat timing nor the engine netlist simulations have run::
   [INFO DRT-0199]   Number of violations = 78.
   [INFO DRT-0199]   Number of violations = 35.
   [INFO DRT-0199]   Number of violations = 20.
+
+The session stop ended T4 in its twelfth pass, at four violations.
+
+T5: detailed route to the end, final database and GDS
+-----------------------------------------------------
+
+T5 is the detailed route of T3 again, on 10 threads with the machine to itself
+for most of the run. Its violation counts repeat T4's pass for pass, and the
+router reached zero in its 27th pass after 1 h 26 min::
+
+  12189 3017 1990 310 186 78 35 20 20 6 4 4 3 3 2 2 2 8 2 2 2 2 2 2 2 2 0
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  all modes: worst setup -99.6 ps, worst hold -21.5 ps
+
+The figures on the last line are the flow's, with its own extraction and the
+mode pins free. The final stage then wrote the DEF, the netlist, the SPEF and
+the scan chain definition (4 spine chains of 1,083 and 1,084 flops and the
+lane chains through every copy). flow/check/targets.py engine passes on the
+final database: SLVT 1.2% of cells, aspect 1.992, channels 7.66 to 7.71 um,
+33.0% of M7 tracks in 84 reserved bands with no signal wire in them, scan
+chains within 0.1% and one lockup latch.

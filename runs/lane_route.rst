@@ -202,3 +202,61 @@ planted fault), and its three bad cases fail as they must.
 Not run: the ECO round for the one hold endpoint, the slew net and the port
 register; clocks.py on sign-off's own SPEFs, whose net names it does not
 match (1,910 names not found), so the flow's SPEF stood in.
+
+After R5: sign-off runs S1 to S3 and M1
+---------------------------------------
+
+Four partial runs on the R5 layout followed the fixes of the previous pass:
+
+- S1 (``--only power,ir``) with the workload's ring clock at 8 ns. Power
+  passes at 77.4 mW. IR drop fails, 1.44% on VDD and 1.59% on VSS against
+  0.5%, worst at clkbuf_leaf_7_clk (32.3, 78.6 um), with ideal supplies on the
+  lane's 20 M6 pin shapes a rail. The grid needs more M5 and M6 metal, which
+  reruns the lane from its grid stage, so it is left open.
+- S2 (``--only gatesim``) with the fault package reading the flattened
+  netlist's names: 22 of 22 pass, MBIST included.
+- S3 (``--only sdc,constrained,exceptions,slack``) with shift.sdc no longer
+  checking hold between clk and ring_clk into D pins. sdc, constrained and
+  exceptions pass. Shift hold now misses on 37 endpoints at FF (worst
+  -52.6 ps, scan_in[5] to weights[59]/SI), all from scan_in, scan_en or the
+  chain 7 end, and none of them a crossing. A first form of the exception
+  (``-through`` every D pin) made each shift session run over 30 minutes
+  instead of 9, and was replaced by lists of each clock's D pins.
+- M1 (``--only mutants``) with the new bench step that holds a table write in
+  MBIST mode: 26 of 30 caught (86.7%), control 19 of 20. The four survivors
+  are not visible under any stimulus the interface allows (carry bit 20 of a
+  gradient product is always 0, sample 12's pass-1 write is always
+  overwritten, the idle counter's phase and a reset-handshake acknowledge
+  that only a too-short rst_n shows).
+
+R6: ECO round, not finished
+---------------------------
+
+The ECO round (flow/lane/eco.tcl, ``make eco-lane``) reads the routed lane
+with the functional SDC, frees scan_en and scan_in from case analysis and
+gives them the shift budgets, then repairs slew and hold::
+
+  [INFO RSZ-0034] Found 12 slew violations.
+  [INFO RSZ-0038] Inserted 13 buffers in 11 nets.
+  [INFO RSZ-0046] Found 219 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 213 hold buffers.
+
+Getting there took four tries:
+
+- With the scan ports' setup timed at the functional period, scan_en's
+  buffer chain to the clock gates read -1.6 ns and hold repair stopped after
+  4 buffers. Their setup belongs to shift, so the round drops it.
+- Fill locked with the other cells left no room, and placement failed on
+  all 227 new cells. Fill is now removed first.
+- Rerouting only the changed nets stopped after the first pass with
+  DRT-1231 (no access point) on a neighbour's D pin, after 45 minutes.
+- Rerouting every net within 2 um of a changed cell destroyed 14,647 wires
+  and left 17,150 violations after the first pass, and was stopped.
+
+The fifth try reroutes the nets of changed cells and of their neighbours in
+the same row (within 0.3 um), 1,010 wires in all.
+Its first pass was at 2,247 violations at 60% of the die when the run was
+stopped, on 4 threads at low priority, to leave the cores to the engine's
+sign-off run. The round's database therefore feeds nothing yet: the lane's
+final database, GDS and views are still those of R5, and so are its misses
+(see signoff/pending).
