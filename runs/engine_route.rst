@@ -116,3 +116,58 @@ lane chains through every copy). flow/check/targets.py engine passes on the
 final database: SLVT 1.2% of cells, aspect 1.992, channels 7.66 to 7.71 um,
 33.0% of M7 tracks in 84 reserved bands with no signal wire in them, scan
 chains within 0.1% and one lockup latch.
+
+The whole sign-off run (``signoff run signoff/engine.toml --record``, 119.5
+minutes at -j 6, DRC taking most of it) ended ``SIGNOFF FAIL`` with 21 checks
+passing, among them structure, equiv, rtl, placement, grid, power, ir,
+routing, corners, parasitics, bench, coverage, gatesim (22 of 22), mutants
+(29 of 30), sdc, constrained and exceptions. It wrote runs/signoff.csv. The
+misses, each with its row in signoff/pending:
+
+============  =====================================================================
+check         result of T5
+============  =====================================================================
+slack         setup -126.4 ps at SS on 100 endpoints, all pyr_rsp_data inputs
+              into u_fetch/rsp_pixels; output setup -17.4 ps at scan_out[18];
+              hold -9.0 ps at FF (13 endpoints); shift hold -103.1 ps at SS
+              (scan_in to SI) and -50.5 ps at scan_out[7]
+electrical    33 pins over the 0.32 ns slew limit at SS, worst 0.538 ns
+clocks        two alarm port registers 102.9 ps from the mean at SS (47 ps)
+lvs           2 shorts at lane edges: scan_in[17] into g_lane[5], VDD into
+              g_lane[0] and g_lane[3]
+macros        the lane LEF in the database (global-route views) differs from
+              the routed lane's in 12 places
+drc           3 markers in M5.AUX.3 and M6.S.2 near (6.5, 111.5) um
+crossings     the scan_out chain ends and the tap mode's reset bypass were not
+              listed; with the entries added, ``--only crossings`` passes (17
+              of 17)
+levels        the lane's whole run R5 ends FAIL
+record        the stale pending row engine:record, now removed
+============  =====================================================================
+
+The LVS shorts and the LEF differences share one cause: the engine was
+placed and routed on the lane's global-route views, and the routed lane's
+obstructions differ from them. The engine is to be rebuilt on the routed
+lane's views, which also changes the lane insertion that its tree is
+balanced to (320 ps at the midpoint instead of 355 ps).
+
+Own checks on the T5 layout, with the flow's SPEF (sign-off's SPEFs use '|'
+as divider, and their names were not found in the sta sessions):
+
+- flow/check/clocks.py engine: one miss, lane 3's clk 47.3 ps before the
+  spine at SS (47 ps allowed); clk insertion 644 to 937 ps at SS with 193 ps
+  skew over 4,159 spine registers.
+- flow/check/flat_timing.py (run F1, both final netlists, every lane copy,
+  28 minutes): setup -126.4 ps at SS, hold -10.5 ps at FF at lane 0's
+  weights[66] (-1.6 ps in the lane alone), shift hold -103.1 ps at SS and
+  -65.1 ps at FF in the spine. Every lockup latch holds in shift, +17.3 ps at
+  FF in each lane and +21.4 ps in the spine.
+- make netsim-engine on the final netlists (8 minutes): scan shift through
+  all 52 chains at three clock skews, MBIST of all 60 macros with a planted
+  fault setting only its own bit, and the bad MBIST case fails.
+
+Note that the T5 layout cannot be rebuilt exactly from the repository: its
+placement used lane views written from the lane's global-route database by a
+script kept outside it, and its clock-tree database came from a trial run of
+flow/engine/cts.tcl. From a clean checkout, make builds the engine on the
+routed lane's views.

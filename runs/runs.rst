@@ -6,7 +6,9 @@ SS, from flow/lib/report.tcl on the placed database with ideal clocks and
 placement parasitics, except C1 and R3 (propagated clocks, placement or
 global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
-routed run; its slack is sign-off's, from extracted parasitics.
+routed run; its slack is sign-off's, from extracted parasitics, as are
+those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
+runs/signoff.csv is written by ``signoff run --record``, so far by T5 alone.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +189,58 @@ routed run; its slack is sign-off's, from extracted parasitics.
      - 19,419
      - 520.7 x 261.4
      - `T4 <engine_route.rst>`_
+   * - T5
+     - engine
+     - detailed route, fill, GDS, whole sign-off run
+     - -126.4 (SS)
+     - see report
+     - -9.0 func FF (13 endpoints); -103.1 shift SS
+     - 0 (grt)
+     - 0 (router); sign-off DRC 3 markers (M5.AUX.3, M6.S.2)
+     - 19,419
+     - 520.7 x 261.4
+     - `T5 <engine_route.rst>`_
+   * - S1, S2
+     - lane
+     - sign-off power, IR and gatesim on R5
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 42,939
+     - 164.3 x 109.1
+     - `S1 to S3 <lane_route.rst>`_
+   * - S3
+     - lane
+     - sign-off timing on R5 with the new shift.sdc
+     - 6.7 (SS)
+     - 0
+     - -1.6 func FF; -55.7 shift SS (28 endpoints)
+     - 0
+     - not run
+     - 42,939
+     - 164.3 x 109.1
+     - `S1 to S3 <lane_route.rst>`_
+   * - R6
+     - lane
+     - ECO round, stopped in detailed routing
+     - not measured
+     - not measured
+     - not measured
+     - 0 (grt)
+     - 2,247 at 60% of the first pass
+     - 42,939 and 227 new
+     - 164.3 x 109.1
+     - `R6 <lane_route.rst>`_
+   * - F1
+     - engine and six lanes
+     - flat timing of T5 and R5
+     - -126.4 (SS)
+     - not recorded
+     - -10.5 FF (lane 0); -103.1 shift SS; lockup +17.3 FF
+     - not run
+     - not run
+     - not recorded
+     - 520.7 x 261.4
+     - `T5 <engine_route.rst>`_

@@ -1,0 +1,17 @@
+name,figure,value
+engine,bench_kp_cycles,144
+engine,bench_mkps,29.62
+engine,cell_area_um2,3189.01
+engine,core_area_um2,135238
+engine,die_area_um2,136082
+engine,die_aspect,1.99215
+engine,excepted_endpoints,1795
+engine,exceptions,70
+engine,hold_slack_ns,-0.103083
+engine,max_delays_ns,22.829
+engine,period_ns,0.943
+engine,power_mw,6.00583
+engine,setup_slack_ns,-0.126401
+engine,synth_cells,13626
+engine,timed_endpoints,60950
+engine,wire_length_um,349068
