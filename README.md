@@ -77,7 +77,8 @@ Open (each failing sign-off item has its row in signoff/pending):
 - lane IR drop (1.44% and 1.59% against 0.5%): the lane grid needs more
   M5 and M6 metal;
 - engine: setup on the pyramid response inputs, hold at FF and in shift,
-  slew on 33 pins, two alarm port registers, and two LVS shorts and the LEF
+  slew on 33 pins, two alarm port registers, three DRC markers (an M5 bend
+  and M6 spacing at 6.5 um from the west edge), and two LVS shorts and the LEF
   differences that come from building the engine on the lane's global-route
   LEF. The engine is to be rebuilt on the routed lane's views;
 - the engine layout T5 is not what `make` rebuilds: it was placed on lane
