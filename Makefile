@@ -136,7 +136,7 @@ $(L)/routed.odb: $(L)/routed.sum
 	$(call openroad,lane,route,routed)
 
 # ECO round on the routed lane: the last hold and slew misses, which the final stage takes.
-$(L)/eco.sum: $(L)/routed.odb $(LANE_SETUP) flow/lane/eco.tcl flow/lib/eco.tcl FORCE ; $(sum)
+$(L)/eco.sum: $(L)/routed.odb $(LANE_SETUP) flow/lane/eco.tcl flow/lib/eco.tcl flow/lib/scan_out.tcl FORCE ; $(sum)
 $(L)/eco.odb: $(L)/eco.sum
 	$(call openroad,lane,eco,eco)
 $(L)/eco.spef: $(L)/eco.odb
@@ -193,19 +193,19 @@ $(E)/pdn.sum: $(E)/floorplan.odb $(ENGINE_SETUP) flow/engine/pdn.tcl FORCE ; $(s
 $(E)/pdn.odb: $(E)/pdn.sum
 	$(call openroad,engine,pdn,pdn)
 
-$(E)/gpl.sum: $(E)/pdn.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/gpl.sum: $(E)/pdn.odb $(ENGINE_SETUP) flow/engine/place.tcl flow/lib/eco.tcl FORCE ; $(sum)
 $(E)/gpl.odb: $(E)/gpl.sum
 	$(call openroad,engine,place,gpl)
 
-$(E)/resized.sum: $(E)/gpl.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/resized.sum: $(E)/gpl.odb $(ENGINE_SETUP) flow/engine/place.tcl flow/lib/eco.tcl FORCE ; $(sum)
 $(E)/resized.odb: $(E)/resized.sum
 	$(call openroad,engine,place,resized)
 
-$(E)/repaired.sum: $(E)/resized.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/repaired.sum: $(E)/resized.odb $(ENGINE_SETUP) flow/engine/place.tcl flow/lib/eco.tcl FORCE ; $(sum)
 $(E)/repaired.odb: $(E)/repaired.sum
 	$(call openroad,engine,place,repaired)
 
-$(E)/placed.sum: $(E)/repaired.odb $(ENGINE_SETUP) flow/engine/place.tcl FORCE ; $(sum)
+$(E)/placed.sum: $(E)/repaired.odb $(ENGINE_SETUP) flow/engine/place.tcl flow/lib/eco.tcl FORCE ; $(sum)
 $(E)/placed.odb: $(E)/placed.sum
 	$(call openroad,engine,place,placed)
 
@@ -227,7 +227,13 @@ $(E)/routed.sum: $(E)/grt.odb $(ENGINE_ROUTE) flow/engine/route.tcl FORCE ; $(su
 $(E)/routed.odb: $(E)/routed.sum
 	$(call openroad,engine,route,routed)
 
-$(E)/final.sum: $(E)/routed.odb $(L)/scan_chains.txt flow/engine/route.tcl flow/lib/scan.tcl FORCE ; $(sum)
+# ECO round on the routed engine: the last hold and slew misses, which the final stage takes.
+$(E)/eco.sum: $(E)/routed.odb $(ENGINE_ROUTE) flow/engine/eco.tcl flow/lib/eco.tcl FORCE ; $(sum)
+$(E)/eco.odb: $(E)/eco.sum
+	$(call openroad,engine,eco,eco)
+$(E)/eco.spef: $(E)/eco.odb
+
+$(E)/final.sum: $(E)/eco.odb $(E)/eco.spef $(L)/scan_chains.txt flow/engine/route.tcl flow/lib/scan.tcl FORCE ; $(sum)
 $(E)/final.odb: $(E)/final.sum
 	$(call openroad,engine,route,final)
 $(E)/final.spef $(E)/final.v $(E)/scan_chains.txt: $(E)/final.odb

@@ -463,3 +463,51 @@ R7's final netlists: scan shift through all 52 chains at three clock skews,
 MBIST of 60 macros with a planted fault, and its three bad cases (two chains
 swapped, a lockup latch bypassed, a wrong fail bit) fail as they must. Not
 run on T6 yet: sign-off, clocks.py and flat timing.
+
+T6 sign-off run, without the deck
+---------------------------------
+
+``signoff run signoff/engine.toml -j 6 --only placement,macros,grid,routing,
+power,ir,lvs,parasitics,corners,slack,clocks,electrical,sdc,constrained,
+exceptions,levels`` on T6's final database and R7's lane run (no --record;
+drc and the RTL checks were left out, since they do not read what T6
+changed and drc is most of an engine run). Verdict SIGNOFF FAIL, with these
+figures from report.json:
+
+- power 468.8 mW at TT over the workload, of which 463.5 mW are the six
+  lanes at R7's 77.24 mW each (the note "each fde_lane counts with the 77.24
+  mW of its own run"), so the lanes' power is in the drop below;
+- ir passes: 1.44% on VDD (10.1 mV at g_lane[0], 88.4, 199.6 um) and 1.44%
+  on VSS (at g_lane[1]), against 1.9%, fed at the 806 VDD and 700 VSS points
+  of engine.bumps.toml. The own PSM estimate of G5 read 1.70% and 1.75%.
+  With the lane's 0.504% the two levels add up to 1.95% against 2.4%;
+- clocks pass in every mode and corner: clk port registers within 28.9 ps
+  (SS), 25.6 ps (TT) and 33.4 ps (FF) of the mean against 47 ps (T5: 102.9
+  ps), clock-pin slew 42.6 ps at TT against 60;
+- lvs and macros pass (T5: 2 shorts and 12 LEF differences), so the lane
+  halo and the views of the routed lane removed both;
+- slack: setup +18.3 ps (SS, func and tap, lane 5's alarm_out[1] into
+  u_alarm), capture setup +38.4 ps at pyr_rsp_data (T5: -126.4 ps), hold
+  met in func, shift, capture and mbist (+2.9 ps FF at worst), shift output
+  hold +26.1 ps at FF. Tap mode misses hold by -14.4 ps (SS), -21.2 ps (TT)
+  and -28.2 ps (FF) on 2 to 5 endpoints, u_tap/test_mode[0] (tap_tck) into
+  u_ring_master/u_clear_sync/src_toggle (ring_clk). That is the -28.2 ps
+  that the flow's view with the mode pins free showed after extraction; the
+  flow repaired it at global route (+9.7 ps) and had no round after the
+  detailed route;
+- electrical: slew 0.448 ns at SS on 3 pins (the output of
+  g_column[2].u_stage/_695_ and the load_slew5132 input it drives in
+  u_alarm); and 112 ports meet logic or lane pins with no buffer between
+  (scan_in and scan_out of every lane chain, ring_dout from lane 5,
+  desc_tready, desc_tvalid, kp_ready and pyr_req_valid). The same item on
+  the lane, hidden under R7's pending electrical row, lists 9 ports;
+- levels fails with the lane's R7 run, which is not a pass;
+- macros, clocks, lvs and ir fail only on their pending rows, which have
+  nothing left to fail.
+
+Changes for the next engine run (T7), each at its cause: a buffer at each
+port in placement (flow/lib/eco.tcl eco_buffer_ports, called in the resized
+stage), and an ECO round on the routed engine with the flow's own
+extraction (flow/engine/eco.tcl, a make stage between the detailed route
+and the final stage, as the lane has) for the hold and slew
+misses that show only on routed wires.

@@ -1,44 +1,66 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
+source flow/lib/eco.tcl
 
 set out $::env(BUILD)/engine
 set_thread_count $::env(THREADS)
 
-# VIEWS
-# Setup at SS and hold at FF, each with the parasitics that sign-off extracted.
-define_corners slow fast
-foreach lib [concat [kit_cell_libs SS] [kit_macro_libs]] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat [kit_cell_libs FF] [kit_macro_libs]] {
-  read_liberty -corner fast $lib
-}
+# ECO ROUND ON THE ROUTED ENGINE
+# Hold and slew misses that show only on the routed wires, mended with the flow's own
+# extraction (routed.spef), so that a clean build repeats this round without a sign-off
+# run before it. Engine run T6 had none of this round: its sign-off read hold -28.2 ps at
+# FF in tap mode (tap_tck's test_mode into a ring_clk register, which the flow's view with
+# the mode pins free showed at -28.2 ps too, after +9.7 ps at global route) and three pins
+# at 0.448 ns slew at SS.
+source flow/engine/views.tcl
 read_db $out/routed.odb
-read_sdc constraints/engine/func.sdc
-read_spef -corner slow $::env(BUILD)/signoff/engine/parasitics/SS.spef
-read_spef -corner fast $::env(BUILD)/signoff/engine/parasitics/FF.spef
+set ::clock_tree_built 1
+read_sdc_without constraints/engine/func.sdc set_case_analysis
+constrain_scan_ports
+
+source $kit_dir/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set signal_layers M2-M7
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_global_routing_layer_adjustment $signal_layers 0.15
+read_spef -corner slow $out/routed.spef
+read_spef -corner fast $out/routed.spef
+
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Only new and resized cells may move: the rest stay locked through legalization.
-set unchanged {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend unchanged $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin 5
-repair_timing -setup
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
+# Loads that the routed wires leave at 90% of the slew limit get their own buffer, any
+# port still on logic gets one, the rest of slew with 10% margin, and hold with 10 ps.
+eco_begin
+eco_split_slow_loads 288 BUFx4f_ASAP7_75t_R
+eco_buffer_ports BUFx2_ASAP7_75t_R
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 0
+eco_end $out/reports/eco_changes.txt
 
 # REROUTE
-global_route -end_incremental
-detailed_route -output_drc $out/reports/eco_drc.rpt
-filler_placement {FILLER*}
+eco_route $out/reports/eco_drc.rpt 3
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+check_placement -verbose
 global_connect
-write_db $out/eco.odb
+save_stage eco
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
+
+puts "eco: after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+lassign [count_cells] cells area
+puts [format "eco cells: %d (%.1f um2, no taps, fill or macros)" $cells $area]

@@ -1,6 +1,7 @@
 source flow/engine/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/eco.tcl
 
 set_global_routing_layer_adjustment $signal_layers 0.25
 
@@ -26,6 +27,10 @@ switch $stage {
   }
 
   resized {
+    # PORT BUFFERS
+    # A buffer between each port and the logic or lane pins behind it (sign-off's electrical
+    # check; T6 left 112 ports bare, the scan and ring ports on lane pins among them).
+    eco_buffer_ports BUFx2_ASAP7_75t_R
     estimate_parasitics -placement
     repair_design
     global_connect

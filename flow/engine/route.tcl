@@ -5,7 +5,7 @@ set out $::env(BUILD)/engine
 set stage $::env(STAGE)
 set_thread_count $::env(THREADS)
 source flow/engine/views.tcl
-read_db $out/[dict get {grt cts routed grt final routed} $stage].odb
+read_db $out/[dict get {grt cts routed grt final eco} $stage].odb
 set ::clock_tree_built 1
 read_sdc_without constraints/engine/func.sdc set_case_analysis
 constrain_scan_ports
@@ -90,13 +90,13 @@ switch $stage {
     source flow/lib/floorplan.tcl
     write_def $out/final.def
     write_verilog $out/final.v
-    file copy -force $out/routed.spef $out/final.spef
+    file copy -force $out/eco.spef $out/final.spef
     set lanes [llength [find_macros fde_lane]]
     scan_write_chains $out/scan_chains.txt [expr {8 * $lanes + 4}] {scan_in[%d]} {scan_out[%d]} \
       $::env(BUILD)/lane/scan_chains.txt
     save_stage final
-    read_spef -corner slow $out/routed.spef
-    read_spef -corner fast $out/routed.spef
+    read_spef -corner slow $out/final.spef
+    read_spef -corner fast $out/final.spef
   }
 }
 

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/eco.tcl
+source flow/lib/scan_out.tcl
 
 set out $::env(BUILD)/lane
 set_thread_count $::env(THREADS)
@@ -18,8 +19,11 @@ foreach lib [concat [kit_cell_libs FF] [kit_macro_libs]] {
 read_db $out/routed.odb
 set ::clock_tree_built 1
 # FUNCTIONAL MODE AND SCAN PORTS
-# As in the flow: mode pins free, scan port hold from the shift budget.
-read_sdc_without constraints/lane/func.sdc set_case_analysis
+# As in the flow: mode pins free, scan port hold from the shift budget. Hold between clk
+# and ring_clk is false only into D pins, as in shift (flow/lib/scan_out.tcl), so that
+# scan_out[7], which chain 7 drives from a ring_clk register, is held against clk.
+read_sdc_without constraints/lane/func.sdc {set_case_analysis set_false_path}
+narrow_crossing_hold
 constrain_scan_ports
 
 source $kit_dir/setRC.tcl
@@ -38,10 +42,19 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Slew with 10% margin (R5: one net at 0.376 ns against 0.32) and hold with 10 ps, since
-# sign-off's extraction read 1.6 ps worse at FF than the flow's on the worst endpoint.
+# Loads that the routed wires leave at 90% of the slew limit split off (R7: nine SE pins at
+# 0.331 ns that repair_design's estimate missed), a buffer at each port that met logic
+# (R7: 9 ports), clock buffers off the rail stubs at macro rows (R7: 0.504% drop at
+# clkbuf_leaf_8_clk; the lane grid's stacks are 1.35 um apart, flow/lane/pdn.tcl), then
+# slew with 10% margin on the rest, setup where the port buffers cost it, and hold with
+# 10 ps, since sign-off's extraction read 1.6 ps worse at FF than the flow's on the worst
+# endpoint.
 eco_begin
+eco_split_slow_loads 288 BUFx4f_ASAP7_75t_R
+eco_buffer_ports BUFx2_ASAP7_75t_R
+eco_move_clock_buffers 1.35
 repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 -setup_margin 0
 
 eco_end $out/reports/eco_changes.txt

@@ -193,3 +193,220 @@ proc eco_route {report tries} {
   }
   error "eco: detailed route still stops on DRT-1231 after $tries tries"
 }
+
+# CLOCK BUFFERS AT THE ENDS OF RAILS
+# Rows are cut 2 um from each macro, and the core grid's M5 straps, with their stacks down
+# to the M2 rails, start only past the macro's grid halo. The first cells of such a row sit
+# on a stub of rail fed from one side, up to 1.46 um long, where a cell in the open grid has
+# a stack on each side at most 1.35 um apart. Clock buffers draw the most current of any
+# cell (60 uW for a leaf buffer of the lane, against under 15 uW for most logic), and lane
+# run R7's worst drop, 0.504% against 0.5%, sat on such a stub: clkbuf_leaf_8_clk, 0.92 um
+# from the row's first VDD stack, with the rail dropping 2.3 mV over that distance. Between
+# eco_begin and eco_end this moves each clock buffer (CTS names them clkbuf_* and delaybuf_*)
+# that has no stack of VDD or of VSS on one side along its rails to the middle between the
+# first two stacks further in; legalization then finds it a site there.
+
+# Horizontal rail boxes and the stacks on them ({x y} of each via that leaves layer).
+proc eco_rails {net rail_layer via_bottom} {
+  set rails {}
+  set stacks {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq $via_bottom} {
+          lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq $rail_layer && [$box getDX] > [$box getDY]} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list $rails $stacks]
+}
+
+# Stack x positions on the rail of the net that runs along the cell's edge at its x. The
+# grid writes a rail as several boxes; those on one track that touch are one rail.
+proc eco_rail_stacks {rails stacks x y0 y1} {
+  set spans {}
+  foreach rail $rails {
+    lassign $rail rx0 ry0 rx1 ry1
+    set ry [expr {($ry0 + $ry1) / 2}]
+    if {$ry == $y0 || $ry == $y1} {
+      lappend spans [list $rx0 $rx1 $ry0 $ry1]
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lassign $span rx0 rx1 ry0 ry1
+    if {$rx0 > $x || $rx1 < $x} continue
+    set found {}
+    foreach stack $stacks {
+      lassign $stack sx sy
+      if {$sy >= $ry0 && $sy <= $ry1 && $sx >= $rx0 && $sx <= $rx1} {
+        lappend found $sx
+      }
+    }
+    return [lsort -integer -unique $found]
+  }
+  return ""
+}
+
+proc eco_move_clock_buffers {pitch_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($pitch_um * $dbu / 4)}]
+  lassign [eco_rails [$block findNet VDD] M2 M2] vdd_rails vdd_stacks
+  lassign [eco_rails [$block findNet VSS] M2 M2] vss_rails vss_stacks
+  if {![llength $vdd_stacks] || ![llength $vss_stacks]} {
+    error "eco_move_clock_buffers: no M2 rails with stacks of VDD or VSS"
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)(clkbuf|delaybuf)_} [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set stub 0
+    set target ""
+    foreach {rails stacks} [list $vdd_rails $vdd_stacks $vss_rails $vss_stacks] {
+      set along [eco_rail_stacks $rails $stacks $x $y0 $y1]
+      if {![llength $along]} {
+        error "eco_move_clock_buffers: [$inst getName] sits on a rail with no stack"
+      }
+      # In the open grid a cell has stacks on both sides at most a pitch apart, so its rail
+      # resistance is at most that of a quarter pitch from one side; a stub cell further
+      # from its stack than that is worse fed than any cell in the open grid. A short row
+      # between two macros may hold a single stack: its cells go next to it.
+      if {$x < [lindex $along 0] - $reach} {
+        set stub 1
+        set target [expr {[llength $along] > 1 ? ([lindex $along 0] + [lindex $along 1]) / 2 : [lindex $along 0]}]
+      } elseif {$x > [lindex $along end] + $reach} {
+        set stub 1
+        set target [expr {[llength $along] > 1 ? ([lindex $along end-1] + [lindex $along end]) / 2 : [lindex $along end]}]
+      }
+    }
+    if {!$stub} continue
+    set dx [expr {$target - $x}]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $dx}] $ly
+    puts [format "eco: clock buffer %s moved %.3f um off a rail stub" [$inst getName] [expr {double($dx) / $dbu}]]
+    incr moved
+  }
+  puts "eco: $moved clock buffers moved off rail stubs"
+  return $moved
+}
+
+# SLEW ON A FAR CLUSTER OF LOADS
+# repair_design judges the nets it builds by estimated wires. On lane run R7's routed
+# database the scan_en branch net6949 (a BUFx12f, 45 SE pins over about 50 by 30 um) gave
+# 58 ps at its driver and 331 ps at nine SE pins 40 um away, against 0.32 ns; repair_design
+# buffered it anew and its own estimate read the same pins at 223 ps, so the miss stayed.
+# With the routed extraction loaded, this gives each net's loads that reach limit_ps their
+# own buffer at their centroid, so that the resistive wire to them carries one input in place
+# of the cluster. Call it between eco_begin and eco_end, before repair_design.
+set ::eco_split_count 0
+proc eco_split_slow_loads {limit_ps cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 4} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    set slow {}
+    set sx 0.0
+    set sy 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net -filter direction==input] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < $limit_ps} continue
+      lappend slow $pin
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {![llength $slow]} continue
+    set n [llength $slow]
+    set x [expr {$sx / $n / $dbu}]
+    set y [expr {$sy / $n / $dbu}]
+    # Names are given, since insert_buffer crashed in making its own.
+    while {[$block findInst eco_split_$::eco_split_count] ne "NULL" || [$block findNet eco_split_net_$::eco_split_count] ne "NULL"} {
+      incr ::eco_split_count
+    }
+    insert_buffer -net $sta_net -load_pins $slow -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_split_$::eco_split_count -net_name eco_split_net_$::eco_split_count
+    puts [format "eco: %d loads of %s at or over %.0f ps get their own %s at (%.2f, %.2f) um" \
+            $n [$net getName] $limit_ps $cell $x $y]
+    incr split
+  }
+  puts "eco: $split nets split for slew"
+  return $split
+}
+
+# A BUFFER AT EACH PORT
+# Every port that switches needs a buffer between it and the logic or the macro behind it
+# (sign-off's electrical check). The flow's repairs leave some ports on logic (lane run R7:
+# scan_in[5] on an SI pin, scan_mode on a gate, scan_out[1] from a flop). A buffer or an
+# inverter serves. This puts one buffer, at the port, between each other port and all that
+# it meets. Clock ports are the tree's. Call it before legalization: between eco_begin and
+# eco_end on a routed database, or in placement.
+proc eco_is_buffer {iterm} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+proc eco_buffer_ports {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set name [$bterm getName]
+    if {$name in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set bare 0
+    foreach iterm $iterms {
+      if {![eco_is_buffer $iterm]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    while {[$block findInst eco_port_$::eco_split_count] ne "NULL" || [$block findNet eco_port_net_$::eco_split_count] ne "NULL"} {
+      incr ::eco_split_count
+    }
+    set sta_net [get_nets [$net getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [get_pins -of_objects $sta_net -filter direction==input]
+    } else {
+      set loads [sta::get_port_pin [lindex [get_ports $name] 0]]
+    }
+    insert_buffer -net $sta_net -load_pins $loads -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_port_$::eco_split_count -net_name eco_port_net_$::eco_split_count
+    puts [format "eco: port %s gets a %s at (%.2f, %.2f) um" $name $cell $x $y]
+    incr count
+  }
+  puts "eco: $count ports buffered"
+  return $count
+}
