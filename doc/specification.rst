@@ -526,6 +526,21 @@ controller. They are sticky and the controller waits 64 cycles before it
 raises done, so if they miss one cycle they take a multicycle exception with
 that reason.
 
+Every port that switches has a buffer or an inverter between it and the logic
+or the lane pins behind it, as sign-off's electrical check requires. The
+engine flow puts a BUFx2 at each port in placement, before timing repair
+(flow/lib/eco.tcl, eco_buffer_ports); the lane's ECO round puts one at each
+port that its flow left on logic (run R7 left 9), and the engine's ECO round
+checks its ports again.
+
+In shift, clk and ring_clk come from one tester clock, and only hold into the
+D pins of the other clock's registers is left out between them; scan_out of a
+chain that ends on a ring_clk register is held against clk's mean arrival.
+The flow works in the functional view, where every hold check between the two
+clocks is false. The lane's ECO round therefore narrows those two exceptions
+to the D pins, as shift has them (flow/lib/scan_out.tcl), so that the round
+holds what shift holds between the clocks at each corner's own arrivals.
+
 Floorplan and clocking
 ----------------------
 
@@ -1009,6 +1024,19 @@ first global route of the lane used 17% of M5 and 19% of M6, so both layers
 keep room for signals. Our own estimate with OpenROAD's analyze_power_grid,
 compared with sign-off's figure where one exists, is in the run record (runs
 LG1 and R7).
+
+Rows stop 2 um from each macro, and so do the core grid's straps, so the
+first cells of such a row sit on a stub of rail that is fed from one side only
+and is up to 1.46 um long, where a cell in the open grid has a stack on each
+side at most 1.35 um apart. R7's worst point was such a stub: the leaf clock
+buffer clkbuf_leaf_8_clk (60 uW, 86 uA) sat 0.92 um from the row's first VDD
+stack, and the rail (M1 and M2 in parallel, about 26 ohm over that length)
+dropped 2.3 mV of its 3.5 mV there. Clock buffers draw the most current of
+any cell, so the ECO round moves each clock buffer that lies more than a
+quarter of the stack pitch beyond the last stack of one of its rails to the
+middle of the first two stacks further in (flow/lib/eco.tcl,
+eco_move_clock_buffers); a quarter pitch from one stack is the feed of the
+worst-placed cell in the open grid, whose current splits between two stacks.
 
 The macro power estimates from the requirement are:
 

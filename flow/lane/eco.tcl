@@ -48,14 +48,19 @@ report_check_types -max_slew -max_capacitance -violators
 # clkbuf_leaf_8_clk; the lane grid's stacks are 1.35 um apart, flow/lane/pdn.tcl), then
 # slew with 10% margin on the rest, setup where the port buffers cost it, and hold with
 # 10 ps, since sign-off's extraction read 1.6 ps worse at FF than the flow's on the worst
-# endpoint.
+# endpoint. R8, the first run of this round, left setup at -9.9 ps on the flow's
+# extraction (lane_id[1] through its new BUFx2 into a bank's wdata, repaired to +13 ps on
+# estimated wires) and scan_out[7] at -28.4 ps of hold, which repair_timing did not mend:
+# the port buffers are BUFx4f now, setup is repaired to a 20 ps margin, and delay cells
+# go in front of output ports that still miss hold.
 eco_begin
 eco_split_slow_loads 288 BUFx4f_ASAP7_75t_R
-eco_buffer_ports BUFx2_ASAP7_75t_R
+eco_buffer_ports BUFx4f_ASAP7_75t_R
 eco_move_clock_buffers 1.35
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10 -setup_margin 0
+eco_hold_ports 10 HB4xp67_ASAP7_75t_R 4
 
 eco_end $out/reports/eco_changes.txt
 

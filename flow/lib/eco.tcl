@@ -410,3 +410,40 @@ proc eco_buffer_ports {cell} {
   puts "eco: $count ports buffered"
   return $count
 }
+
+# HOLD AT OUTPUT PORTS
+# repair_timing -hold left lane run R8's scan_out[7] at -26.8 ps (RSZ-0064), where chain 7
+# leaves a ring_clk register for a port held against clk's mean arrival. This puts delay
+# cells of the given kind, one at a time and at most limit of them, in front of each output
+# port whose hold slack lies under margin_ps, until it does not, and reports the port's
+# setup slack after. Call it after repair_timing -hold, between eco_begin and eco_end.
+proc eco_hold_ports {margin_ps cell limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "output"} continue
+    set slack [get_property $port slack_min]
+    if {$slack eq "" || $slack >= $margin_ps} continue
+    set name [get_full_name $port]
+    set box [[$block findBTerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set before $slack
+    set added 0
+    while {$slack < $margin_ps && $added < $limit} {
+      while {[$block findInst eco_hold_$::eco_split_count] ne "NULL" || [$block findNet eco_hold_net_$::eco_split_count] ne "NULL"} {
+        incr ::eco_split_count
+      }
+      insert_buffer -load_pins [sta::get_port_pin $port] -buffer_cell $cell -location [list $x $y] \
+        -buffer_name eco_hold_$::eco_split_count -net_name eco_hold_net_$::eco_split_count
+      incr added
+      incr count
+      set slack [get_property $port slack_min]
+    }
+    puts [format "eco: port %s hold %.1f -> %.1f ps with %d %s, setup slack %.1f ps" $name $before $slack \
+            $added $cell [get_property $port slack_max]]
+  }
+  puts "eco: $count delay cells at output ports"
+  return $count
+}
