@@ -482,3 +482,57 @@ planted fault, and its three bad cases failing) pass, and make views-lane
 wrote the hand-off views, with the abstract check and the traced scan chain
 definition passing and their bad cases failing. Flat timing waits for the
 engine's final netlist.
+
+R8: ECO round at the causes of R7's misses
+------------------------------------------
+
+R8 is R7's routed lane (unchanged stages up to the detailed route, their
+stamps checked) through an ECO round rewritten at the causes that R7's run
+read, in the flow as committed at fff8425:
+
+- the view of the round holds between clk and ring_clk what shift holds:
+  the functional SDC's two clock-level hold exceptions are narrowed to the
+  other clock's D pins (flow/lib/scan_out.tcl). On R7's final database that
+  view reads scan_out[7] at -27.7 ps (SS) and -23.3 ps (FF), against
+  sign-off's -24.7 and -19.6 ps in shift, and no other endpoint under
+  +10 ps, where the functional view read +83 ps (the must-fail case of the
+  narrowed view). In place of the earlier idea of an offset from the mean
+  arrivals: the gap between clk's and ring_clk's means is 171 ps at SS and
+  about 98 ps at FF, so one offset for both corners would have asked 72 ps
+  too much at FF;
+- loads that the routed wires leave at 90% of the slew limit get their own
+  BUFx4f at their centroid (eco_split_slow_loads). On R7's routed database
+  repair_design's own estimate read the far SE pins of net6949 at 223 ps
+  where the extraction read 331 ps; with the split they read 73 ps on the
+  same estimate;
+- a buffer at each port that meets logic with none between (eco_buffer_ports:
+  12 ports, the 9 of sign-off's list among them);
+- clock buffers off the rail stubs at macro rows (eco_move_clock_buffers; 23
+  buffers moved by 0.4 to 1.5 um, clkbuf_leaf_8_clk by 1.41 um). R7's worst
+  drop sat 0.92 um along a 1.46 um stub from the row's first VDD stack at
+  x = 59.08 um, where the rail dropped 2.3 mV of the 3.5 mV;
+- then repair_design at 10% slew margin, repair_timing -setup to 5 ps and
+  hold to 10 ps as before.
+
+The round changed 44 cells and rerouted 78 nets (51 wires destroyed); its
+detailed route went from 1,521 violations to 0 in five passes (the round took about 60
+minutes on 8 threads), with no DRT-1231 stop. On the flow's extraction it
+ended at -9.9 ps of setup (lane_id[1] through its new BUFx2 port buffer and
+u_patch_writer into g_bank[2]'s wdata, which setup repair had taken to
++13 ps on estimated wires) and -28.4 ps of hold at scan_out[7], which
+repair_timing -hold did not mend (RSZ-0064), with no slew or capacitance
+miss.
+
+``signoff run signoff/lane.toml --only power,ir,electrical -j 2`` on R8
+(build/signoff/lane_r8): power 77.22 mW; ir passes, 0.371% on VDD (2.60 mV
+at g_bank[6]'s register file) and 0.376% on VSS (2.63 mV at
+clkbuf_4_9__f_clk_regs), against R7's 0.504% and 0.432%; electrical passes
+(slew, capacitance, fanout and the port buffers). Both checks failed only on
+their pending rows, which nothing fails under any more.
+
+R9 repeats the round with the two timing misses mended at their causes:
+the port buffers are BUFx4f, setup is repaired to a 20 ps margin, and delay
+cells go in front of each output port whose hold slack stays under the
+margin (eco_hold_ports). On R8's ECO database and extraction that last step
+took scan_out[7] from -28.4 to +41.7 ps with two HB4xp67 cells, with 36.6 ps
+of setup left at the port.

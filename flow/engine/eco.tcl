@@ -34,11 +34,13 @@ report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
 # Loads that the routed wires leave at 90% of the slew limit get their own buffer, any
-# port still on logic gets one, the rest of slew with 10% margin, and hold with 10 ps.
+# port still on logic gets one, the rest of slew with 10% margin, setup to a 10 ps margin,
+# and hold with 10 ps.
 eco_begin
 eco_split_slow_loads 288 BUFx4f_ASAP7_75t_R
 eco_buffer_ports BUFx2_ASAP7_75t_R
 repair_design -slew_margin 10
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -setup_margin 0
 eco_end $out/reports/eco_changes.txt
 

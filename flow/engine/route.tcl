@@ -50,7 +50,9 @@ switch $stage {
     # REPAIR ON ROUTED WIRES
     # Slew is repaired again after hold, whose cells load nets that the first pass saw
     # without them. T5, with one pass before hold, left 33 slew misses (0.538 ns at worst).
-    global_route -start_incremental
+    # The engine is routed globally again in full after the repair (about 20 s), not
+    # incrementally: with the port buffers of T7, the incremental route's end stopped on
+    # GRT-0228 (an edge usage of 65535 against 3,300 at gcell 563, 1).
     repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -setup_margin 0 -repair_tns 100
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -58,7 +60,24 @@ switch $stage {
     repair_design -slew_margin 15 -cap_margin 10
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion_repaired.rpt
+    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion_repaired.rpt
+
+    # SECOND PASS ON THE NEW ROUTES
+    # The repairs above judge the nets that they change by estimates, and the new routes
+    # differ: T7's first pass ended at -34.4 ps of setup and 0.49 ns of slew on the wire
+    # buffers of u_ring_master/u_node after the full route. A second pass on the new
+    # routes, with the same margins, and a last full route.
+    estimate_parasitics -global_routing
+    puts "grt: after the first pass"
+    report_worst_slack -max
+    report_worst_slack -min
+    repair_design -slew_margin 15 -cap_margin 10
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin 10
+    repair_design -slew_margin 15 -cap_margin 10
+    detailed_placement
+    check_placement -verbose
+    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion_repaired.rpt
     global_connect
     save_stage grt
 
