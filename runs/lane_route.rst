@@ -536,3 +536,64 @@ cells go in front of each output port whose hold slack stays under the
 margin (eco_hold_ports). On R8's ECO database and extraction that last step
 took scan_out[7] from -28.4 to +41.7 ps with two HB4xp67 cells, with 36.6 ps
 of setup left at the port.
+
+R9: the ECO round with setup margin and output-port hold
+--------------------------------------------------------
+
+R9 is the same round on R7's routed lane with the flow of e337cf9 (R8's
+round with BUFx4f port buffers, setup repaired to 20 ps and eco_hold_ports),
+made by make in the lead build folder on 6 threads, while the engine trial
+T7 routed beside it. The round changed 50 cells and rerouted 92 nets (64
+wires destroyed): 6 BUFx4f for far slow loads, 12 BUFx4f at ports, 3 slew
+buffers, 4 hold cells from repair_timing, 1 HB4xp67 in front of scan_out[7]
+(-26.8 to +10.6 ps on the round's estimate, 147 ps of setup left at the
+port), 6 cells swapped to SLVT by setup repair (44 endpoints under the 20 ps
+margin, repaired to +21.2 ps on estimated wires) and the 23 clock buffers
+moved off rail stubs. Its detailed route went from 1,617 violations to 0 in
+seven passes (1,617, 658, 626, 52, 10, 10, 0; the round took about 80
+minutes on 6 threads), with no DRT-1231 stop. On the flow's extraction, in
+the round's view (mode pins free, crossing hold as shift has it), it ends
+at +12.6 ps of setup and +3.5 ps of hold, with no slew, capacitance or
+fanout miss.
+
+R9's whole sign-off run (``signoff run signoff/lane.toml -j 6 --record``,
+about 28 minutes beside the engine's detailed route on 8 threads, on the
+tree of f5b97a4 with the lane rows of signoff/pending removed) ended::
+
+  SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R7
+     - R9
+   * - IR drop VDD, VSS
+     - 0.504%, 0.432%
+     - 0.371% (g_bank[6]'s register file), 0.376% (clkbuf_4_9__f_clk_regs)
+   * - setup, SS
+     - +12.6 ps
+     - +29.0 ps (lane_id[1] into g_bank[2]'s wdata_in[0])
+   * - hold, every mode
+     - shift output hold -24.7 ps at scan_out[7]
+     - +3.5 ps (FF, pb_data_q[170] into u_patch_writer/second_data[42])
+   * - slew
+     - 9 SE pins, 0.331 ns
+     - none over; 0.297 ns at SS, 0.272 ns at FF at worst
+   * - ports without a buffer
+     - 9
+     - 0
+   * - clk port registers against the mean, SS
+     - 21.6 ps
+     - 21.6 ps (47 ps allowed)
+   * - power
+     - 77.2 mW
+     - 77.2 mW
+   * - mutants
+     - 26 of 30
+     - 26 of 30 (86.7%, 85% required)
+
+The lane's hold margin is +3.5 ps at FF, under the 6 ps that the closure
+plan keeps inside the lane for flat timing (F1 read the lane's hold 8.9 ps
+worse flat than alone); flat timing on R9 waits for an engine built on R9's
+views.
