@@ -7,22 +7,22 @@ rotated points and compares 512 fixed pairs into a 512-bit descriptor, sent
 on an AXI4-Stream port. It is built in ASAP7 for 1.06 GHz as one hardened
 lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
-![Routed lane R7 (fill in grey, M4 orange, M5 blue, M6 red)](doc/images/lane_final.png)
+![Routed lane R9 (fill in grey, M4 orange, M5 blue, M6 red)](doc/images/lane_final.png)
 
 ![Routed engine T6 with six lanes (lane outlines and M7 straps in green, spine wiring on M4 in orange, M5 in blue)](doc/images/engine_final.png)
 
-The design is not signed off, and release 1.0 has not been made. The lane was
-rebuilt by make from a clean build folder with its new power grid, hold
-repaired in the flow for every mode and an ECO round that feeds its final
-stage (run R7), and has had a whole sign-off run: 24 checks pass, and IR drop
-(0.504% on VDD against 0.5%), one shift output hold at scan_out[7] (-24.7 ps)
-and slew on 9 scan-enable pins (0.331 ns against 0.32) stay open. The engine
-was rebuilt by make on R7's routed views with its new clock trunks and the
-grid for the lanes' full power, and routed to 0 router violations with its
-final database and GDS (run T6: +18.3 ps setup and +2.9 ps functional hold on
-the flow's extraction). T6 has had no sign-off run yet, so the engine's
-sign-off figures below are still T5's, the previous build, which make no
-longer reproduces.
+The lane is signed off; the engine and release 1.0 are not. The lane's run
+R9 (R7's routed lane through an ECO round rewritten at the causes of R7's
+three misses) ended SIGNOFF PASS in a whole sign-off run: 28 checks pass,
+with 0.371% of IR drop, +29.0 ps of setup and +3.5 ps of hold. The engine was
+last signed off in part: T6, built by make on R7's views, passed ir (1.44% at
+468.8 mW with all six lanes counted), clocks, lvs, macros, power, grid and
+routing, and missed hold in tap mode (-28.2 ps at FF) and the electrical
+check (3 slew pins, 112 ports without a buffer); the deck and the RTL checks
+were left out of that run. The engine flow now buffers its ports and has an
+ECO round on its own extraction; an engine built on R9's views and its
+whole sign-off run are the next step. The layout pictures are R9's lane and
+T6's engine.
 
 The RTL is frozen at commit 1e3d972. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -30,35 +30,40 @@ report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst) on the RTL
-of commit 1e3d972. R7 is the lane built by the flow as committed at 387261f,
-whose sign-off run was made on the tree of commit 4041b8c; T5 is the engine of
-commit 07c10c9 on the previous lane's global-route views; T6 is the engine
-flow of 16e4e73 on R7's views, routed, with the flow's figures. R7 and T5
-figures are sign-off's (extracted parasitics, SS and FF, 5% OCV); F1 is
-flow/check/flat_timing.py on T5 and the previous lane (R5).
+of commit 1e3d972. R9 is the lane whose stages up to the detailed route were
+built by the flow of 387261f and whose ECO round and final stage ran with the
+flow of e337cf9; its sign-off run was made on the tree of f5b97a4 and wrote
+runs/signoff.csv. T6 is the engine flow of 16e4e73 on R7's views (the lane
+before R9's ECO round), signed off in part (without the deck) on the tree of da79003; T5 is
+the previous engine build. R9 and T6 figures are sign-off's (extracted
+parasitics, SS and FF, 5% OCV); F1 is flow/check/flat_timing.py on T5 and the
+previous lane (R5).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | cycles per keypoint without conflicts | at most 150 | 144 | bench test=workload |
 | keypoints per microsecond, mix | at least 24 | 29.62 | bench test=mix, six lanes |
-| lane setup at 0.943 ns, every mode | 0 ps or more | +12.6 ps (SS) | R7 |
-| lane hold, every mode | 0 ps or more | shift output hold -24.7 ps at scan_out[7] (SS), every other check met | R7 |
-| lane clock pins and port registers | within 47 ps of the mean | met | R7 |
-| lane slew | at most 0.32 ns | 0.331 ns on 9 SE pins (FF) | R7 |
-| lane utilization | 52% | 51.9% placed, 54.7% routed | R7 |
-| lane outline | 17,530 to 18,250 um2 | 17,924 um2 (164.3 x 109.1 um die) | R7 |
-| lane power | | 77.2 mW (TT, workload) | R7 |
-| DRC, LVS and routing | clean | lane: router 0, sign-off routing, DRC and LVS pass; engine: router 0 (T6), sign-off not run on T6; T5 had 3 DRC markers and 2 LVS shorts at lane edges, whose likely cause (core straps in the lanes' unobstructed edge) the grid now keeps out | R7, T6, T5 |
-| engine setup | 0 ps or more | T5: -126.4 ps (SS, 100 pyr_rsp_data endpoints); T6 on the flow's extraction: +18.3 ps | T5, T6 |
-| engine hold | 0 ps or more | T5: -9.0 ps (func FF, 13 endpoints), shift -103.1 ps (SS, scan_in to SI); T6 on the flow's extraction: +2.9 ps in func, -28.2 ps with the mode pins free | T5, T6 |
-| flat setup and hold, six lanes | 0 ps or more | setup -126.4 ps (SS); hold -10.5 ps (FF, weights[66] in lane 0), shift -103.1 ps (SS) | F1 (T5 and R5) |
-| engine aspect | 1.9 to 2.1 | 1.992 (520.7 x 261.4 um) | T5, T6 |
+| lane setup at 0.943 ns, every mode | 0 ps or more | +29.0 ps (SS) | R9 |
+| lane hold, every mode | 0 ps or more | +3.5 ps (FF) | R9 |
+| lane clock pins and port registers | within 47 ps of the mean | 21.6 ps (SS) | R9 |
+| lane slew | at most 0.32 ns | 0.297 ns (SS) | R9 |
+| lane utilization | 52% | 51.9% placed, 54.7% routed (41,813 cells; R9 41,827) | R7, R9 |
+| lane outline | 17,530 to 18,250 um2 | 17,924 um2 (164.3 x 109.1 um die) | R9 |
+| lane power | | 77.2 mW (TT, workload) | R9 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R9 |
+| DRC, LVS and routing | clean | lane: all pass (R9); engine: router 0, lvs and routing pass (T6), deck not run on T6; T5 had 3 DRC markers | R9, T6, T5 |
+| engine setup | 0 ps or more | +18.3 ps (SS) | T6 |
+| engine hold | 0 ps or more | tap mode -28.2 ps (FF), -14.4 ps (SS), 2 to 5 endpoints; every other mode met (+2.9 ps FF) | T6 |
+| engine clock pins and port registers | within 47 ps of the mean | 28.9 ps (SS), 33.4 ps (FF) | T6 |
+| engine slew and port buffers | at most 0.32 ns; a buffer at each port | 0.448 ns on 3 pins (SS); 112 ports without a buffer | T6 |
+| flat setup and hold, six lanes | 0 ps or more | setup -126.4 ps (SS); hold -10.5 ps (FF), shift -103.1 ps (SS) | F1 (T5 and R5) |
+| engine aspect | 1.9 to 2.1 | 1.992 (520.7 x 261.4 um) | T6 |
 | channels between lanes | at most 12 um | 7.66 to 7.71 um | T6 |
 | SLVT share | at most 35% | lane 0.5%, engine 1.0% | R7, T6 |
-| scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 711 to 712, top 4 x 1,083 to 1,084 | R7, T6 |
-| IR drop | lane 0.5%, engine 1.9% (2.4% together) | lane 0.504% VDD, VSS within 0.5%; engine not judged at full power (T5 counted 6.0 mW, the spine alone); own estimate of the new engine grid 1.70% VDD, 1.75% VSS | R7, G5 |
-| coverage | 90% lines and branches | engine 99.9% / 99.6%, lane 99.9% / 99.7% | CI |
-| mutants | 85% of 30 | engine 29 of 30, lane 26 of 30 | T5, M1 |
+| scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 711 to 712, top 4 x 1,083 to 1,084 | R9, T6 |
+| IR drop | lane 0.5%, engine 1.9% (2.4% together) | lane 0.371% VDD, 0.376% VSS (R9); engine 1.44% on each rail at 468.8 mW (T6); together 1.81% | R9, T6 |
+| coverage | 90% lines and branches | engine 99.9% / 99.6%, lane 99.9% / 99.7% | CI, R9 |
+| mutants | 85% of 30 | engine 29 of 30, lane 26 of 30 | T5, R9 |
 
 ## Status
 
@@ -71,12 +76,15 @@ Closed:
   says which test exercises each code and bit, and which are not);
 - two-rail checker test, four-state Icarus run (tests/fourstate);
 - lane: grid derived from its current, scan, clock tree with balanced clock
-  gates, hold repaired in the flow for every mode, routing, an ECO round,
-  fill, GDS, LEF and Liberty views (one corner a session), whole sign-off run
-  R7;
+  gates, hold repaired in the flow for every mode, routing, an ECO round
+  at the causes of R7's misses (far slow loads split, a buffer at each port,
+  clock buffers off the rail stubs at macro rows, crossing hold held as in
+  shift, delay cells at output ports), fill, GDS, LEF and Liberty views (one
+  corner a session), and SIGNOFF PASS in R9's whole sign-off run;
 - engine: clock trunks from the floorplan, M7 to M9 grid and bump feed
-  points sized for six lanes, routed on R7's views to 0 router violations,
-  final database, GDS and layout picture (T6), targets.py passing;
+  points sized for six lanes (sign-off's ir 1.44% on T6), routed on R7's
+  views to 0 router violations, final database, GDS and layout picture (T6),
+  targets.py passing;
 - hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlists,
   SPEF, SDC of every mode and a traced scan chain definition), tried on the
   lane and on a placed engine;
@@ -87,13 +95,15 @@ Closed:
   which chains all of them.
 
 Open (each failing sign-off item has its row in signoff/pending):
-- lane: IR drop 0.504% on VDD at a clock leaf buffer (0.5% allowed); the
-  shift output hold at scan_out[7] (-24.7 ps), whose flow budget counts from
-  ring_clk's mean arrival instead of clk's; slew 0.331 ns on a scan-enable
-  branch of 45 pins that repair_design did not see after routing. Each has a
-  fix at its cause for the next lane run (runs/lane_route.rst, R7);
-- engine: T6's whole sign-off run at the lanes' full power, flat timing
-  and clocks.py; until then T5's misses stand in signoff/pending;
+- engine: hold in tap mode (-28.2 ps at FF, T6) and the electrical check
+  (3 slew pins, 112 ports without a buffer), whose causes the flow now
+  treats (a buffer at each port in placement, a second repair pass after
+  global route, an ECO round on the routed engine); the deck has not run
+  since T5 (3 markers then); the engine's levels check needs an engine
+  built on R9's views. None of these is closed until an engine built on
+  R9's views passes a whole sign-off run;
+- lane: hold margin +3.5 ps at FF, under the 6 ps kept for flat timing;
+  flat timing has not run on R9;
 - release 1.0: not made; it needs one `make signoff` of a clean checkout
   after the items above.
 
