@@ -597,3 +597,12 @@ The lane's hold margin is +3.5 ps at FF, under the 6 ps that the closure
 plan keeps inside the lane for flat timing (F1 read the lane's hold 8.9 ps
 worse flat than alone); flat timing on R9 waits for an engine built on R9's
 views.
+
+Own checks on R9's final database and netlist, run after its sign-off run:
+make netsim-lane (scan shift through all 8 chains, MBIST of 10 macros with a
+planted fault, and its three bad cases failing), targets.py lane, clocks.py
+lane on the flow's extraction (clk insertion 307.5 to 415.0 ps at SS, skew
+57.7 ps over 5,226 registers, ring_clk skew 10.6 ps) and make views-lane
+(hand-off views, the abstract check and the traced scan chain definition,
+8 chains of 711 to 712 cells with one lockup latch, each check failing on
+its bad case) all pass.
