@@ -511,3 +511,57 @@ stage), and an ECO round on the routed engine with the flow's own
 extraction (flow/engine/eco.tcl, a make stage between the detailed route
 and the final stage, as the lane has) for the hold and slew
 misses that show only on routed wires.
+
+T7: engine trial on R8's views (separate build folder)
+------------------------------------------------------
+
+T7 is the engine flow of 88312b0 made in a build folder of its own
+(/var/cache, not the lead build) on copies of R8's lane views, GDS and
+scan chains (make -o on those files, so that make did not rebuild the lane
+there), to try the port buffers, the new global-route passes and the ECO
+stage while R9 routed in the lead folder. It is a trial: its lane is not
+the lane that was signed off.
+
+- Placement: eco_buffer_ports put a BUFx2 at 434 ports in the resized stage
+  (the flow had none at its ports until then).
+- Global route, first try: the incremental route's end stopped on GRT-0228
+  (horizontal edge usage 65,535 against 3,300 at gcell 563, 1), a counter
+  that wrapped. The stage now routes globally in full after the repair (about
+  20 s for the engine).
+- Global route, second try: before repair -326.5 ps setup, -72.5 ps hold;
+  after the first repair pass and the full reroute -34.4 ps and +1.7 ps, with
+  0.49 ns of slew on wire buffers of u_ring_master/u_node, since the repairs
+  judge the nets they change by estimates; after a second pass on the new
+  routes -0.45 ps and +5.8 ps (T6 at the same stage: -4.7 and +9.7 ps).
+- Detailed route on 8 threads: 9,308 violations after the first pass, then
+  1,799, 1,489, 208, 102, 82, 80, 80, 15, 14, 14, 6, 6, 3, and from the 14th
+  pass on 2 or 3 violations that the router does not clear (an M3 spacing
+  and two M3 shorts), for more than 30 passes. T6 reached 0 in 8 passes. The
+  cause is not found yet; the router's report comes at the stage's end.
+
+T8: engine on R9's views, lead build folder
+-------------------------------------------
+
+T8 is the engine flow of 88312b0 made in the lead build folder on R9's
+views, started after R9's sign-off run. At global route it reads -207.6 ps
+of setup on scan_out[7], [15], [23] and the other ports of the lanes' chain
+7 (after the second pass: -207.6 ps, TNS -35.3 ns on 6 endpoints; hold
++7.6 ps). The path runs from the lane's ring_clk pin through the lane's
+ring_clk to scan_out[7] arc, 590.9 ps at SS with a 108.9 ps output slew,
+and the engine's wire and port buffer (134 ps) into the functional budget of
+943 - 425 = 518 ps. R9's ECO round mended the lane's shift hold at
+scan_out[7] (-26.8 ps) with one HB4xp67 straight at the port, a weak cell
+that drives the port and the engine's wire; the lane's own sign-off passes
+it (147 ps of setup at its port budget), the engine's functional budget does
+not. T6, on R7's lane without that cell, met every output setup by 40 ps or
+more and shift output hold at scan_out[7] by +26.1 ps at FF.
+
+Fixes for the next lane run, at the cause: a chain that ends on a ring_clk
+register gives this conflict between the shift hold against clk and the
+functional budget from the ring_clk pin, so chain 7 is to end on a clk
+register, with its lockup latch between the two clocks (flow/lib/scan.tcl,
+a full lane rerun). eco_hold_ports now puts its delay in front of the port's
+buffer and takes the smallest of BUFx2 and HB1xp67 to HB4xp67 that meets the
+margin: on R8's final database it took scan_out[7] from -28.4 to +14.2 ps
+with one HB4xp67 in front of the port's BUFx16f, and the port's arc at SS
+from 591 to about 480 ps (setup slack 139.4 ps at the lane's budget).

@@ -413,11 +413,16 @@ proc eco_buffer_ports {cell} {
 
 # HOLD AT OUTPUT PORTS
 # repair_timing -hold left lane run R8's scan_out[7] at -26.8 ps (RSZ-0064), where chain 7
-# leaves a ring_clk register for a port held against clk's mean arrival. This puts delay
-# cells of the given kind, one at a time and at most limit of them, in front of each output
-# port whose hold slack lies under margin_ps, until it does not, and reports the port's
-# setup slack after. Call it after repair_timing -hold, between eco_begin and eco_end.
-proc eco_hold_ports {margin_ps cell limit} {
+# leaves a ring_clk register for a port held against clk's mean arrival. This puts delay in
+# front of each output port whose hold slack lies under margin_ps: a cell of the first kind
+# in cells, swapped for the next kind while the slack stays under the margin, and another
+# cell when the last kind is not enough, at most limit cells a port. The cells go in front
+# of the port's buffer, which keeps driving the port. R9 put one HB4xp67 straight at
+# scan_out[7]: hold -26.8 to +10.6 ps, but the weak cell driving the port made the lane's
+# ring_clk to scan_out[7] arc 591 ps at SS, 207 ps over the engine's functional scan_out
+# budget (engine run T8 at global route). Call it after repair_timing -hold, between
+# eco_begin and eco_end.
+proc eco_hold_ports {margin_ps cells limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -426,23 +431,46 @@ proc eco_hold_ports {margin_ps cell limit} {
     set slack [get_property $port slack_min]
     if {$slack eq "" || $slack >= $margin_ps} continue
     set name [get_full_name $port]
-    set box [[$block findBTerm $name] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # The pin that the delay goes in front of: the input of the port's buffer, or the port.
+    set bterm [$block findBTerm $name]
+    set target [sta::get_port_pin $port]
+    set box [$bterm getBBox]
+    set loc [list [$box xMin] [$box yMin]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set target [get_pins -of_objects [get_cells [$inst getName]] -filter direction==input]
+        set loc [$inst getLocation]
+      }
+    }
     set before $slack
-    set added 0
-    while {$slack < $margin_ps && $added < $limit} {
+    set added {}
+    while {$slack < $margin_ps && [llength $added] < $limit} {
       while {[$block findInst eco_hold_$::eco_split_count] ne "NULL" || [$block findNet eco_hold_net_$::eco_split_count] ne "NULL"} {
         incr ::eco_split_count
       }
-      insert_buffer -load_pins [sta::get_port_pin $port] -buffer_cell $cell -location [list $x $y] \
-        -buffer_name eco_hold_$::eco_split_count -net_name eco_hold_net_$::eco_split_count
-      incr added
-      incr count
+      set inst_name eco_hold_$::eco_split_count
+      insert_buffer -load_pins $target -buffer_cell [lindex $cells 0] \
+        -location [list [expr {[lindex $loc 0] / double($dbu)}] [expr {[lindex $loc 1] / double($dbu)}]] \
+        -buffer_name $inst_name -net_name eco_hold_net_$::eco_split_count
+      # insert_buffer may add a number to the name: the new cell is the target's driver.
+      set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter direction==output]]
+      set inst_name [get_full_name $inst]
       set slack [get_property $port slack_min]
+      set kind 0
+      while {$slack < $margin_ps && $kind < [llength $cells] - 1} {
+        incr kind
+        replace_cell $inst_name [lindex $cells $kind]
+        set slack [get_property $port slack_min]
+      }
+      lappend added "$inst_name [lindex $cells $kind]"
+      set target [get_pins -of_objects $inst -filter direction==input]
+      set loc [[sta::sta_to_db_inst $inst] getLocation]
+      incr count
     }
-    puts [format "eco: port %s hold %.1f -> %.1f ps with %d %s, setup slack %.1f ps" $name $before $slack \
-            $added $cell [get_property $port slack_max]]
+    puts [format "eco: port %s hold %.1f -> %.1f ps with %s, setup slack %.1f ps" $name $before $slack \
+            [join $added {, }] [get_property $port slack_max]]
   }
   puts "eco: $count delay cells at output ports"
   return $count
