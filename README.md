@@ -19,9 +19,13 @@ last signed off in part: T6, built by make on R7's views, passed ir (1.44% at
 468.8 mW with all six lanes counted), clocks, lvs, macros, power, grid and
 routing, and missed hold in tap mode (-28.2 ps at FF) and the electrical
 check (3 slew pins, 112 ports without a buffer); the deck and the RTL checks
-were left out of that run. The engine flow now buffers its ports and has an
-ECO round on its own extraction; an engine built on R9's views and its
-whole sign-off run are the next step. The layout pictures are R9's lane and
+were left out of that run. The engine flow now buffers its ports, repairs
+twice at global route and has an ECO round on its own extraction. An engine
+built on R9's views (T8) reads -207.6 ps of setup at global route on the
+ports of the lanes' chain 7: R9 mended the lane's shift hold at scan_out[7]
+with a delay cell straight at the port, which the lane's own budget accepts
+and the engine's functional scan_out budget does not. The fix at the cause,
+chain 7 ending on a clk register, needs a full lane rerun. The layout pictures are R9's lane and
 T6's engine.
 
 The RTL is frozen at commit 1e3d972. Later RTL changes need a reason from a
@@ -95,6 +99,13 @@ Closed:
   which chains all of them.
 
 Open (each failing sign-off item has its row in signoff/pending):
+- lane and engine together: chain 7 of the lane ends on a ring_clk
+  register, so its shift hold at scan_out[7] (against clk) and the engine's
+  functional budget for the same port pull in opposite directions; R9 meets
+  the first with a delay cell that breaks the second by 207.6 ps in T8. The
+  next lane run ends chain 7 on clk (flow/lib/scan.tcl);
+- engine: detailed route of the trial T7 stuck at 2 to 3 M3 violations for
+  over 30 passes (cause not found yet);
 - engine: hold in tap mode (-28.2 ps at FF, T6) and the electrical check
   (3 slew pins, 112 ports without a buffer), whose causes the flow now
   treats (a buffer at each port in placement, a second repair pass after
