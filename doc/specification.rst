@@ -1094,6 +1094,11 @@ equals scan_in delayed by FLOPS shift cycles, inverted when INVERT is 1.
 * A lockup latch (DLLx1, clocked by the launching clock) sits wherever a chain
   passes from one clock tree to another, in the lane between its clk and
   ring_clk trees and in the spine.
+* Each level's clk flops come last in the stitch order, so every chain ends on
+  clk: scan_out is held against clk's mean arrival in shift and budgeted from
+  clk in the functional mode. Lane runs up to R9 ended chain 7 on ring_clk;
+  R9 met that port's shift hold with a delay cell that the engine's
+  functional scan_out budget could not take (engine run T8).
 * The TAP, its registers and the first flop of every reset synchronizer are
   not scanned, and no chain ends on a synchronizer's first flop.
 * Scan ports are declared in the RTL with their outputs tied low, and the

@@ -197,8 +197,16 @@ proc scan_stitch {chains in_format out_format first_index band_um} {
     set source [clock_source [[$inst findITerm CLK] getNet]]
     dict lappend by_clock $source $inst
   }
+  # clk's flops come last, so that every chain ends on clk: scan_out is held against
+  # clk's mean arrival in shift and budgeted from clk in the functional mode. Lane run R9,
+  # whose chain 7 ended on ring_clk, met the first with a delay cell that broke the second
+  # at the engine by 207.6 ps (engine run T8).
+  set sources [lsort [dict keys $by_clock]]
+  if {"clk" in $sources} {
+    set sources [concat [lsearch -all -inline -not -exact $sources clk] clk]
+  }
   set order {}
-  foreach source [lsort [dict keys $by_clock]] {
+  foreach source $sources {
     puts "scan: [llength [dict get $by_clock $source]] flops on clock '$source'"
     lappend order {*}[gate_order [dict get $by_clock $source] $band_um]
   }
