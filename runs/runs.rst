@@ -8,7 +8,7 @@ global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
 routed run; its slack is sign-off's, from extracted parasitics, as are
 those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
-runs/signoff.csv is written by ``signoff run --record``, so far by T5 alone.
+runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, its lane rows by R9.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +299,58 @@ runs/signoff.csv is written by ``signoff run --record``, so far by T5 alone.
      - 18,301
      - 520.7 x 261.4
      - `T6 <engine_route.rst>`_
+   * - T6 sign-off
+     - engine, six lanes
+     - sign-off without the deck and the RTL checks, on R7's lane
+     - +18.3 (SS)
+     - 0
+     - tap mode -28.2 FF, every other mode met
+     - 0 (grt)
+     - not run
+     - 18,301
+     - 520.7 x 261.4
+     - `T6 sign-off <engine_route.rst>`_
+   * - R8
+     - lane
+     - ECO round at R7's causes on R7's routed lane; power, ir, electrical sign-off
+     - -9.9 (flow SPEF, SS)
+     - -9.9
+     - -28.4 at scan_out[7] (flow SPEF)
+     - 0
+     - 0 (router)
+     - 41,826
+     - 164.3 x 109.1
+     - `R8 <lane_route.rst>`_
+   * - R9
+     - lane
+     - R8's round with setup margin and output-port hold; whole sign-off run, SIGNOFF PASS
+     - +29.0 (SS)
+     - 0
+     - +3.5 FF
+     - 0
+     - 0
+     - 41,827
+     - 164.3 x 109.1
+     - `R9 <lane_route.rst>`_
+   * - T7
+     - engine, six lanes
+     - trial on R8's views in a folder of its own; detailed route stuck at 2 to 3 violations
+     - -0.45 (grt, SS)
+     - not recorded
+     - +5.8 FF (grt)
+     - 0 (grt)
+     - 2 to 3 (router, not converging)
+     - not recorded
+     - 520.7 x 261.4
+     - `T7 <engine_route.rst>`_
+   * - T8
+     - engine, six lanes
+     - on R9's views, global route, stopped
+     - -207.6 (grt, SS, lanes' scan_out[7])
+     - -35,254
+     - +7.6 FF (grt)
+     - not recorded
+     - not run
+     - not recorded
+     - 520.7 x 261.4
+     - `T8 <engine_route.rst>`_
