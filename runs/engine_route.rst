@@ -536,8 +536,11 @@ the lane that was signed off.
 - Detailed route on 8 threads: 9,308 violations after the first pass, then
   1,799, 1,489, 208, 102, 82, 80, 80, 15, 14, 14, 6, 6, 3, and from the 14th
   pass on 2 or 3 violations that the router does not clear (an M3 spacing
-  and two M3 shorts), for more than 30 passes. T6 reached 0 in 8 passes. The
-  cause is not found yet; the router's report comes at the stage's end.
+  and two M3 shorts), for 34 passes, the later ones taking up to 10 minutes
+  each. T6 reached 0 in 8 passes. The run was stopped in its 48th pass as not
+  converging, before the router wrote its report, so where the violations
+  lie is not known; the next engine run is to find them (a detailed route
+  with fewer passes writes its report and database).
 
 T8: engine on R9's views, lead build folder
 -------------------------------------------

@@ -105,7 +105,7 @@ Open (each failing sign-off item has its row in signoff/pending):
   the first with a delay cell that breaks the second by 207.6 ps in T8. The
   next lane run ends chain 7 on clk (flow/lib/scan.tcl);
 - engine: detailed route of the trial T7 stuck at 2 to 3 M3 violations for
-  over 30 passes (cause not found yet);
+  34 passes and stopped as not converging (where they lie is not known);
 - engine: hold in tap mode (-28.2 ps at FF, T6) and the electrical check
   (3 slew pins, 112 ports without a buffer), whose causes the flow now
   treats (a buffer at each port in placement, a second repair pass after
