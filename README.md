@@ -134,10 +134,10 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 14.2 minutes at
-commit 84dbf6f on a clean clone, beside an engine detailed route on 8
-threads (16.9 minutes at e48612e, 27.4 minutes at 28f6a64 beside the lane's
-detailed route).
+even after another has failed. On this machine it passed in 12.1 minutes at
+commit a0a4ca6 on a clean clone, beside a lane flow run on 6 threads (14.2
+minutes at 84dbf6f, 16.9 minutes at e48612e, 27.4 minutes at 28f6a64 beside
+the lane's detailed route).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
