@@ -593,10 +593,10 @@ tree of f5b97a4 with the lane rows of signoff/pending removed) ended::
      - 26 of 30
      - 26 of 30 (86.7%, 85% required)
 
-The lane's hold margin is +3.5 ps at FF, under the 6 ps that the closure
-plan keeps inside the lane for flat timing (F1 read the lane's hold 8.9 ps
-worse flat than alone); flat timing on R9 waits for an engine built on R9's
-views.
+The lane's hold margin is +3.5 ps at FF, under the 6 ps of margin meant to
+stay inside the lane for flat timing (F1 read the lane's hold 8.9 ps worse
+flat than alone, and the flow repairs hold to 10 ps on its own extraction);
+flat timing on R9 waits for an engine built on R9's views.
 
 Own checks on R9's final database and netlist, run after its sign-off run:
 make netsim-lane (scan shift through all 8 chains, MBIST of 10 macros with a
