@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
+source flow/lib/eco.tcl
 
 set out $::env(BUILD)/engine
 set stage $::env(STAGE)
@@ -86,7 +87,11 @@ switch $stage {
 
   routed {
     # DETAILED ROUTE
-    detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    # T6 reached 0 violations in 8 passes; T7 held 2 to 3 from its 14th pass to its 48th
+    # (stopped). Past 32 passes the violations left get their nets routed again
+    # (route_leftovers, flow/lib/eco.tcl).
+    detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 32 -verbose 1
+    route_leftovers $out/reports/route_drc.rpt 3 24
     check_antennas -report_file $out/reports/route_antennas.rpt
 
     # FILL

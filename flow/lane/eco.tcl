@@ -52,15 +52,18 @@ report_check_types -max_slew -max_capacitance -violators
 # extraction (lane_id[1] through its new BUFx2 into a bank's wdata, repaired to +13 ps on
 # estimated wires) and scan_out[7] at -28.4 ps of hold, which repair_timing did not mend:
 # the port buffers are BUFx4f now, setup is repaired to a 20 ps margin, and delay cells
-# go in front of output ports that still miss hold.
+# go in front of output ports that still miss hold. R9 repaired hold to 10 ps in the
+# round's view, where the nets that the round changes carry no parasitics (EST-0027), and
+# read +3.5 ps on its new extraction (pb_data_q[170] into u_patch_writer/second_data[42]),
+# under the 6 ps that the lane keeps for flat timing, so hold is repaired to 15 ps.
 eco_begin
 eco_split_slow_loads 288 BUFx4f_ASAP7_75t_R
 eco_buffer_ports BUFx4f_ASAP7_75t_R
 eco_move_clock_buffers 1.35
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10 -setup_margin 0
-eco_hold_ports 10 HB4xp67_ASAP7_75t_R 4
+repair_timing -hold -hold_margin 15 -setup_margin 0
+eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 4
 
 eco_end $out/reports/eco_changes.txt
 

@@ -151,6 +151,7 @@ proc eco_route {report tries} {
   set dbu [$block getDbUnitsPerMicron]
   for {set try 1} {$try <= $tries} {incr try} {
     if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+      route_leftovers $report 2 32
       return
     }
     if {![string match "*DRT-1231*" $message]} {
@@ -192,6 +193,94 @@ proc eco_route {report tries} {
     global_route -end_incremental -critical_nets_percentage 0
   }
   error "eco: detailed route still stops on DRT-1231 after $tries tries"
+}
+
+# VIOLATIONS THAT THE ROUTER LEAVES
+# The router's search can settle on a few violations that it moves around without clearing:
+# engine trial T7 held 2 to 3 M3 violations (a spacing and two shorts) from its 14th pass to
+# its 48th, where T6, without the port buffers, reached 0 in 8 passes. Each try reads the
+# router's report, destroys the wires of the signal nets that a marker names and of every
+# net on the cells within 1 um of a marker, routes them again from a new global route and
+# runs the router once more, so that the search starts from other routes there.
+
+# Markers of a detailed route report: {count {x0 y0 x1 y1 ...} nets}, boxes in um. A report
+# that is missing, or that holds text but no marker, is an error, never a count of 0.
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    error "drc_markers: no router report $report"
+  }
+  set handle [open $report r]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all -line {^violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "drc_markers: $report holds text but no marker"
+  }
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  if {[llength $boxes] != $count} {
+    error "drc_markers: $report has $count markers and [llength $boxes] boxes"
+  }
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets $name
+  }
+  return [list $count $boxes [lsort -unique $nets]]
+}
+
+proc route_leftovers {report tries end_iter} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set try 1} {$try <= $tries} {incr try} {
+    lassign [drc_markers $report] count boxes names
+    if {$count == 0} {
+      return 0
+    }
+    set destroy {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL"} {
+        lappend destroy $net
+      }
+    }
+    eco_index_insts
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      foreach inst [eco_insts_in [expr {round(($x0 - 1) * $dbu)}] [expr {round(($y0 - 1) * $dbu)}] \
+                      [expr {round(($x1 + 1) * $dbu)}] [expr {round(($y1 + 1) * $dbu)}]] {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend destroy [$iterm getNet]
+          }
+        }
+      }
+    }
+    set destroyed 0
+    foreach net [lsort -unique $destroy] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "route: try $try on $count violations left, $destroyed wires destroyed"
+    if {$destroyed == 0} {
+      break
+    }
+    global_route -start_incremental
+    global_route -end_incremental -critical_nets_percentage 0
+    detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1
+  }
+  lassign [drc_markers $report] count
+  puts "route: $count violations left"
+  return $count
 }
 
 # CLOCK BUFFERS AT THE ENDS OF RAILS
