@@ -461,9 +461,7 @@ fourstate:
 	@echo "fourstate: the queue without its count reset fails on kp_ready, as it must"
 
 eco-lane: $(L)/eco.odb
-eco-engine:
-	@echo "make $@: no ECO round is defined for the engine yet" >&2
-	@exit 1
+eco-engine: $(E)/eco.odb
 
 # Only flow products are removed, since other work may share these folders.
 FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def final.def final.gds routed.spef eco.spef klayout.lyt abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports

@@ -150,7 +150,12 @@ proc eco_route {report tries} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   for {set try 1} {$try <= $tries} {incr try} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+    # The error that the command returns is only "DRT-1231"; the pin is in the router's
+    # log line, which is captured while it still goes to the log.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       route_leftovers $report 2 32
       return
     }
@@ -158,12 +163,15 @@ proc eco_route {report tries} {
       error $message
     }
     set pins {}
-    foreach token [regexp -all -inline {\S+/\S+} $message] {
-      lappend pins [string trimright $token {.,;:'"}]
+    foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      lappend pins $pin
     }
     set insts {}
     foreach pin $pins {
       set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      }
       if {$inst ne "NULL"} {
         lappend insts $inst
       }
