@@ -114,9 +114,3 @@ reason = "the test-mode register is written through the TAP before a test and he
 scheme = "other"
 from = ["u_mbist.fail"]
 reason = "the fail vector holds from done until the next start, and the tester captures it into the MBIST_STATUS data register only after the synchronized done bit reads 1"
-
-[[crossing]]
-scheme = "other"
-from = ["g_lane[*].u_lane.scan_out", "u_ring_master.u_node.out_byte"]
-to = ["scan_out"]
-reason = "these chains end on ring_clk registers; scan_out is sampled by the tester in shift mode only, where every clock is its shift clock"

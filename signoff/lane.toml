@@ -117,9 +117,3 @@ reason = "a status value is held in clk registers from its send toggle until the
 scheme = "static"
 from = ["lane_id"]
 reason = "lane_id is tied to a constant at the top and never changes"
-
-[[crossing]]
-scheme = "other"
-from = ["u_table_xfer.hold_data"]
-to = ["scan_out"]
-reason = "chain 7 ends on a ring_clk register; scan_out is sampled by the tester in shift mode only, where both clocks are its shift clock"
