@@ -540,6 +540,14 @@ The flow works in the functional view, where every hold check between the two
 clocks is false. The lane's ECO round therefore narrows those two exceptions
 to the D pins, as shift has them (flow/lib/scan_out.tcl), so that the round
 holds what shift holds between the clocks at each corner's own arrivals.
+Since the stitch puts each chain's clk registers last (flow/lib/scan.tcl),
+every chain ends on clk (lane run R10: the 465 ring_clk registers head chain
+0, which crosses to clk once through its lockup latch), and no scan_out is
+held against the other clock. The narrowed view also times that lockup
+latch into the next SI pin at the nearest edges of the two functional
+clocks, whose periods differ (-54.7 ps in R10's round, against half a
+shift period of margin in shift); the round's delay cells there are
+pessimism, not a fix that shift needs.
 
 Floorplan and clocking
 ----------------------

@@ -606,3 +606,70 @@ lane on the flow's extraction (clk insertion 307.5 to 415.0 ps at SS, skew
 (hand-off views, the abstract check and the traced scan chain definition,
 8 chains of 711 to 712 cells with one lockup latch, each check failing on
 its bad case) all pass.
+
+R10: full lane rebuild with every chain ending on clk
+-----------------------------------------------------
+
+R10 rebuilds the lane from the floorplan with the flow of a0a4ca6 (scan
+stitch with the clk registers last in each chain), in the build folder that
+make uses, detailed route and ECO round on 14 threads. The ECO round ran
+with the flow of 9ed280a: hold repaired to 15 ps in the round's view (R9
+lost 6.5 ps of its 10 ps there on the new extraction), the output-port delay
+step trying BUFx2 and HB1xp67 to HB4xp67 in turn, and a DRT-1231 stop handled
+from the router's log line.
+
+The stitch puts all 465 ring_clk registers at the head of chain 0, which
+crosses to clk once through its lockup latch; chains 1 to 7 hold clk
+registers only, so every chain ends on clk (build/lane/scan_chains.txt:
+chains of 711 to 712, one lockup latch). The ECO round put no delay cell at
+any output port (R9 needed one HB4xp67 at scan_out[7]).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's view, mode pins free)
+     - setup SS (ps)
+     - hold FF (ps)
+     - cells
+     - notes
+   * - global route
+     - +1.2
+     - +15.0
+     - 41,788
+     - 1,375 then 9 hold cells
+   * - detailed route (flow SPEF)
+     - -9.9
+     - +7.6
+     - 41,788
+     - 0 violations after 6 passes (20,160, 5,106, 3,822, 190, 11, 0),
+       about 50 minutes on 14 threads
+   * - ECO round (flow SPEF)
+     - -8.5
+     - +4.9
+     - 42,052
+     - see below
+
+The ECO round: one net split for far slow loads, 14 ports buffered, the same
+23 clock buffers moved off rail stubs, one slew buffer, setup repaired on 51
+endpoints (4 cells resized, +22.1 ps on the round's estimate), hold on 241
+endpoints with 248 delay cells (to +15.0 ps on the estimate), no output-port
+delay: 286 cells new or changed, 556 nets touched, 290 wires destroyed. Its
+first run stopped at the router's first pass on DRT-1231 at
+u_alarm/g_group[1].g_byte[3].u_pair/_4_/A: the command's error holds only
+the code, and the round searched it for the pin name, found none and ended
+the stage. The round now reads the pin from the router's log line
+(9ed280a); in the second run that try destroyed 72 more wires around the
+one cell and routed again. That route went through the router's passes as
+a full one does (20,363, 5,016, 3,869, 174, 5, 0 violations, about 35
+minutes on 14 threads), and the round's gains did not hold on the new
+extraction::
+
+  eco: after repair
+  worst slack max -8.47
+  worst slack min 4.90
+
+The worst setup path is lane_id[2] through its port buffer, an HB4xp67 hold
+cell (175 ps) and u_patch_writer into g_bank[2]'s wdata_in[0] (-8.5 ps, a
+second HB4xp67 at the collar); lane_id holds the lane's number, tied at the
+engine. The worst hold endpoint is g_bank[0]'s ren_in (+4.9 ps), under the
+6 ps kept inside the lane for flat timing.

@@ -65,10 +65,6 @@ name = ["lane_ready", "rel_*", "dr_*", "bist_fail*", "alarm_out*"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["lane_id*", "idle_sel*"]
-input_ns = [0.0, 0.05]         # tied at the top
-
-[[timing.port]]
 name = ["ring_*"]
 input_ns = [0.0, 4.0]          # half the ring period each side
 output_ns = [0.0, 4.0]

@@ -45,9 +45,17 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
 set_output_delay {*}[at_mean_arrival clk] -max 500 $core_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $core_outputs
 
-# lane_id and idle_sel are tied at the top, so they are timed as arriving 50 ps after the clock.
-set_input_delay {*}[at_mean_arrival clk] -max 50 [get_ports {lane_id* idle_sel*}]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {lane_id* idle_sel*}]
+# lane_id and idle_sel are tied to constants at the top (rtl/fde_engine.sv: the lane's index
+# and fde_alarm_pkg::idle_sel_of), so they never switch in any mode: they keep a bound of one
+# period on their own paths and no hold check. Run R10 timed them as inputs arriving 0 to
+# 50 ps after clk; hold repair into the register files' pins then put delay cells on them
+# (an HB4xp67 of 175 ps), and sign-off read setup -25.6 ps at SS on 44 endpoints, lane_id[2]
+# to g_bank[2]'s wdata_in[0]. The zero input delay only starts the bounded paths, with no
+# reference pin, whose latency -ignore_clock_latency would then leave out, as at the engine's
+# reset ports.
+set_input_delay -clock clk 0 [get_ports {lane_id* idle_sel*}]
+set_max_delay 943 -ignore_clock_latency -from [get_ports {lane_id* idle_sel*}]
+set_false_path -hold -from [get_ports {lane_id* idle_sel*}]
 
 # RING INTERFACE
 set ring_inputs [get_ports {ring_rst_n ring_in*}]

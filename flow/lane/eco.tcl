@@ -22,7 +22,7 @@ set ::clock_tree_built 1
 # As in the flow: mode pins free, scan port hold from the shift budget. Hold between clk
 # and ring_clk is false only into D pins, as in shift (flow/lib/scan_out.tcl), so that
 # scan_out[7], which chain 7 drives from a ring_clk register, is held against clk.
-read_sdc_without constraints/lane/func.sdc {set_case_analysis set_false_path}
+read_sdc_without constraints/lane/func.sdc {set_case_analysis {set_false_path -hold -from \[get_clocks}}
 narrow_crossing_hold
 constrain_scan_ports
 

@@ -7,9 +7,10 @@
 # arrival, some 100 to 170 ps after ring_clk's, which the functional view never times (lane
 # run R7: -24.7 ps at scan_out[7] in sign-off's shift mode, +83 ps in the flow's view).
 #
-# Read the functional SDC without its set_false_path lines (the lane's only ones are the two
-# clock-level hold exceptions) and call this, so that the flow's view holds what shift holds
-# between the clocks at each corner's own arrivals. The stages before the lane's ECO round
+# Read the functional SDC without its two clock-level hold exceptions (lines that start
+# "set_false_path -hold -from [get_clocks"; lane_id's and idle_sel's hold exception stays)
+# and call this, so that the flow's view holds what shift holds between the clocks at each
+# corner's own arrivals. The stages before the lane's ECO round
 # were built without it.
 proc flow_data_pins {clock} {
   set pins {}
