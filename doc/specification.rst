@@ -739,7 +739,13 @@ The engine tree drives the lane clock pins and the spine's registers,
 and is balanced to the lanes' clock latency taken from their timing models.
 Every lane port other than clocks, resets, scan and static inputs is
 registered inside the lane, so the lane boundary is timed by the 500 ps and
-413 ps split above.
+413 ps split above. The static inputs lane_id and idle_sel are tied to
+constants by the engine's RTL; the lane's SDC of every mode bounds their
+paths by one period (set_max_delay -ignore_clock_latency from a zero input
+delay, as at the engine's reset ports) and checks no hold on them. Lane run
+R10 still timed them as inputs arriving 0 to 50 ps after clk: hold repair
+into the register files put delay cells on them, and sign-off read -25.6 ps
+of setup from lane_id[2] to g_bank[2]'s wdata_in[0].
 
 The tree builder (TritonCTS) puts clock gates and SRAM clock pins on one macro
 tree and leaves them spread by more than 100 ps, which in the lane skewed the

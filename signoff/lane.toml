@@ -113,3 +113,8 @@ reason = "a status value is held in clk registers from its send toggle until the
 scheme = "static"
 from = ["lane_id"]
 reason = "lane_id is tied to a constant at the top and never changes"
+
+[[crossing]]
+scheme = "static"
+from = ["idle_sel"]
+reason = "idle_sel is tied to a constant at the top (fde_alarm_pkg::idle_sel_of of the lane's index) and never changes"
