@@ -430,7 +430,9 @@ proc eco_split_slow_loads {limit_ps cell} {
       set slew [get_property $pin slew_max]
       if {$slew eq "" || $slew < $limit_ps} continue
       lappend slow $pin
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      # The pin's own shapes: a macro's centre lies far from its pins (engine run T9 put
+      # the buffer of a lone lane pin at the lane's centre, for legalization to move).
+      set box [[sta::sta_to_db_pin $pin] getBBox]
       set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
       set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
     }
