@@ -568,3 +568,84 @@ buffer and takes the smallest of BUFx2 and HB1xp67 to HB4xp67 that meets the
 margin: on R8's final database it took scan_out[7] from -28.4 to +14.2 ps
 with one HB4xp67 in front of the port's BUFx16f, and the port's arc at SS
 from 591 to about 480 ps (setup slack 139.4 ps at the lane's budget).
+
+T9: engine on R10's views, lead build folder
+--------------------------------------------
+
+T9 is the engine flow of 9ed280a made by make in the lead build folder on
+the views of lane run R10 (the lane whose chains all end on clk), floorplan
+to detailed route on 10 threads, beside R10's sign-off runs.
+
+- Placement: 434 ports get a BUFx2 (eco_buffer_ports); scan stitch gives the
+  4 spine chains 1,083 and 1,084 flops with one lockup latch.
+- Clock tree: +10.2 ps setup, +8.0 ps hold over every mode (the flow's view,
+  mode pins free).
+- Global route: -327.8 ps setup and -73.1 ps hold before repair; -34.4 and
+  +7.9 ps after the first pass; -21.3 and +8.4 ps after the second. On
+  placement estimates the same database meets setup everywhere (worst
+  scan_out[50] +1.9 ps), so the miss lies in the global routes' parasitics.
+  T8's -207.6 ps on the lanes' chain-7 ports is gone with R10's chains.
+- Detailed route: 0 violations in 12 passes (9,561, 1,990, 1,488, 164, 86,
+  35, 32, 32, 1, 1, 1, 0; the router's stubborn-tile passes cleared the last
+  ones), about 48 minutes on 10 threads; route_leftovers found no marker to
+  work on. T7 had stuck at 2 to 3 M3 violations. On the flow's extraction:
+  setup -5.0 ps, hold -20.2 ps over every mode (tap mode's
+  u_tap/test_mode into u_ring_master/u_clear_sync/src_toggle, as in T6),
+  +5.8 ps of hold in the functional view, and 13 pins over the slew limit
+  (u_ring_master/u_node/wire2326/A at 560 ps, port buffers' outputs at 321 to
+  355 ps).
+
+The first ECO round (flow of 9ed280a, 39 minutes) split 98 nets whose loads
+reached 288 ps, repaired 27 slew misses (5 buffers, 6 cells resized), setup
+on one endpoint and hold on 83 endpoints (83 delay cells, u_clear_sync's
+src_toggle among them): 193 cells new or changed, 384 nets touched, 196 wires
+destroyed, routed to 0 violations in 5 passes. It ended worse than it began::
+
+  eco: after repair
+  worst slack max -61.83
+  worst slack min 9.81
+  eco_split_05265/A  320.00  843.86 -523.86 (VIOLATED)
+
+Most of the split nets end on lane pins, and eco_split_slow_loads placed
+each new buffer at the centre of its loads' cells: for a lone lane pin that
+is the lane's centre (432.37, 60.68 um), so legalization moved the buffer out
+of the lane to the nearest row, far from both the driver and the pin. The
+split now takes the pins' own shapes (c44f97d), and T9's ECO round was made
+again with it on the same routed database (make -o on the lane's views and
+on T9's routed.odb, since the fix also changes the inputs of the engine's
+placement stages, whose scripts call only eco_buffer_ports from that file).
+
+The second ECO round (c44f97d, 41 minutes on 10 threads) placed each split
+buffer at its pins (the lane pins' edges at y = 115.18 and 145.51 um, or
+between them for a pin pair), and otherwise did what the first did; it
+routed to 0 violations in 5 passes (2,679, 347, 310, 7, 0). It ended no
+better::
+
+  eco: after repair
+  worst slack max -62.14
+  worst slack min 9.75
+  eco_port_0685/A  320.00  634.81 -314.81 (VIOLATED)
+  wire5335/Y       320.00  576.23 -256.23 (VIOLATED)
+
+The worst path runs from g_lane[1]'s scan_out[2] pin (north row, y = 145.5
+um) through wire5335 and the port buffer eco_port_0685 to scan_out[10] at
+the south edge (y = 0.5 um), 145 um away: wire5335 is an HB1xp67, a delay
+cell, that the round's repair_design took as a repeater for that wire (the
+script had freed the HB cells for hold repair before repair_design ran), so
+it drives 29.3 fF at 576 ps of slew and gives the port's input 635 ps. The
+same order stands in the global-route stages of both levels (hold repair,
+then repair_design with the HB cells still free). The HB cells are now free
+only while hold is repaired (repair_hold in flow/lib/util.tcl, every stage
+that repairs hold). Fourteen pins miss the slew limit; the other misses are
+the long spine nets to lane pins that the split buffers now drive from the
+middle of the spine (up to 498 ps at their inputs), wire2326 of
+u_ring_master/u_node (560 ps, a BUFx12f whose input net runs about 140 um
+from wire2327 near the south edge) and port buffers' inputs at 324 to 342 ps.
+
+T9's final database was written from that round (make -o on the same
+files); flow/check/targets.py engine passes on it (SLVT 1.1% of cells,
+aspect 1.992, channels 7.66 to 7.71 um, 33.0% of M7 tracks reserved in 84
+bands with no signal wire, 4 spine chains of 1,083 to 1,084 flops, one
+lockup latch). Sign-off was not run on T9, since the flow's own view
+already misses setup by 62.1 ps and slew on 14 pins; the engine's next run
+starts from placement with the fixes above.

@@ -673,3 +673,63 @@ cell (175 ps) and u_patch_writer into g_bank[2]'s wdata_in[0] (-8.5 ps, a
 second HB4xp67 at the collar); lane_id holds the lane's number, tied at the
 engine. The worst hold endpoint is g_bank[0]'s ren_in (+4.9 ps), under the
 6 ps kept inside the lane for flat timing.
+
+A first start of R10's sign-off was stopped when crossings failed on the
+list's entry for chain 7's ring_clk end, which matched nothing any more; the
+entries for chains ending on ring_clk went from both levels' lists
+(1bfd53d). The whole run on that tree (``signoff run signoff/lane.toml -j 5
+--record``) then failed only slack, with 27 checks passing::
+
+  fail setup/func/SS: -0.025588 ns (at least 0), lane_id[2] to g_bank[2].u_bank/u_ram/wdata_in[0]; 44 of 12262 endpoints miss, by 0.6416 ns in all
+
+lane_id and idle_sel are tied to constants by the engine, and the lane's SDC
+timed them as inputs arriving 0 to 50 ps after clk, so hold repair put
+delay cells on their paths into the register files' pins, which cost the
+same paths their setup. The lane's SDC of every mode now bounds them by one
+period from a zero input delay with no hold check, as the engine's reset
+ports are (d657049); idle_sel is listed as a static crossing like lane_id
+(the crossings check found it unlisted once it had no clocked budget). A run
+of slack, sdc, constrained and exceptions on R10 with those constraints
+passed (setup +12.2 ps).
+
+The whole run on the tree of 5e65827 (``signoff run signoff/lane.toml -j 5
+--record``, about 36 minutes beside the engine's ECO round on 10 threads)
+ended::
+
+  SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R9
+     - R10
+   * - IR drop VDD, VSS
+     - 0.371%, 0.376%
+     - 0.371% (g_bank[6]'s register file), 0.375% (g_bank[7]'s)
+   * - setup, SS
+     - +29.0 ps
+     - +12.2 ps (pb_data[242] into pb_data_q[242])
+   * - hold, every mode
+     - +3.5 ps (FF)
+     - +4.9 ps (FF, u_addr_gen/bank_ren[0] into g_bank[0]'s ren_in)
+   * - slew
+     - 0.297 ns (SS)
+     - 0.298 ns (SS)
+   * - clk port registers against the mean, SS
+     - 21.6 ps
+     - 19.8 ps (47 ps allowed)
+   * - cells, utilization
+     - 41,827
+     - 42,052, 54.9% of the core
+   * - power
+     - 77.2 mW
+     - 77.2 mW
+   * - mutants
+     - 26 of 30
+     - 26 of 30 (86.7%), control 95%
+
+The hold margin, +4.9 ps at FF, is still under the 6 ps meant to stay inside
+the lane for flat timing. The round repaired hold to 15 ps on its estimate,
+but the detailed route after the DRT-1231 stop went through the router's
+passes as a full route does and moved the wires.

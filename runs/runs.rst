@@ -8,7 +8,7 @@ global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
 routed run; its slack is sign-off's, from extracted parasitics, as are
 those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
-runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, its lane rows by R9.
+runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, its lane rows by R10.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +354,25 @@ runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, 
      - not recorded
      - 520.7 x 261.4
      - `T8 <engine_route.rst>`_
+   * - R10
+     - lane
+     - full rebuild, every chain ending on clk; ECO round; whole sign-off run, SIGNOFF PASS
+     - +12.2 (SS)
+     - 0
+     - +4.9 FF
+     - 0
+     - 0
+     - 42,052
+     - 164.3 x 109.1
+     - `R10 <lane_route.rst>`_
+   * - T9
+     - engine, six lanes
+     - on R10's views; routed, ECO round twice, final; sign-off not run
+     - -62.1 (flow SPEF, SS, scan_out[10])
+     - -62.1
+     - +9.8 FF (flow SPEF)
+     - not recorded
+     - 0 (router)
+     - 18,900
+     - 520.7 x 261.4
+     - `T9 <engine_route.rst>`_

@@ -20,7 +20,6 @@ constrain_scan_ports
 
 source $kit_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment $signal_layers 0.15
@@ -41,7 +40,7 @@ eco_split_slow_loads 288 BUFx4f_ASAP7_75t_R
 eco_buffer_ports BUFx2_ASAP7_75t_R
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_hold -hold_margin 10 -setup_margin 0
 eco_end $out/reports/eco_changes.txt
 
 # REROUTE

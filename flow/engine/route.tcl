@@ -56,8 +56,7 @@ switch $stage {
     # GRT-0228 (an edge usage of 65535 against 3,300 at gcell 563, 1).
     repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 10
+    repair_hold -hold_margin 10
     repair_design -slew_margin 15 -cap_margin 10
     detailed_placement
     check_placement -verbose
@@ -74,7 +73,7 @@ switch $stage {
     report_worst_slack -min
     repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 10
+    repair_hold -hold_margin 10
     repair_design -slew_margin 15 -cap_margin 10
     detailed_placement
     check_placement -verbose

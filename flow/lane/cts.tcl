@@ -50,8 +50,7 @@ report_worst_slack -min
 # REPAIR
 # Hold is mended with the kit's delay cells too, which need fewer cells than buffers.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect

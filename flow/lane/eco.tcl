@@ -28,8 +28,7 @@ constrain_scan_ports
 
 source $kit_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
-# Hold is mended with the kit's delay cells, which need fewer cells than buffers.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Hold is mended with the kit's delay cells (repair_hold, flow/lib/util.tcl).
 set signal_layers M2-M6
 set_routing_layers -signal $signal_layers -clock M4-M6
 set_global_routing_layer_adjustment $signal_layers 0.25
@@ -62,7 +61,7 @@ eco_buffer_ports BUFx4f_ASAP7_75t_R
 eco_move_clock_buffers 1.35
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15 -setup_margin 0
+repair_hold -hold_margin 15 -setup_margin 0
 eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 4
 
 eco_end $out/reports/eco_changes.txt

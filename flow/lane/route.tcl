@@ -46,8 +46,7 @@ switch $stage {
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 10
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin 15
+    repair_hold -hold_margin 15
     repair_design -slew_margin 15 -cap_margin 10
     detailed_placement
     check_placement -verbose
@@ -58,7 +57,7 @@ switch $stage {
     # +4.7 ps once they were routed), so hold is repaired once more on the new routes.
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_timing -hold -hold_margin 15 -setup_margin 0
+    repair_hold -hold_margin 15 -setup_margin 0
     repair_design -slew_margin 15 -cap_margin 10
     detailed_placement
     check_placement -verbose

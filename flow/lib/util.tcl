@@ -81,3 +81,14 @@ proc constrain_scan_ports {} {
     set_output_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_out*]
   }
 }
+
+# HOLD REPAIR WITH DELAY CELLS
+# The kit's HB*xp67 delay cells mend hold with fewer cells than buffers, but repair_design
+# takes any buffer that it may use as a repeater: engine run T9's ECO round drove 117 um of
+# wire from a lane's scan_out pin with an HB1xp67 (576 ps of slew, -62.1 ps of setup at
+# scan_out[10]). They are free only while hold is repaired.
+proc repair_hold {args} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold {*}$args
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
