@@ -649,3 +649,16 @@ bands with no signal wire, 4 spine chains of 1,083 to 1,084 flops, one
 lockup latch). Sign-off was not run on T9, since the flow's own view
 already misses setup by 62.1 ps and slew on 14 pins; the engine's next run
 starts from placement with the fixes above.
+
+A third ECO round with repair_hold (f9c1666) was started on the same routed
+database and stopped in its detailed route for lack of time: its list of
+changes (build/engine/reports/eco_changes.txt) is the second round's, but
+with repair_design's four repeaters as BUFx2 (wire5333, wire5335 to
+wire5337) where the second round had HB1xp67. Counted by odb on the
+databases (instances of HB*xp67 masters not named as hold cells): T9's
+global-route database holds 10 such repeaters from repair_design
+(load_slew5233, u_alarm's load_slew5232, load_slew5194 and others, all
+HB1xp67, where T6's sign-off had found slew misses at u_alarm's load_slew
+inputs), and lane R10's final database one (wire6957, HB1xp67, the
+worst-capacitance driver of R10's sign-off electrical check, 11.2 fF of 23.0
+allowed).
