@@ -23,7 +23,7 @@ had stuck at 2 to 3), but its ECO round ended at -62.1 ps of setup and 14
 slew pins in the flow's own view: its repair_design took the kit's HB1xp67
 delay cell as a repeater for a 145 um wire to scan_out[10]. The HB cells are
 now free only while hold is repaired, at every stage; the engine needs a new
-run from placement, and has not been signed off since T6 (in part, on R7's
+run from placement; its last sign-off run is T6's (in part, on R7's
 lane). The layout pictures are R10's lane and T9's engine.
 
 The RTL is frozen at commit 1e3d972. Later RTL changes need a reason from a
