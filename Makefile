@@ -219,11 +219,11 @@ $(E)/cts.sum: $(E)/placed.odb $(ENGINE_ROUTE) flow/engine/cts.tcl flow/engine/tr
 $(E)/cts.odb: $(E)/cts.sum
 	$(call openroad,engine,cts,cts)
 
-$(E)/grt.sum: $(E)/cts.odb $(ENGINE_ROUTE) flow/engine/route.tcl FORCE ; $(sum)
+$(E)/grt.sum: $(E)/cts.odb $(ENGINE_ROUTE) flow/engine/route.tcl flow/engine/long_routes.tcl FORCE ; $(sum)
 $(E)/grt.odb: $(E)/grt.sum
 	$(call openroad,engine,route,grt)
 
-$(E)/routed.sum: $(E)/grt.odb $(ENGINE_ROUTE) flow/engine/route.tcl FORCE ; $(sum)
+$(E)/routed.sum: $(E)/grt.odb $(ENGINE_ROUTE) flow/engine/route.tcl flow/engine/long_routes.tcl FORCE ; $(sum)
 $(E)/routed.odb: $(E)/routed.sum
 	$(call openroad,engine,route,routed)
 
@@ -233,7 +233,7 @@ $(E)/eco.odb: $(E)/eco.sum
 	$(call openroad,engine,eco,eco)
 $(E)/eco.spef: $(E)/eco.odb
 
-$(E)/final.sum: $(E)/eco.odb $(E)/eco.spef $(L)/scan_chains.txt flow/engine/route.tcl flow/lib/scan.tcl FORCE ; $(sum)
+$(E)/final.sum: $(E)/eco.odb $(E)/eco.spef $(L)/scan_chains.txt flow/engine/route.tcl flow/engine/long_routes.tcl flow/lib/scan.tcl FORCE ; $(sum)
 $(E)/final.odb: $(E)/final.sum
 	$(call openroad,engine,route,final)
 $(E)/final.spef $(E)/final.v $(E)/scan_chains.txt: $(E)/final.odb

@@ -533,6 +533,32 @@ engine flow puts a BUFx2 at each port in placement, before timing repair
 port that its flow left on logic (run R7 left 9), and the engine's ECO round
 checks its ports again.
 
+Every lane pin is held to the kit's 320 ps transition limit too. The lanes'
+Liberty views (written by write_timing_model) carry no limit on their pins,
+and the lane was closed with its inputs driven by a BUFx4, so the engine's
+constraints set the limit on the whole design (set_max_transition 320 on
+current_design, every mode). Without it nothing checked or repaired the nets
+between lanes and from the spine to lane pins: on T9's global routes, with
+that limit applied, 183 pins missed it, the ring from lane 2 to lane 3
+(across the die) at up to 1.27 ns, the other ring hops, MBIST addresses and
+the patch bus of the east column at 0.4 to 0.7 ns.
+
+The global router takes the nets of the south-edge pins, and the ring hops
+between lanes, round the lanes rather than over them on M7, whose free
+tracks between the reserved bands and the supply straps are few: on T9's
+global routes the net from the ring_din[4] port buffer to u_ring_master ran
+68 um of M2 along the die edge, 111 um of M3 up the channel between lanes 3
+and 4 and 44 um of M4, 223 um for a Steiner length of 140 um, with 48 fF
+of wire and 475 ps at its load (560 ps on the detailed routes). repair_design
+buffers along the Steiner tree, over the lane, so its buffers were legalized
+back to the net's ends. The engine's global-route stage therefore buffers
+such nets on their routes (flow/engine/long_routes.tcl): a load at 80% of the
+limit on a route of 60 um or more gets a buffer at the middle of the routed
+path from its driver, at the nearest point outside the lanes; the engine is
+routed again and the step repeats up to three times after the first repair
+pass and twice after the second. On T9's global-route database, one such
+pass took the pins over the limit from 183 to 62, before repair_design.
+
 In shift, clk and ring_clk come from one tester clock, and only hold into the
 D pins of the other clock's registers is left out between them; scan_out of a
 chain that ends on a ring_clk register is held against clk's mean arrival.

@@ -21,6 +21,12 @@ set_case_analysis 0 [get_ports scan_in*]
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The lanes' Liberty views carry no transition limit on their pins, so without a limit of
+# the design's own the nets between lanes and from the spine to lane pins went unchecked
+# and unrepaired: engine run T9 read 1.57 ns at g_lane[3]'s ring_in[1] (from lane 2's
+# ring_out, across the die) and over 0.6 ns at 40 more lane pins. The kit's cells carry
+# 320 ps, and this holds the lane pins to the same.
+set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 

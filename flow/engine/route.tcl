@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/eco.tcl
+source flow/engine/long_routes.tcl
 
 set out $::env(BUILD)/engine
 set stage $::env(STAGE)
@@ -60,7 +61,7 @@ switch $stage {
     repair_design -slew_margin 15 -cap_margin 10
     detailed_placement
     check_placement -verbose
-    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion_repaired.rpt
+    route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 3
 
     # SECOND PASS ON THE NEW ROUTES
     # The repairs above judge the nets that they change by estimates, and the new routes
@@ -77,7 +78,7 @@ switch $stage {
     repair_design -slew_margin 15 -cap_margin 10
     detailed_placement
     check_placement -verbose
-    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion_repaired.rpt
+    route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 2
     global_connect
     save_stage grt
 

@@ -1,0 +1,218 @@
+# LONG ROUTES
+# repair_design buffers a net along its Steiner tree, which runs straight over the lanes,
+# while the global router takes the nets of the south-edge pins and of far lane pins round
+# the lanes: through the 6 um strip along the die edge and up a channel between lanes, on
+# M2 and M3. Engine run T9's net from the ring_din[4] port buffer to u_ring_master ran
+# 223 um that way (68 um of M2, 111 um of M3, 44 um of M4) for a Steiner length of 140 um,
+# with 48 fF of wire and 475 ps of slew at its load on the global routes (560 ps routed),
+# and repair_design could not mend it, since the buffers it placed on the straight line fell
+# inside a lane and were legalized back to the line's ends.
+#
+# This buffers such nets where their global route actually runs: a load pin that reaches
+# limit_ps on the global routes' parasitics, on a route of at least min_um, gets a buffer at
+# the middle of the routed path from the driver to it, at the nearest gcell of that path
+# that lies outside every macro. Each pass halves the worst routes; the caller routes again
+# and estimates between passes. Needs the guides of the last global route (guide_file).
+
+proc lr_macro_boxes {margin_dbu} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set b [$inst getBBox]
+    lappend boxes [list [expr {[$b xMin] - $margin_dbu}] [expr {[$b yMin] - $margin_dbu}] \
+                        [expr {[$b xMax] + $margin_dbu}] [expr {[$b yMax] + $margin_dbu}]]
+  }
+  return $boxes
+}
+
+proc lr_in_boxes {x y boxes} {
+  foreach b $boxes {
+    lassign $b x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+  }
+  return 0
+}
+
+# Guides of the named nets: net name -> list of {xlo ylo xhi yhi}.
+proc lr_read_guides {guide_file names} {
+  set guides [dict create]
+  set f [open $guide_file]
+  set cur ""
+  while {[gets $f line] >= 0} {
+    if {$line eq "("} continue
+    if {$line eq ")"} { set cur ""; continue }
+    if {$cur eq ""} {
+      set cur [expr {[dict exists $names $line] ? $line : "-"}]
+      continue
+    }
+    if {$cur ne "-"} { dict lappend guides $cur [lrange $line 0 3] }
+  }
+  close $f
+  return $guides
+}
+
+# The pin's centre in dbu: an ITerm's shapes or a port's.
+proc lr_pin_xy {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || $db_pin eq ""} {
+    set db_pin [[ord::get_db_block] findBTerm [get_full_name $pin]]
+  }
+  set b [$db_pin getBBox]
+  return [list [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}]]
+}
+
+# Shortest gcell path over the net's guides (all layers as one plane) from one point to
+# another, as a list of {i j}.
+proc lr_path {rects gcell from to} {
+  set adj [dict create]
+  foreach r $rects {
+    lassign $r x0 y0 x1 y1
+    set i0 [expr {$x0 / $gcell}]
+    set j0 [expr {$y0 / $gcell}]
+    set i1 [expr {($x1 - 1) / $gcell}]
+    set j1 [expr {($y1 - 1) / $gcell}]
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        dict lappend adj "$i $j"
+        if {$i < $i1} { dict lappend adj "$i $j" "[expr {$i + 1}] $j"; dict lappend adj "[expr {$i + 1}] $j" "$i $j" }
+        if {$j < $j1} { dict lappend adj "$i $j" "$i [expr {$j + 1}]"; dict lappend adj "$i [expr {$j + 1}]" "$i $j" }
+      }
+    }
+  }
+  set ends {}
+  foreach p [list $from $to] {
+    lassign $p x y
+    set best ""
+    set best_d 0
+    foreach node [dict keys $adj] {
+      lassign $node i j
+      set d [expr {abs($i * $gcell + $gcell / 2 - $x) + abs($j * $gcell + $gcell / 2 - $y)}]
+      if {$best eq "" || $d < $best_d} { set best $node; set best_d $d }
+    }
+    lappend ends $best
+  }
+  lassign $ends start goal
+  if {$start eq ""} { return {} }
+  set prev [dict create $start ""]
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set node [lindex $queue $head]
+    incr head
+    if {$node eq $goal} break
+    foreach next [lsort -unique [dict get $adj $node]] {
+      if {[dict exists $prev $next]} continue
+      dict set prev $next $node
+      lappend queue $next
+    }
+  }
+  if {![dict exists $prev $goal]} { return {} }
+  set path {}
+  for {set node $goal} {$node ne ""} {set node [dict get $prev $node]} {
+    set path [linsert $path 0 $node]
+  }
+  return $path
+}
+
+proc split_long_routes {guide_file limit_ps min_um cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set min_dbu [expr {$min_um * $dbu}]
+  # Candidates: signal nets whose pins span at least min_um, with a load at the limit.
+  set worst [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set n [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$n < 2} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    set drivers [get_pins -quiet -of_objects $sta_net -filter direction==output]
+    set drivers [concat $drivers [get_ports -quiet -of_objects $sta_net -filter direction==input]]
+    if {[llength $drivers] != 1} continue
+    set loads [concat [get_pins -quiet -of_objects $sta_net -filter direction==input] \
+                      [get_ports -quiet -of_objects $sta_net -filter direction==output]]
+    set slow ""
+    set slow_slew 0
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < $limit_ps || $slew <= $slow_slew} continue
+      set slow $pin
+      set slow_slew $slew
+    }
+    if {$slow eq ""} continue
+    lassign [lr_pin_xy [lindex $drivers 0]] dx dy
+    lassign [lr_pin_xy $slow] lx ly
+    if {abs($dx - $lx) + abs($dy - $ly) < $min_dbu / 2} continue
+    dict set worst [$net getName] [list $sta_net [lindex $drivers 0] $slow $slow_slew $dx $dy $lx $ly]
+  }
+  if {![dict size $worst]} {
+    puts "long routes: no load at or over $limit_ps ps on a long route"
+    return 0
+  }
+  set guides [lr_read_guides $guide_file $worst]
+  set boxes [lr_macro_boxes [expr {int(0.2 * $dbu)}]]
+  set split 0
+  dict for {name info} $worst {
+    lassign $info sta_net driver slow slew dx dy lx ly
+    if {![dict exists $guides $name]} {
+      puts "long routes: $name has no guide"
+      continue
+    }
+    set rects [dict get $guides $name]
+    set gcell 0
+    foreach r $rects {
+      lassign $r x0 y0 x1 y1
+      set w [expr {min($x1 - $x0, $y1 - $y0)}]
+      if {$gcell == 0 || $w < $gcell} { set gcell $w }
+    }
+    set path [lr_path $rects $gcell [list $dx $dy] [list $lx $ly]]
+    set len [llength $path]
+    if {$len * $gcell < $min_dbu} continue
+    # The gcell nearest the middle of the path that lies outside the macros and their halo,
+    # within its middle 70%: a buffer nearer an end than that shortens the long wire little.
+    set best ""
+    for {set k 0} {$k < $len / 2} {incr k} {
+      foreach m [list [expr {$len / 2 - $k}] [expr {$len / 2 + $k}]] {
+        if {$m < 0.15 * $len || $m > 0.85 * $len} continue
+        lassign [lindex $path $m] i j
+        set x [expr {$i * $gcell + $gcell / 2}]
+        set y [expr {$j * $gcell + $gcell / 2}]
+        if {![lr_in_boxes $x $y $boxes]} { set best [list $x $y $m]; break }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      puts [format "long routes: %s, %.0f ps at %s: no gcell outside the macros in the middle of its %.1f um route" \
+              $name $slew [get_full_name $slow] [expr {double($len * $gcell) / $dbu}]]
+      continue
+    }
+    lassign $best x y m
+    # The names are prefixes, which insert_buffer makes unique.
+    insert_buffer -net $sta_net -load_pins [list $slow] -buffer_cell $cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name long_route_ -net_name long_route_net_
+    puts [format "long routes: %s, %.0f ps at %s over a %.1f um route, a buffer at %.0f%% of it (%.2f, %.2f) um" \
+            $name $slew [get_full_name $slow] [expr {double($len * $gcell) / $dbu}] \
+            [expr {100.0 * $m / $len}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr split
+  }
+  puts "long routes: $split nets buffered on their routes"
+  return $split
+}
+
+# Global route, then up to passes rounds of buffering on the routes, each legalized and
+# routed again in full, judged on the global routes' parasitics. Loads at 80% of the 320 ps
+# slew limit count, since T9's detailed routes read up to 1.4 times the global routes'
+# slew on such nets (a port buffer's input, 270 ps against 387 ps).
+proc route_and_split {congestion_report guide_file passes} {
+  global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $congestion_report \
+    -guide_file $guide_file
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -global_routing
+    if {![split_long_routes $guide_file 256 60 BUFx4f_ASAP7_75t_R]} break
+    detailed_placement
+    check_placement -verbose
+    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $congestion_report \
+      -guide_file $guide_file
+  }
+}
