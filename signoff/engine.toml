@@ -69,6 +69,11 @@ what = "unread_input"
 names = ["pyr_rsp_data[0]", "pyr_rsp_data[8]", "pyr_rsp_data[16]", "pyr_rsp_data[24]", "pyr_rsp_data[32]", "pyr_rsp_data[40]", "pyr_rsp_data[48]", "pyr_rsp_data[56]", "pyr_rsp_data[64]", "pyr_rsp_data[72]", "pyr_rsp_data[80]", "pyr_rsp_data[88]", "pyr_rsp_data[96]", "pyr_rsp_data[104]", "pyr_rsp_data[112]", "pyr_rsp_data[120]", "pyr_rsp_data[128]", "pyr_rsp_data[136]", "pyr_rsp_data[144]", "pyr_rsp_data[152]", "pyr_rsp_data[160]", "pyr_rsp_data[168]", "pyr_rsp_data[176]", "pyr_rsp_data[184]", "pyr_rsp_data[192]", "pyr_rsp_data[200]", "pyr_rsp_data[208]", "pyr_rsp_data[216]", "pyr_rsp_data[224]", "pyr_rsp_data[232]", "pyr_rsp_data[240]", "pyr_rsp_data[248]"]
 reason = "the engine stores seven-bit pixels, pixel[7:1] with odd parity in bit 7, so bit 0 of every response byte is dropped at the input register"
 
+# The SDC of every mode sets the kit's 320 ps transition limit on the whole design, so
+# that the lane pins, whose Liberty views carry none, are held to it too.
+[timing]
+max_slew_ns = 0.32
+
 # PORT BUDGETS
 [[timing.port]]
 name = ["alarm*"]
