@@ -200,19 +200,20 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
   return $split
 }
 
-# Global route, then up to passes rounds of buffering on the routes, each legalized and
-# routed again in full, judged on the global routes' parasitics. Loads at 80% of the 320 ps
-# slew limit count, since T9's detailed routes read up to 1.4 times the global routes'
-# slew on such nets (a port buffer's input, 270 ps against 387 ps).
+# Global route with the options in ::grt_options, then up to passes rounds of buffering
+# on the routes, each legalized and routed again in full and judged on the global routes'
+# parasitics. Loads at 80% of the 320 ps slew limit count, since T9's detailed routes read
+# up to 1.4 times the global routes' slew on such nets (a port buffer's input, 270 ps
+# against 387 ps).
 proc route_and_split {congestion_report guide_file passes} {
-  global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $congestion_report \
+  global_route {*}$::grt_options -congestion_report_file $congestion_report \
     -guide_file $guide_file
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -global_routing
     if {![split_long_routes $guide_file 256 60 BUFx4f_ASAP7_75t_R]} break
     detailed_placement
     check_placement -verbose
-    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $congestion_report \
+    global_route {*}$::grt_options -congestion_report_file $congestion_report \
       -guide_file $guide_file
   }
 }

@@ -41,9 +41,16 @@ switch $stage {
     detailed_placement
 
     # GLOBAL ROUTE
-    # Timing-driven routing is off: it runs a full STA update in every maze pass.
+    # Resistance-aware and timing-driven for the worst 10% of nets, which the router moves
+    # to the upper, less resistive layers. With the plain router, run T10's placement
+    # (lane pins held to the slew limit) read -50.2 ps of setup on its global routes after
+    # both repair passes, on the reset paths from rst_n (south centre) to desc_tvalid (east
+    # edge), pyr_req_valid and kp_ready (west edge), through wires on M2 and M3 with 170 to
+    # 223 ps of slew between the BUFx16f repeaters; the same database routed this way read
+    # +16.9 ps (desc_tvalid 568 ps to 425 ps), in 83 s a route on 4 threads.
+    set ::grt_options {-critical_nets_percentage 10 -resistance_aware -allow_congestion}
     pin_access
-    global_route -critical_nets_percentage 0 -allow_congestion -congestion_report_file $out/reports/congestion.rpt -verbose
+    global_route {*}$::grt_options -congestion_report_file $out/reports/congestion.rpt -verbose
     estimate_parasitics -global_routing
     puts "grt: before repair"
     report_worst_slack -max
