@@ -53,8 +53,7 @@ proc lr_read_guides {guide_file names} {
 
 # The pin's centre in dbu: an ITerm's shapes or a port's.
 proc lr_pin_xy {pin} {
-  set db_pin [sta::sta_to_db_pin $pin]
-  if {$db_pin eq "NULL" || $db_pin eq ""} {
+  if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL" || $db_pin eq ""} {
     set db_pin [[ord::get_db_block] findBTerm [get_full_name $pin]]
   }
   set b [$db_pin getBBox]
@@ -118,8 +117,10 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set min_dbu [expr {$min_um * $dbu}]
-  # Candidates: signal nets whose pins span at least min_um, with a load at the limit.
+  # Candidates: signal nets whose pins span at least min_um, with a load at the limit, and
+  # lane outputs at the limit.
   set worst [dict create]
+  set at_macro [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set n [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
@@ -129,6 +130,17 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
     set drivers [get_pins -quiet -of_objects $sta_net -filter direction==output]
     set drivers [concat $drivers [get_ports -quiet -of_objects $sta_net -filter direction==input]]
     if {[llength $drivers] != 1} continue
+    # A lane output at the limit gets a buffer at its pin for all of its loads: the lanes
+    # drive some ports through long wires of their own (lane R10's bist_fail[1], an INVx1
+    # 51 um inside, 14.6 fF on the pin), so any engine wire beyond the pin is too much.
+    set driver [lindex $drivers 0]
+    if {![catch {sta::sta_to_db_pin $driver} db_driver] && $db_driver ne "NULL" && $db_driver ne "" && [[[$db_driver getInst] getMaster] getType] eq "BLOCK"} {
+      set slew [get_property $driver slew_max]
+      if {$slew ne "" && $slew >= $limit_ps} {
+        dict set at_macro [$net getName] [list $sta_net $driver $slew]
+        continue
+      }
+    }
     set loads [concat [get_pins -quiet -of_objects $sta_net -filter direction==input] \
                       [get_ports -quiet -of_objects $sta_net -filter direction==output]]
     set slow ""
@@ -145,13 +157,24 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
     if {abs($dx - $lx) + abs($dy - $ly) < $min_dbu / 2} continue
     dict set worst [$net getName] [list $sta_net [lindex $drivers 0] $slow $slow_slew $dx $dy $lx $ly]
   }
+  set split 0
+  dict for {name info} $at_macro {
+    lassign $info sta_net driver slew
+    lassign [lr_pin_xy $driver] x y
+    insert_buffer -net $sta_net -buffer_cell $cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name lane_out_ -net_name lane_out_net_
+    puts [format "long routes: %s, %.0f ps at lane output %s, a buffer at its pin (%.2f, %.2f) um" \
+            $name $slew [get_full_name $driver] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr split
+  }
   if {![dict size $worst]} {
     puts "long routes: no load at or over $limit_ps ps on a long route"
-    return 0
+    puts "long routes: $split nets buffered"
+    return $split
   }
   set guides [lr_read_guides $guide_file $worst]
   set boxes [lr_macro_boxes [expr {int(0.2 * $dbu)}]]
-  set split 0
   dict for {name info} $worst {
     lassign $info sta_net driver slow slew dx dy lx ly
     if {![dict exists $guides $name]} {
@@ -196,7 +219,7 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
             [expr {100.0 * $m / $len}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr split
   }
-  puts "long routes: $split nets buffered on their routes"
+  puts "long routes: $split nets buffered"
   return $split
 }
 
