@@ -127,7 +127,7 @@ $(L)/cts.sum: $(L)/placed.odb $(LANE_SETUP) flow/lane/cts.tcl flow/lib/tree.tcl 
 $(L)/cts.odb: $(L)/cts.sum
 	$(call openroad,lane,cts,cts)
 
-$(L)/grt.sum: $(L)/cts.odb $(LANE_SETUP) flow/lane/route.tcl FORCE ; $(sum)
+$(L)/grt.sum: $(L)/cts.odb $(LANE_SETUP) flow/lane/route.tcl flow/lib/eco.tcl FORCE ; $(sum)
 $(L)/grt.odb: $(L)/grt.sum
 	$(call openroad,lane,route,grt)
 

@@ -43,9 +43,7 @@ report_check_types -max_slew -max_capacitance -violators
 # REPAIR
 # Loads that the routed wires leave at 90% of the slew limit split off (R7: nine SE pins at
 # 0.331 ns that repair_design's estimate missed), a buffer at each port that met logic
-# (R7: 9 ports), clock buffers off the rail stubs at macro rows (R7: 0.504% drop at
-# clkbuf_leaf_8_clk; the lane grid's stacks are 1.35 um apart, flow/lane/pdn.tcl), then
-# slew with 10% margin on the rest, setup where the port buffers cost it, and hold with
+# (R7: 9 ports), then slew with 10% margin on the rest, setup where the port buffers cost it, and hold with
 # 10 ps, since sign-off's extraction read 1.6 ps worse at FF than the flow's on the worst
 # endpoint. R8, the first run of this round, left setup at -9.9 ps on the flow's
 # extraction (lane_id[1] through its new BUFx2 into a bank's wdata, repaired to +13 ps on
@@ -55,10 +53,11 @@ report_check_types -max_slew -max_capacitance -violators
 # round's view, where the nets that the round changes carry no parasitics (EST-0027), and
 # read +3.5 ps on its new extraction (pb_data_q[170] into u_patch_writer/second_data[42]),
 # under the 6 ps that the lane keeps for flat timing, so hold is repaired to 15 ps.
+# Clock buffers leave the rail stubs at macro rows in the global-route stage
+# (flow/lane/route.tcl), before any clock net is routed, no longer here.
 eco_begin
 eco_split_slow_loads 288 BUFx4f_ASAP7_75t_R
 eco_buffer_ports BUFx4f_ASAP7_75t_R
-eco_move_clock_buffers 1.35
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20
 repair_hold -hold_margin 15 -setup_margin 0

@@ -26,6 +26,18 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 
 switch $stage {
   grt {
+    # CLOCK BUFFERS OFF THE RAIL STUBS
+    # A clock buffer on a stub of rail at a macro row, fed from one side only, is moved
+    # next to its stacks (flow/lib/eco.tcl; the lane grid section of the specification).
+    # This is done here, before any net is routed: run R11's ECO round moved them on the
+    # routed lane, and the ECO's reroute took clknet_leaf_7_clk (115 fF, the clocks of
+    # banks 0 and 5) from M4 to M6 onto 86 um of M2 and M3, which put g_bank[5]'s rclk
+    # 51 ps later at FF (wire 55 to 114 ps) and left hold at -15.9 ps into its raddr_in[4].
+    source flow/lib/eco.tcl
+    eco_move_clock_buffers 1.35
+    detailed_placement
+    check_placement -verbose
+
     # GLOBAL ROUTE
     # Timing-driven routing is off. With it, the router ran a full STA update of both
     # corners in every maze pass, and the reroute after hold repair stalled.
