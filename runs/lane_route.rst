@@ -733,3 +733,43 @@ The hold margin, +4.9 ps at FF, is still under the 6 ps meant to stay inside
 the lane for flat timing. The round repaired hold to 15 ps on its estimate,
 but the detailed route after the DRT-1231 stop went through the router's
 passes as a full route does and moved the wires.
+
+R11: the lane rebuilt on the flow of f9c1666
+--------------------------------------------
+
+R11 is the lane built by make from the floorplan on the flow of f9c1666
+(static inputs lane_id and idle_sel bounded with no hold check, HB delay
+cells free only during hold repair), floorplan to global route on 8 threads
+and the rest on 14, in the lead build folder.
+
+- Global route: setup +0.7 ps, hold +15.0 ps over every mode, 41,769 cells.
+- Detailed route: 0 violations in 10 passes (20,575, 4,643, 3,564, 198, 9,
+  6, 6, 1, 1, 0), 65 minutes. On the flow's extraction: setup +1.8 ps, hold
+  +4.1 ps over every mode, and 19 pins over the slew limit, all A2 pins of
+  u_core/u_seq/u_point_words at 322 to 332 ps (one net, net2582).
+- ECO round: 4 nets split for slew (net2582's 31 slow loads among them),
+  16 ports buffered, 20 clock buffers moved off rail stubs, 2 slew buffers,
+  4 cells resized for setup and 205 hold cells (repaired to +15.0 ps on the
+  round's estimate): 250 cells new or changed, 488 nets touched, 259 wires
+  destroyed, routed to 0 violations in 5 passes (1,723, 609, 583, 11, 0),
+  34 minutes. On its new extraction::
+
+    eco: after repair
+    worst slack max 23.52
+    worst slack min -15.92
+
+The hold miss is at FF from u_core/u_addr_gen/bank_raddr[46] into
+g_bank[5]'s register file (raddr_in[4], 50 ps of hold in the macro's view).
+The data path is the same before and after the round (315.0 and 319.9 ps);
+the macro's rclk came 51 ps later: the round had moved clkbuf_leaf_7_clk
+1.08 um off a rail stub, and its reroute took clknet_leaf_7_clk (115 fF, the
+clocks of banks 0 and 5) from 101 um on M4 to M6 onto 27 um of M2 and 59 um
+of M3, so the wire from the buffer to g_bank[5]'s rclk went from 55.2 to
+113.7 ps (129 to 256 ps of slew). The round's session sets the clock layers
+to M4 to M6, and its incremental global route still put the net on M2 and
+M3; why the range did not hold there was not found. R11's final database and views were
+written (kept out of the repository) and not signed off.
+
+The fix is at its cause: the clock buffers leave the rail stubs in the
+global-route stage, before any net is routed (1da4942), and the ECO round
+moves none. R12 is the lane built again from that stage.
