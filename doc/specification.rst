@@ -1072,11 +1072,14 @@ side at most 1.35 um apart. R7's worst point was such a stub: the leaf clock
 buffer clkbuf_leaf_8_clk (60 uW, 86 uA) sat 0.92 um from the row's first VDD
 stack, and the rail (M1 and M2 in parallel, about 26 ohm over that length)
 dropped 2.3 mV of its 3.5 mV there. Clock buffers draw the most current of
-any cell, so the ECO round moves each clock buffer that lies more than a
-quarter of the stack pitch beyond the last stack of one of its rails to the
-middle of the first two stacks further in (flow/lib/eco.tcl,
-eco_move_clock_buffers); a quarter pitch from one stack is the feed of the
-worst-placed cell in the open grid, whose current splits between two stacks.
+any cell, so the global-route stage, before any net is routed, moves each
+clock buffer that lies more than a quarter of the stack pitch beyond the last
+stack of one of its rails to the middle of the first two stacks further in
+(flow/lib/eco.tcl, eco_move_clock_buffers); a quarter pitch from one stack
+is the feed of the worst-placed cell in the open grid, whose current splits
+between two stacks. Runs R8 to R11 moved them in the ECO round, on the routed
+lane; in R11 the round's reroute put clknet_leaf_7_clk on M2 and M3 and
+left hold at -15.9 ps into g_bank[5]'s register file (runs/lane_route.rst).
 
 The macro power estimates from the requirement are:
 
