@@ -662,3 +662,80 @@ HB1xp67, where T6's sign-off had found slew misses at u_alarm's load_slew
 inputs), and lane R10's final database one (wire6957, HB1xp67, the
 worst-capacitance driver of R10's sign-off electrical check, 11.2 fF of 23.0
 allowed).
+
+T10: the engine's new global-route stage, on R10's views (scratch folder)
+-------------------------------------------------------------------------
+
+T10 tries the engine flow of this session on lane R10's views in a scratch
+build folder (/var/cache/fde-t10, not kept), while the lane was rebuilt:
+floorplan to global route on 4 threads, detailed route on 6. It is not a
+build of the committed Makefile in one folder (the lane's views were copied
+in and make was told with -o not to rebuild them), so no figure of it goes
+to the targets table.
+
+Causes read on T9's databases first (analysis sessions, not kept):
+
+- The lanes' Liberty views carry no transition limit on their pins, and the
+  engine's constraints set none, so no check or repair saw the nets between
+  lanes: with a limit of 320 ps applied, T9's global routes had 183 pins
+  over it, the ring hop from lane 2 to lane 3 at up to 1.27 ns (1.57 ns on
+  the detailed routes), the other ring hops at 0.5 to 0.7 ns, the MBIST
+  addresses and the east column's patch bus at 0.4 to 0.67 ns.
+- The global router takes the south-edge nets and the ring hops round the
+  lanes, not over them on M7 (M7 carried 0.31% of its capacity): the net
+  from the ring_din[4] port buffer to u_ring_master ran 68 um of M2 along
+  the die edge, 111 um of M3 up the channel between lanes 3 and 4 and 44 um
+  of M4 (48 fF; 475 ps at its load on the global routes, 560 ps on the
+  detailed ones), and repair_design's buffers, placed on the straight
+  Steiner line over the lane, went back to the net's ends.
+- The engine's ECO round judges the nets it changes with no parasitics
+  (EST-0027, "Using wire load models"), so its slew buffers at far lane pins
+  left the long wire before them unseen.
+
+Changes (d5d293a, 33e3951, 23abbaf, f86003b): set_max_transition 320 on the
+design in every engine mode, and max_slew_ns = 0.32 in signoff/engine.toml;
+flow/engine/long_routes.tcl, which buffers a load at 80% of the limit on a
+route of 60 um or more at the middle of its routed path (outside the lanes),
+and a lane output at 80% of the limit at its pin, routing again between
+passes (three after the first repair pass, two after the second); and the
+global routes made resistance-aware and timing-driven for the worst 10% of
+nets. One pass of the long-route step on T9's global-route database took the
+pins over the limit from 183 to 62 before any repair_design.
+
+Global route, the same placement routed both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plain router
+     - resistance-aware, 10% of nets
+   * - setup, hold before repair
+     - -305.3 ps, -72.1 ps
+     - -22.4 ps, -67.4 ps
+   * - after the first pass
+     - -37.4 ps, +0.6 ps
+     - -11.7 ps, +4.3 ps
+   * - long-route buffers (first, second pass)
+     - 24 + 6 + 2, 1 + 0
+     - 15 + 6 + 2, 1 + 1
+   * - end of the stage, every mode
+     - setup -50.2 ps, hold +9.1 ps
+     - setup +9.8 ps, hold +8.4 ps
+   * - pins over the slew limit
+     - 2 (g_lane[3]'s bist_fail[1] output, 328 ps, and its load)
+     - the same 2
+   * - cells
+     - 19,116
+     - 19,067
+
+With the plain router the worst paths ran from rst_n (south centre) to
+desc_tvalid, pyr_req_valid and kp_ready, which rst_n gates directly (568 ps
+against the 518 ps that set_max_delay leaves beside desc_tvalid's 425 ps
+budget), through BUFx16f repeaters with 170 to 223 ps of slew between them
+on M2 and M3 wires; resistance-aware routing took desc_tvalid's path to
+425 ps. The last two slew pins are lane 3's bist_fail[1] output, which the
+lane drives from an INVx1 51 um inside (14.6 fF on the pin): the long-route
+step now buffers a lane output at its pin (f86003b), which on T10's
+global-route database took both to 0 with setup unchanged. T10's detailed
+route ran on the database from before that change.
