@@ -739,3 +739,11 @@ lane drives from an INVx1 51 um inside (14.6 fF on the pin): the long-route
 step now buffers a lane output at its pin (f86003b), which on T10's
 global-route database took both to 0 with setup unchanged. T10's detailed
 route ran on the database from before that change.
+
+T10's detailed route (6 threads, 77 minutes beside the lane's runs) reached
+0 violations in 13 passes (10,452, 2,144, 1,691, 191, 108, 96, 82, 36, 34,
+27, 27, 5, 0). On the flow's extraction: setup +14.9 ps and hold -5.8 ps over
+every mode (+5.9 ps in the functional view), and 5 pins over the slew limit,
+the inputs of three port buffers at 340 to 354 ps, g_lane[0]'s scan_in[0] at
+349 ps and one long-route buffer's input at 321 ps; T9 had read -5.0 ps,
+-20.2 ps and 13 pins, up to 560 ps, at the same point.
