@@ -9,10 +9,11 @@
 # inside a lane and were legalized back to the line's ends.
 #
 # This buffers such nets where their global route actually runs: a load pin that reaches
-# limit_ps on the global routes' parasitics, on a route of at least min_um, gets a buffer at
-# the middle of the routed path from the driver to it, at the nearest gcell of that path
-# that lies outside every macro. Each pass halves the worst routes; the caller routes again
-# and estimates between passes. Needs the guides of the last global route (guide_file).
+# limit_ps on the global routes' parasitics on a route of at least min_um, or long_limit_ps
+# on a route of at least long_um, gets a buffer at the middle of the routed path from the
+# driver to it, at the nearest gcell of that path that lies outside every macro. Each pass
+# halves the worst routes; the caller routes again and estimates between passes. Needs the
+# guides of the last global route (guide_file).
 
 proc lr_macro_boxes {margin_dbu} {
   set boxes {}
@@ -113,10 +114,12 @@ proc lr_path {rects gcell from to} {
   return $path
 }
 
-proc split_long_routes {guide_file limit_ps min_um cell} {
+proc split_long_routes {guide_file limit_ps min_um long_limit_ps long_um cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set min_dbu [expr {$min_um * $dbu}]
+  set long_dbu [expr {$long_um * $dbu}]
+  set low_limit [expr {min($limit_ps, $long_limit_ps)}]
   # Candidates: signal nets whose pins span at least min_um, with a load at the limit, and
   # lane outputs at the limit.
   set worst [dict create]
@@ -147,7 +150,7 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
     set slow_slew 0
     foreach pin $loads {
       set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew < $limit_ps || $slew <= $slow_slew} continue
+      if {$slew eq "" || $slew < $low_limit || $slew <= $slow_slew} continue
       set slow $pin
       set slow_slew $slew
     }
@@ -169,7 +172,7 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
     incr split
   }
   if {![dict size $worst]} {
-    puts "long routes: no load at or over $limit_ps ps on a long route"
+    puts "long routes: no load at or over $low_limit ps on a long route"
     puts "long routes: $split nets buffered"
     return $split
   }
@@ -191,6 +194,14 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
     set path [lr_path $rects $gcell [list $dx $dy] [list $lx $ly]]
     set len [llength $path]
     if {$len * $gcell < $min_dbu} continue
+    if {$slew < ($len * $gcell >= $long_dbu ? $long_limit_ps : $limit_ps)} continue
+    # Under limit_ps only paths with setup slack to spare: on T10's global routes the long
+    # rule alone added a buffer on rst_n's way to desc_tvalid and pyr_req_valid, which then
+    # missed by 29.4 ps.
+    if {$slew < $limit_ps} {
+      set slack [get_property $slow slack_max]
+      if {$slack eq "" || $slack < 100} continue
+    }
     # The gcell nearest the middle of the path that lies outside the macros and their halo,
     # within its middle 70%: a buffer nearer an end than that shortens the long wire little.
     set best ""
@@ -205,6 +216,18 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
       if {$best ne ""} break
     }
     if {$best eq ""} {
+      # A route over a lane has no place for a buffer in its middle; a lane output that
+      # drives one gets its buffer at its pin.
+      if {![catch {sta::sta_to_db_pin $driver} db_driver] && $db_driver ne "NULL" && $db_driver ne "" \
+            && [[[$db_driver getInst] getMaster] getType] eq "BLOCK"} {
+        insert_buffer -net $sta_net -buffer_cell $cell \
+          -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+          -buffer_name lane_out_ -net_name lane_out_net_
+        puts [format "long routes: %s, %.0f ps at %s over a %.1f um route with no room in its middle, a buffer at lane output %s" \
+                $name $slew [get_full_name $slow] [expr {double($len * $gcell) / $dbu}] [get_full_name $driver]]
+        incr split
+        continue
+      }
       puts [format "long routes: %s, %.0f ps at %s: no gcell outside the macros in the middle of its %.1f um route" \
               $name $slew [get_full_name $slow] [expr {double($len * $gcell) / $dbu}]]
       continue
@@ -225,15 +248,18 @@ proc split_long_routes {guide_file limit_ps min_um cell} {
 
 # Global route with the options in ::grt_options, then up to passes rounds of buffering
 # on the routes, each legalized and routed again in full and judged on the global routes'
-# parasitics. Loads at 80% of the 320 ps slew limit count, since T9's detailed routes read
-# up to 1.4 times the global routes' slew on such nets (a port buffer's input, 270 ps
-# against 387 ps).
+# parasitics. Loads at 80% of the 320 ps slew limit count on routes of 60 um or more,
+# since T9's detailed routes read up to 1.4 times the global routes' slew on such nets (a
+# port buffer's input, 270 ps against 387 ps), and loads from 150 ps on routes of 100 um
+# or more: T10's south-edge nets, which run down the channels between the south lanes on
+# M3, read 1.6 to 1.9 times their global-route slew on the detailed routes
+# (eco_port_0689/A, 142 um of M3 beside lane 4: 183 ps against 354 ps).
 proc route_and_split {congestion_report guide_file passes} {
   global_route {*}$::grt_options -congestion_report_file $congestion_report \
     -guide_file $guide_file
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -global_routing
-    if {![split_long_routes $guide_file 256 60 BUFx4f_ASAP7_75t_R]} break
+    if {![split_long_routes $guide_file 256 60 150 100 BUFx4f_ASAP7_75t_R]} break
     detailed_placement
     check_placement -verbose
     global_route {*}$::grt_options -congestion_report_file $congestion_report \
