@@ -773,3 +773,29 @@ written (kept out of the repository) and not signed off.
 The fix is at its cause: the clock buffers leave the rail stubs in the
 global-route stage, before any net is routed (1da4942), and the ECO round
 moves none. R12 is the lane built again from that stage.
+
+R12: R11 again from the global-route stage
+------------------------------------------
+
+R12 is R11 rebuilt by make from its global-route stage, on the flow of
+1da4942 (clock buffers off the rail stubs before global routing, none moved
+in the ECO round), on 10 threads beside engine run T10.
+
+- Global route: 20 clock buffers moved off rail stubs (the same 20 as R11's
+  round) before routing; setup -3.1 ps, hold +15.0 ps over every mode,
+  41,859 cells.
+- Detailed route: 0 violations in 9 passes (21,323, 4,970, 4,145, 226, 12,
+  6, 5, 5, 0), 67 minutes. On the flow's extraction: setup -7.9 ps, hold
+  +1.2 ps over every mode, no slew miss.
+- ECO round: 3 nets split for slew, 16 ports buffered, 2 slew buffers, 7
+  cells resized for setup, 249 hold cells: 276 cells new or changed, 546 nets
+  touched, 274 wires destroyed, routed to 0 violations in 7 passes (1,696,
+  700, 669, 24, 3, 3, 0), 61 minutes. On its new extraction::
+
+    eco: after repair
+    worst slack max 12.58
+    worst slack min 3.49
+
+The clock of g_bank[5] stays where the main route put it, and hold ends at
++3.5 ps, under the 6 ps meant to stay inside the lane for flat timing (R10:
++4.9 ps).
