@@ -197,8 +197,13 @@ proc split_long_routes {guide_file limit_ps min_um long_limit_ps long_um cell} {
     if {$slew < ($len * $gcell >= $long_dbu ? $long_limit_ps : $limit_ps)} continue
     # Under limit_ps only paths with setup slack to spare: on T10's global routes the long
     # rule alone added a buffer on rst_n's way to desc_tvalid and pyr_req_valid, which then
-    # missed by 29.4 ps.
-    if {$slew < $limit_ps} {
+    # missed by 29.4 ps. A lane output is buffered whatever its slack, since the lane's
+    # Liberty view hides its delay into such a wire: flat timing of T10 read -107.8 ps at SS
+    # from lane 1's kernel register through its scan_out pin and 476 ps of M3 channel wire
+    # to scan_out[15], a path that the engine's own timing passed.
+    set from_lane [expr {![catch {sta::sta_to_db_pin $driver} db_driver] && $db_driver ne "NULL" \
+                           && $db_driver ne "" && [[[$db_driver getInst] getMaster] getType] eq "BLOCK"}]
+    if {$slew < $limit_ps && !$from_lane} {
       set slack [get_property $slow slack_max]
       if {$slack eq "" || $slack < 100} continue
     }
