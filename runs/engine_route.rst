@@ -747,3 +747,69 @@ every mode (+5.9 ps in the functional view), and 5 pins over the slew limit,
 the inputs of three port buffers at 340 to 354 ps, g_lane[0]'s scan_in[0] at
 349 ps and one long-route buffer's input at 321 ps; T9 had read -5.0 ps,
 -20.2 ps and 13 pins, up to 560 ps, at the same point.
+
+T10's ECO round (6 threads, about 60 minutes beside the lane's runs) split
+4 nets for slew, repaired 15 slew misses (8 buffers) and hold on 84
+endpoints (87 delay cells): 99 cells new or changed, 194 nets touched, 95
+wires destroyed, routed to 0 violations in 5 passes (1,134, 314, 294, 10,
+0). It ended::
+
+  eco: after repair
+  worst slack max 15.02
+  worst slack min 9.19
+  eco_port_0689/A                       320.00  353.97  -33.97 (VIOLATED)
+  eco_port_0692/A                       320.00  326.73   -6.73 (VIOLATED)
+  u_mbist/wire2641/A                    320.00  320.03   -0.03 (VIOLATED)
+
+eco_port_0689 is scan_out[14]'s port buffer at the south edge, driven by
+g_lane[1]'s scan_out[6] (north row) through 142 um of M3 down the channel
+beside lane 4; eco_port_0692 (scan_out[17]) is driven by a BUFx2 in the
+spine through 117 um of M3 beside lane 5. On T10's databases the detailed
+routes read such channel nets at 1.6 to 1.9 times their global-route slew
+(eco_port_0689/A 183 ps against 354 ps), where other nets read a median of
+1.05 and at most 1.47 times. The round's repair_design left eco_port_0689/A
+as it was. wire2641 is behind lane 3's bist_fail[1] output, which T10's
+global-route stage did not yet buffer at its pin.
+
+Sign-off on T10, from a worktree of 5f33f11 whose build folder was the
+scratch folder (``signoff run signoff/engine.toml --only structure,equiv,
+crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions,size,goals,
+levels -j 5``, 70 minutes, the deck most of it; not the bench, coverage,
+mutants or netlist simulation, which do not depend on the layout):
+
+- pass: size, structure, equiv, grid, placement, crossings, macros,
+  parasitics, corners, power, lvs, routing, clocks (55 items), constrained,
+  exceptions, sdc;
+- slack passes in every mode and corner (setup +10.3 ps at SS, hold +9.2 ps
+  at FF); it failed only on the pending row engine:slack, which nothing
+  failed under any more;
+- drc: no marker beyond the 19 rule classes that stock blocks break too, on
+  287 of the die's 1,431 windows (910,821 markers in those classes); T5's
+  M5.AUX.3 and M6.S.2 markers did not recur; it too failed only on its
+  stale pending row;
+- electrical: 3 pins over the slew limit at SS (above), 1 at TT and FF;
+- levels: open in that run, which had no lane run of its own; goals: no
+  bench figures, since the bench was not run.
+
+The ir and levels checks were run again with R10's whole sign-off run
+copied under the scratch folder's signoff/lane (``--only power,ir,levels
+-j 2``): power 468.79 mW with each lane counted at its run's 77.2 mW, ir
+passes at 1.44% on each rail, and levels passes but for its stale pending
+row. Without that run the lanes were counted at 0 W and ir read 0.22% on
+VDD: a figure that leaves the lanes out.
+
+The rows engine:slack, engine:drc and engine:levels left signoff/pending;
+engine:electrical carries T10's figures.
+
+Flat timing (flow/check/flat_timing.py on T10's and R10's final netlists and
+SPEFs, --jobs 2 --threads 2) read setup -107.8 ps at SS in the functional,
+capture, MBIST and TAP modes: lane 1's u_kernel_regs register, max_cap4265
+(a BUFx16f in the lane) driving 64.6 fF through the lane's scan_out pin and
+476 ps of wire down the M3 channel to scan_out[15]'s port buffer, against a
+425 ps output budget. The engine's own timing, through the lane's Liberty
+view, passed the same path. The long-route step now buffers lane outputs on
+long routes whatever their slack (a978f2a): on T10's global routes the
+channel nets get a buffer mid-channel (scan_out[15]'s at (177.0, 73.3) um),
+with setup unchanged at +9.8 ps. None of the three changes after T10's
+global route (f86003b, 5c98c50, a978f2a) has been through a detailed route.
