@@ -799,3 +799,47 @@ in the ECO round), on 10 threads beside engine run T10.
 The clock of g_bank[5] stays where the main route put it, and hold ends at
 +3.5 ps, under the 6 ps meant to stay inside the lane for flat timing (R10:
 +4.9 ps).
+
+R12's final stage and views were written by make (its GDS by ``make
+build/lane/final.gds``: a first sign-off start failed lvs on the GDS of an
+earlier run, since the views target does not build the GDS, and was
+stopped). The whole run on the tree of 892333a (``signoff run
+signoff/lane.toml -j 8 --record``, about 25 minutes beside engine T10's
+sign-off and flat timing) ended::
+
+  SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R10
+     - R12
+   * - IR drop VDD, VSS
+     - 0.371%, 0.375%
+     - 0.37%, 0.46%
+   * - setup, SS
+     - +12.2 ps
+     - +12.6 ps
+   * - hold, every mode
+     - +4.9 ps (FF)
+     - +3.5 ps (FF)
+   * - port registers (sign-off's port_skew_ns)
+     - 19.8 ps
+     - 40.4 ps (47 ps allowed)
+   * - clock skew, clock-pin slew
+     - not recorded
+     - 56.5 ps, 32.4 ps
+   * - cells
+     - 42,052
+     - 42,129
+   * - power
+     - 77.2 mW
+     - 77.2 mW
+   * - mutants
+     - 26 of 30
+     - 26 of 30 (86.7%), control 95%
+
+flow/check/targets.py lane passes on R12 (8 chains of 711 to 712 flops, one
+lockup latch, 51.9% at floorplan). R12's VSS drop and port-register spread
+are higher than R10's and were not traced to a cause.

@@ -8,7 +8,7 @@ global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
 routed run; its slack is sign-off's, from extracted parasitics, as are
 those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
-runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, its lane rows by R10.
+runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, its lane rows by R12.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +376,36 @@ runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, 
      - 18,900
      - 520.7 x 261.4
      - `T9 <engine_route.rst>`_
+   * - T10
+     - engine, six lanes
+     - scratch folder on R10's views; routed, ECO round, final; sign-off of the layout and timing checks
+     - +15.0 (flow SPEF); sign-off's slack passes
+     - 0
+     - +9.2 FF (flow SPEF)
+     - not recorded
+     - 0 (router)
+     - 19,166
+     - 520.7 x 261.4
+     - `T10 <engine_route.rst>`_
+   * - R11
+     - lane
+     - full rebuild on f9c1666; ECO round; final and views; sign-off not run
+     - +23.5 (flow SPEF)
+     - 0
+     - -15.9 FF (flow SPEF)
+     - not recorded
+     - 0
+     - 41,996
+     - 164.3 x 109.1
+     - `R11 <lane_route.rst>`_
+   * - R12
+     - lane
+     - R11 from global route (1da4942); ECO round; final and views; whole sign-off run, SIGNOFF PASS
+     - +12.6 (SS)
+     - 0
+     - +3.5 FF
+     - not recorded
+     - 0
+     - 42,129
+     - 164.3 x 109.1
+     - `R12 <lane_route.rst>`_

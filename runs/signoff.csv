@@ -17,16 +17,16 @@ engine,timed_endpoints,60950
 engine,wire_length_um,349068
 lane,bench_kp_cycles,144
 lane,bench_mkps,29.62
-lane,cell_area_um2,5946.79
+lane,cell_area_um2,5954.84
 lane,core_area_um2,17630.1
 lane,die_area_um2,17924.2
 lane,excepted_endpoints,6805
 lane,exceptions,36
-lane,hold_slack_ns,0.004898
+lane,hold_slack_ns,0.003491
 lane,max_delays_ns,0.943
 lane,period_ns,0.943
-lane,power_mw,77.2232
-lane,setup_slack_ns,0.012161
+lane,power_mw,77.245
+lane,setup_slack_ns,0.012577
 lane,synth_cells,37613
 lane,timed_endpoints,55832
-lane,wire_length_um,342926
+lane,wire_length_um,346538

@@ -7,67 +7,76 @@ rotated points and compares 512 fixed pairs into a 512-bit descriptor, sent
 on an AXI4-Stream port. It is built in ASAP7 for 1.06 GHz as one hardened
 lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
-![Routed lane R10 (fill in grey, M4 orange, M5 blue, M6 red)](doc/images/lane_final.png)
+![Routed lane R12 (fill in grey, M4 orange, M5 blue, M6 red)](doc/images/lane_final.png)
 
-![Routed engine T9 with six lanes (lane outlines and M7 straps in green, spine wiring on M4 in orange, M5 in blue); T9 misses setup and slew](doc/images/engine_final.png)
+![Routed engine T10 with six lanes (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue); T10 was built in a scratch folder on lane R10's views](doc/images/engine_final.png)
 
-The lane is signed off; the engine and release 1.0 are not. The lane's run
-R10, a full rebuild in which every scan chain ends on clk, ended SIGNOFF
-PASS in a whole sign-off run: 28 checks pass, with 0.371% of IR drop,
-+12.2 ps of setup and +4.9 ps of hold (under the 6 ps meant to stay inside
-the lane for flat timing). Its static inputs lane_id and idle_sel, tied at
-the engine, are now bounded by one period with no hold check; timed as
-clocked inputs they had cost -25.6 ps of setup through hold cells. The engine
-built by make on R10's views (T9) routed to 0 violations in 12 passes (T7
-had stuck at 2 to 3), but its ECO round ended at -62.1 ps of setup and 14
-slew pins in the flow's own view: its repair_design took the kit's HB1xp67
-delay cell as a repeater for a 145 um wire to scan_out[10]. The HB cells are
-now free only while hold is repaired, at every stage; the engine needs a new
-run from placement; its last sign-off run is T6's (in part, on R7's
-lane). The layout pictures are R10's lane and T9's engine.
+Neither release 1.0 nor the engine is signed off. The lane's run R12,
+built by make on the current lane flow, ended SIGNOFF PASS in a whole
+sign-off run (28 checks; setup +12.6 ps, hold +3.5 ps, IR 0.37% on VDD and
+0.46% on VSS). The engine flow of this tree was tried as
+run T10 on R10's lane views, in a scratch build folder: in a sign-off run
+of all layout and timing checks (not the bench, coverage, mutants and
+netlist simulation, which do not depend on the layout and passed on T5),
+slack passes in every mode and corner, as do clocks, IR (1.44% on each rail
+at 468.8 mW, with every lane counted at its own 77.2 mW), power, LVS,
+routing, placement, grid, macros, corners, parasitics, equivalence,
+structure, crossings and the constraint checks; electrical fails on 3 pins
+over the slew limit, port buffers at the south edge whose nets run down the
+M3 channels between the south lanes (0.354 ns at worst). The deck, on 287 of the
+die's 1,431 windows, found no marker beyond the rule classes that stock
+blocks break too; T5's M5.AUX.3 and M6.S.2 markers did not recur.
 
-The RTL is frozen at commit 1e3d972. Later RTL changes need a reason from a
-report, a review or a failing test.
+The causes of the engine's misses in run T9 were found and fixed in the
+flow: no check saw the lane pins' slew (the lanes' Liberty carries no
+limit; the engine's constraints now set 320 ps on the whole design), the
+global router took south-edge and lane-to-lane nets round the lanes on M2
+and M3, which repair_design, buffering along the straight line over the
+lanes, could not mend (flow/engine/long_routes.tcl now buffers them on
+their routes), and the plain global router left the reset paths to the
+west and east output ports on resistive layers (the routes are now
+resistance-aware and timing-driven for the worst 10% of nets). The last
+fix, for the south-edge nets that T10 still missed, was tried at global
+route only.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst) on the RTL
-of commit 1e3d972. R10 is the lane built by make from the floorplan with the
-flow of a0a4ca6 (the ECO round and final stage with that of 9ed280a); its
-whole sign-off run was made on the tree of 5e65827 and wrote the lane rows
-of runs/signoff.csv. T9 is the engine flow of 9ed280a on R10's views,
-its ECO round made again with c44f97d; sign-off was not run on it, and its
-figures are the flow's own extraction. T6 is the engine flow of 16e4e73 on
-R7's views, signed off in part (without the deck) on the tree of da79003; T5
-is the engine build that wrote the engine rows of runs/signoff.csv. R10 and
-T6 figures are sign-off's (extracted parasitics, SS and FF, 5% OCV); F1 is
-flow/check/flat_timing.py on T5 and the lane R5.
+of commit 1e3d972. R12 is the lane built by make in one build folder: its
+floorplan to clock tree stages on the flow of f9c1666 (run R11), its global
+route and later stages on that of 1da4942; its whole sign-off run (on the tree
+of 892333a) ended SIGNOFF PASS and wrote the lane rows of runs/signoff.csv. T10 is the engine flow of 23abbaf (global route to final)
+on lane R10's views in a scratch folder, signed off in its layout and timing
+checks from a worktree of 5f33f11, with R10's sign-off run for the lane's
+power; T5 wrote the engine rows of runs/signoff.csv. R12 and T10 figures are
+sign-off's (extracted parasitics, SS and FF, 5% OCV) unless marked "flow";
+F2 is flow/check/flat_timing.py on T10 with R10, F1 on T5 with R5.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per keypoint without conflicts | at most 150 | 144 | bench test=workload |
-| keypoints per microsecond, mix | at least 24 | 29.62 | bench test=mix, six lanes |
-| lane setup at 0.943 ns, every mode | 0 ps or more | +12.2 ps (SS) | R10 |
-| lane hold, every mode | 0 ps or more (6 ps kept for flat timing) | +4.9 ps (FF) | R10 |
-| lane clock pins and port registers | within 47 ps of the mean | 19.8 ps (SS) | R10 |
-| lane slew | at most 0.32 ns | 0.298 ns (SS) | R10 |
-| lane utilization | 52% | 51.9% at floorplan, 54.9% routed (42,052 cells) | R10 |
-| lane outline | 17,530 to 18,250 um2 | 17,924 um2 (164.3 x 109.1 um die) | R10 |
-| lane power | | 77.2 mW (TT, workload) | R10 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R10 |
-| DRC, LVS and routing | clean | lane: all pass (R10); engine: router 0 (T6, T9), lvs and routing pass (T6), deck not run since T5, which had 3 markers | R10, T9, T6, T5 |
-| engine setup | 0 ps or more | T6 +18.3 ps (SS); T9 -62.1 ps (flow SPEF, SS) | T6, T9 |
-| engine hold | 0 ps or more | T6 tap mode -28.2 ps (FF), every other mode met (+2.9 ps FF); T9 +9.8 ps (flow SPEF, FF) | T6, T9 |
-| engine clock pins and port registers | within 47 ps of the mean | 28.9 ps (SS), 33.4 ps (FF) | T6 |
-| engine slew and port buffers | at most 0.32 ns; a buffer at each port | T6 0.448 ns on 3 pins (SS), 112 ports without a buffer; T9 14 pins, 0.635 ns at worst (flow SPEF), a buffer at all 434 ports | T6, T9 |
-| flat setup and hold, six lanes | 0 ps or more | setup -126.4 ps (SS); hold -10.5 ps (FF), shift -103.1 ps (SS) | F1 (T5 and R5) |
-| engine aspect | 1.9 to 2.1 | 1.992 (520.7 x 261.4 um) | T9 |
+| cycles per keypoint without conflicts | at most 150 | 144 | bench test=workload (R12's run) |
+| keypoints per microsecond, mix | at least 24 | 29.62 | bench test=mix, six lanes (R12's run) |
+| lane setup at 0.943 ns, every mode | 0 ps or more | +12.6 ps (SS) | R12 |
+| lane hold, every mode | 0 ps or more (6 ps kept for flat timing) | +3.5 ps (FF) | R12 |
+| lane clock pins and port registers | within 47 ps of the mean | 40.4 ps (sign-off's port_skew_ns) | R12 |
+| lane slew | at most 0.32 ns | electrical passes | R12 |
+| lane utilization | 52% | 51.9% at floorplan, 54.9% routed (42,129 cells) | R12 |
+| lane outline | 17,530 to 18,250 um2 | 17,924 um2 (164.3 x 109.1 um die) | R12 |
+| lane power | | 77.2 mW (TT, workload) | R12 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R12 |
+| DRC, LVS and routing | clean | lane: all pass (R12); engine: deck (287 of 1,431 windows), LVS and routing pass | R12, T10 |
+| engine setup | 0 ps or more | +10.3 ps (SS) | T10 |
+| engine hold | 0 ps or more | +9.2 ps (FF) | T10 |
+| engine clock pins and port registers | within 47 ps of the mean | clocks passes, 55 items (port_skew_ns figure 105.2 ps, whose definition was not read) | T10 |
+| engine slew and port buffers | at most 0.32 ns; a buffer at each port | 3 pins over at SS, 0.354 ns at worst; a buffer at every port | T10 |
+| flat setup and hold, six lanes | 0 ps or more | setup -107.8 ps (SS, scan_out[15]); hold +5.7 ps (FF); shift setup +50.5 ps | F2 (T10 and R10) |
+| engine aspect | 1.9 to 2.1 | 1.992 (520.7 x 261.4 um) | T10 |
 | channels between lanes | at most 12 um | 7.66 to 7.71 um | T9 |
 | SLVT share | at most 35% | lane 0.5%, engine 1.1% | R10, T9 |
-| scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 711 to 712, top 4 x 1,083 to 1,084 | R10, T9 |
-| IR drop | lane 0.5%, engine 1.9% (2.4% together) | lane 0.371% VDD, 0.375% VSS (R10); engine 1.44% on each rail at 468.8 mW (T6); together 1.81% VDD, 1.82% VSS | R10, T6 |
-| coverage | 90% lines and branches | engine 99.9% / 99.6%, lane 99.9% / 99.7% | CI, R10 |
-| mutants | 85% of 30 | engine 29 of 30, lane 26 of 30 | T5, R10 |
+| scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 711 to 712, top 4 x 1,083 to 1,084 | R12, T9 |
+| IR drop | lane 0.5%, engine 1.9% (2.4% together) | lane 0.37% VDD, 0.46% VSS (R12); engine 1.44% on each rail at 468.8 mW (T10); together 1.81% VDD, 1.90% VSS | R12, T10 |
+| coverage | 90% lines and branches | engine 99.9% / 99.6%, lane 99.9% / 99.7% | CI, R12 |
+| mutants | 85% of 30 | engine 29 of 30, lane 26 of 30 | T5, R12 |
 
 ## Status
 
@@ -82,16 +91,20 @@ Closed:
 - lane: grid derived from its current, scan, clock tree with balanced clock
   gates, hold repaired in the flow for every mode, routing, an ECO round
   at the causes of R7's misses (far slow loads split, a buffer at each port,
-  clock buffers off the rail stubs at macro rows, crossing hold held as in
-  shift, delay cells at output ports), fill, GDS, LEF and Liberty views (one
-  corner a session), every scan chain ending on clk, the static inputs
-  bounded with no hold check, and SIGNOFF PASS in R10's whole sign-off run
-  (a full rebuild by make; targets.py passes on it);
+  crossing hold held as in shift, delay cells at output ports), clock
+  buffers off the rail stubs at macro rows before global routing, fill,
+  GDS, LEF and Liberty views (one corner a session), every scan chain
+  ending on clk, the static inputs bounded with no hold check, and SIGNOFF
+  PASS in the whole sign-off runs of R10 and R12 (R12 built by make in one
+  build folder on the current lane flow; targets.py passes on it);
 - engine: clock trunks from the floorplan, M7 to M9 grid and bump feed
-  points sized for six lanes (sign-off's ir 1.44% on T6), a buffer at each
-  port, routed to 0 router violations on R7's views (T6) and on R10's (T9,
-  12 passes), final database, GDS and layout picture (T9), targets.py
-  passing on T9;
+  points sized for six lanes, a buffer at each port, the lane pins held to
+  the 320 ps slew limit in every mode, long nets buffered on their global
+  routes and resistance-aware global routing; run T10 (scratch folder, on
+  R10's views) passes sign-off's slack in every mode and corner, clocks,
+  IR (1.44% on each rail at 468.8 mW, the lanes counted at their own
+  77.2 mW), power, LVS, routing and the other layout checks, and its flow
+  view ends at +15.0 ps setup and +9.2 ps hold;
 - hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlists,
   SPEF, SDC of every mode and a traced scan chain definition), tried on the
   lane and on a placed engine;
@@ -102,26 +115,37 @@ Closed:
   which chains all of them.
 
 Open (each failing sign-off item has its row in signoff/pending):
-- engine: T9 (on R10's views) ends its ECO round at -62.1 ps of setup and 14
-  slew pins in the flow's own view, caused by the round's repair_design
-  taking the HB1xp67 delay cell as a repeater on the 145 um wire from a
-  lane's scan_out pin to scan_out[10], and by long spine nets to lane pins.
-  The HB cells are now free only during hold repair (every stage); the
-  engine needs a run from placement on that flow, then a whole sign-off run.
-  The last sign-off figures are T6's (R7's lane): tap-mode hold -28.2 ps at
-  FF, 3 slew pins and 112 ports without a buffer. The deck has not run on
-  the engine since T5 (3 markers then), and the engine's levels check needs
-  an engine signed off on R10;
-- lane: hold margin +4.9 ps at FF (R10), under the 6 ps kept for flat timing;
-  flat timing has not run on R10 (it needs an engine final netlist that
-  meets timing);
-- the lane stages now read the new constraints of lane_id and idle_sel, so
-  a clean `make` rebuilds the lane: R10 is the lane of the flow before that
-  change, signed off against the new constraints;
-- release 1.0: not made; it needs one `make signoff` of a clean checkout
-  after the items above. A clean `make signoff` takes about 7 hours on this
-  machine (the lane about 2.5, the engine about 2, the sign-off runs and own
-  checks the rest), longer than one session.
+- engine electrical: T10 has 3 pins over the slew limit at SS (the inputs
+  of the port buffers of scan_out[14] and scan_out[17] at 0.354 and 0.327
+  ns, and u_mbist/wire2641's at 0.320 ns). The south-edge nets run down the
+  M3 channels beside the south lanes and read 1.6 to 1.9 times their
+  global-route slew once routed. The long-route step now buffers such nets
+  from 150 ps on routes of 100 um or more, and buffers a lane output at its
+  pin (5c98c50, f86003b); this was tried at global route only (no pin over
+  the limit there, setup unchanged), not yet through detailed route;
+- engine whole sign-off: T10 is not a build of one make folder (R10's views
+  were copied in) and its run left out the bench, coverage, mutants and the
+  netlist simulation; the engine has no whole sign-off run since T5;
+- lane: R12 passes sign-off, but its hold margin (+3.5 ps at FF) is under
+  the 6 ps meant to stay inside the lane for flat timing; flat timing of
+  the engine with R12 has not run (F2 used R10, +4.9 ps);
+- lane port buffers sit up to 51 um inside the lane from their pins (R10's
+  bist_fail[1] from an INVx1 at 51 um, pb_data[38] into an HB4xp67 at
+  45 um), so the lane pins carry 7 to 15 fF of the lane's wire; not changed;
+- flat timing (flow/check/flat_timing.py on T10 with R10's lane): setup
+  -107.8 ps at SS in the functional, capture, MBIST and TAP modes, from
+  lane 1's kernel registers through its scan_out pins to scan_out[14] and
+  scan_out[15], with 476 ps of wire down the M3 channel beside lane 4, a
+  path that the engine's own timing passes through the lane's Liberty view;
+  every other setup figure and every hold figure pass (hold +5.7 ps at FF,
+  shift setup +50.5 ps at SS; F1 had read -10.5 ps and -103.1 ps). The long-route
+  step now buffers lane outputs on long routes whatever their slack (tried
+  at global route only);
+- release 1.0: not made; it needs one `make signoff` of a clean checkout.
+  A clean `make signoff` takes about 7 hours on this machine (the lane about
+  2.5, the engine about 2.5, the sign-off runs and own checks the rest),
+  longer than the part of a session that can land, so it is to start at
+  the beginning of a session.
 
 ## Use
 
