@@ -16,8 +16,8 @@ built by make on the current lane flow, ended SIGNOFF PASS in a whole
 sign-off run (28 checks; setup +12.6 ps, hold +3.5 ps, IR 0.37% on VDD and
 0.46% on VSS). The engine flow of this tree was tried as
 run T10 on R10's lane views, in a scratch build folder: in a sign-off run
-of all layout and timing checks (not the bench, coverage, mutants and
-netlist simulation, which do not depend on the layout and passed on T5),
+of all layout and timing checks (not the bench, coverage and mutants, which
+read the RTL, nor the netlist simulation),
 slack passes in every mode and corner, as do clocks, IR (1.44% on each rail
 at 468.8 mW, with every lane counted at its own 77.2 mW), power, LVS,
 routing, placement, grid, macros, corners, parasitics, equivalence,
@@ -36,8 +36,10 @@ lanes, could not mend (flow/engine/long_routes.tcl now buffers them on
 their routes), and the plain global router left the reset paths to the
 west and east output ports on resistive layers (the routes are now
 resistance-aware and timing-driven for the worst 10% of nets). The last
-fix, for the south-edge nets that T10 still missed, was tried at global
-route only.
+three fixes (f86003b, 5c98c50, a978f2a), for the south-edge and lane-output
+nets that T10 still missed in sign-off and in flat timing, were tried at
+global route only. The figures of this README come from commit 892333a's
+tree for R12 and from the runs named in the table.
 
 ## Targets and results
 
