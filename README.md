@@ -165,10 +165,10 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 19.1 minutes at
-commit f9c1666 on a clean clone, beside a lane flow run on 8 threads and the
-engine's ECO round on 6 (14.6 minutes at d2e03d7 beside the ECO round on 10
-threads, 12.1 minutes at a0a4ca6 beside a lane flow run on 6 threads).
+even after another has failed. On this machine it passed in 15.5 minutes
+at commit e28af5f on a clean clone, beside an engine flow run on 12 threads
+(19.1 minutes at f9c1666 beside a lane flow run on 8 threads and the
+engine's ECO round on 6).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
