@@ -813,3 +813,14 @@ long routes whatever their slack (a978f2a): on T10's global routes the
 channel nets get a buffer mid-channel (scan_out[15]'s at (177.0, 73.3) um),
 with setup unchanged at +9.8 ps. None of the three changes after T10's
 global route (f86003b, 5c98c50, a978f2a) has been through a detailed route.
+
+T11: the engine on R12's views, in the lane's build folder
+----------------------------------------------------------
+
+T11 is the engine built by make from the floorplan in the build folder of
+lane R12, on R12's views and the flow of 4ad05bb (every change above, the
+three untried ones included), on 12 threads. Global route: the long-route
+step buffered 106, 17 and 9 nets after the first repair pass and 7 and 6
+after the second; the stage ended at setup +8.6 ps and hold +7.2 ps over
+every mode with no pin over the slew limit, 19,148 cells. Its detailed
+route had not finished when this record was written.
