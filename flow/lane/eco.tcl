@@ -65,19 +65,41 @@ eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3
 
 eco_end $out/reports/eco_changes.txt
 
-# REROUTE
+# REROUTE AND EXTRACTION
 eco_route $out/reports/eco_drc.rpt 3
+define_process_corner -ext_model_index 0 X
+proc eco_extract {} {
+  global out kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $out/eco.spef
+  read_spef -corner slow $out/eco.spef
+  read_spef -corner fast $out/eco.spef
+}
+eco_extract
+
+# SECOND HOLD ROUND
+# The round repairs blind on the nets that it changes (EST-0027): R12 read +3.5 ps at FF
+# after the repair to 15 ps, from pb_data_q[96]/QN straight into bist_clear_q/SI, a path
+# that the round left alone but whose net _234_ it split (its other load got a hold cell),
+# so that QN drove less wire. R9 had read the same +3.5 ps after a repair to 10 ps. Where
+# the new extraction leaves hold under 10 ps (the 6 ps that the lane keeps for flat timing
+# and 4 for the second round's own routes), hold is repaired once more on it, and only the
+# nets of that round are routed again.
+set hold_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: hold after the first round %.2f ps" $hold_ps]
+if {$hold_ps < 10} {
+  eco_begin
+  repair_hold -hold_margin 15 -setup_margin 0
+  eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 4
+  eco_end $out/reports/eco_changes2.txt
+  eco_route $out/reports/eco_drc2.rpt 3
+  eco_extract
+}
+
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 check_placement -verbose
 global_connect
 save_stage eco
-
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-read_spef -corner slow $out/eco.spef
-read_spef -corner fast $out/eco.spef
 
 puts "eco: after repair"
 report_worst_slack -max
