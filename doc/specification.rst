@@ -543,6 +543,19 @@ that limit applied, 183 pins missed it, the ring from lane 2 to lane 3
 (across the die) at up to 1.27 ns, the other ring hops, MBIST addresses and
 the patch bus of the east column at 0.4 to 0.7 ns.
 
+Hold at the spine registers that the lanes feed is judged through the same
+views, whose clock to output arcs hold the latest path and serve as the early
+delay too. On lane R12 they come out 5 to 8% later than the lane's own timing
+of the same paths (dr_data[55] at FF and 1.2 fF: 236.6 ps in the view, 222.8
+ps through the cells), and the view's pin capacitance slows the spine's clock
+driver of the lane by another 4.5 to 6.6 ps. Flat timing of engine T11 with
+R12 (run F3) read hold at -7.5 ps (SS) and -7.0 ps (FF) from lane 4's
+dr_data registers into g_column[1].u_return, where the views read +24.5 and
++10.6 ps. The engine's constraints therefore derate early delays through the
+lanes to 0.85 in every mode, which reads those two paths 6.2 and 6.0 ps under
+flat timing, so hold there is repaired and signed off with that margin.
+Setup through the views stays on the safe side.
+
 The global router takes the nets of the south-edge pins, and the ring hops
 between lanes, round the lanes rather than over them on M7, whose free
 tracks between the reserved bands and the supply straps are few: on T9's

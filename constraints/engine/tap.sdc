@@ -9,6 +9,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# LANE TIMING MODELS
+# The lanes are timed here by their Liberty views (write_timing_model), whose clock to
+# output arcs come out 5 to 8% later than the lane's own timing of the same path, and
+# serve as the early delay too: lane R12's dr_data[55] arc is 236.6 ps at FF and 1.2 fF
+# against 222.8 ps through its cells, and the model's pin capacitance slows the lane's
+# clock driver by 4.5 to 6.6 ps. Flat timing of engine run T11 with R12 read hold at
+# -7.0 ps (FF) and -7.5 ps (SS) from lane 4's dr_data into g_column[1].u_return, where
+# these views read +10.6 and +24.5 ps. Early delays through the lanes are therefore
+# derated to 0.85, which reads those two paths 6.0 and 6.2 ps under flat timing, so that
+# hold at the registers that the lanes feed is repaired and judged with that margin.
+set_timing_derate -cell_delay -early 0.85 [get_cells -filter "ref_name == fde_lane" *]
+
 # MODE
 # The test-mode bits are left free, so every path from a TAP register into the core is
 # timed. The tester holds scan_en and the scan inputs low while it drives the TAP.
