@@ -824,9 +824,9 @@ sign-off and flat timing) ended::
    * - hold, every mode
      - +4.9 ps (FF)
      - +3.5 ps (FF)
-   * - port registers (sign-off's port_skew_ns)
+   * - port registers (sign-off's port_skew_ns, the shift mode's)
      - 19.8 ps
-     - 40.4 ps (47 ps allowed)
+     - 40.4 ps (500 ps allowed in shift; clk in the functional modes 24.2 ps, 47 ps allowed)
    * - clock skew, clock-pin slew
      - not recorded
      - 56.5 ps, 32.4 ps
@@ -843,3 +843,16 @@ sign-off and flat timing) ended::
 flow/check/targets.py lane passes on R12 (8 chains of 711 to 712 flops, one
 lockup latch, 51.9% at floorplan). R12's VSS drop and port-register spread
 are higher than R10's and were not traced to a cause.
+
+R12's hold in every mode is sign-off's +3.5 ps at FF, from pb_data_q[96]/QN
+straight into bist_clear_q/SI (no cell between), 2.5 ps under the 6 ps that
+the lane keeps for flat timing, although its ECO round repaired hold to
+15 ps. The round had split that QN's net (its other load got a hold cell),
+and it repairs blind on the nets that it changes (EST-0027), so QN drove less
+wire once routed. R9 had read the same +3.5 ps after a repair to 10 ps. The
+round now extracts after its reroute and, where hold is under 10 ps there,
+repairs hold once more on that extraction and routes only those nets again
+(flow/lane/eco.tcl). A trial on R12's routed database was killed by the
+kernel's out-of-memory killer 55 minutes in, beside two other routing runs
+(each lane detailed route holds 18 to 21 GB); the change runs first in the
+release build.

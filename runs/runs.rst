@@ -8,7 +8,7 @@ global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
 routed run; its slack is sign-off's, from extracted parasitics, as are
 those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
-runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, its lane rows by R12.
+runs/signoff.csv is written by ``signoff run --record``: its engine rows by T11, its lane rows by R12.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +409,25 @@ runs/signoff.csv is written by ``signoff run --record``: its engine rows by T5, 
      - 42,129
      - 164.3 x 109.1
      - `R12 <lane_route.rst>`_
+   * - T11
+     - engine, six lanes
+     - built by make in R12's build folder (flow of 4ad05bb); routed, ECO round, final; whole sign-off run, every check passed (verdict FAIL on a stale pending row)
+     - +11.9 (SS)
+     - 0
+     - +9.3 FF
+     - not recorded
+     - 0 (router)
+     - 19,205
+     - 520.7 x 261.4
+     - `T11 <engine_route.rst>`_
+   * - F3
+     - engine and six lanes, flat
+     - flow/check/flat_timing.py on T11 and R12
+     - +11.9 (SS)
+     - 0
+     - -7.5 SS, -7.0 FF (lane 4's dr_data into g_column[1].u_return)
+     - not run
+     - not run
+     - 19,205 and 6 x 42,129
+     - 520.7 x 261.4
+     - `T11 <engine_route.rst>`_

@@ -1,20 +1,20 @@
 name,figure,value
 engine,bench_kp_cycles,144
 engine,bench_mkps,29.62
-engine,cell_area_um2,3189.01
+engine,cell_area_um2,3237.53
 engine,core_area_um2,135238
 engine,die_area_um2,136082
 engine,die_aspect,1.99215
-engine,excepted_endpoints,1795
+engine,excepted_endpoints,1739
 engine,exceptions,70
-engine,hold_slack_ns,-0.103083
+engine,hold_slack_ns,0.009341
 engine,max_delays_ns,22.829
 engine,period_ns,0.943
-engine,power_mw,6.00583
-engine,setup_slack_ns,-0.126401
+engine,power_mw,468.915
+engine,setup_slack_ns,0.011931
 engine,synth_cells,13626
 engine,timed_endpoints,60950
-engine,wire_length_um,349068
+engine,wire_length_um,341236
 lane,bench_kp_cycles,144
 lane,bench_mkps,29.62
 lane,cell_area_um2,5954.84

@@ -9,50 +9,47 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
 ![Routed lane R12 (fill in grey, M4 orange, M5 blue, M6 red)](doc/images/lane_final.png)
 
-![Routed engine T10 with six lanes (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue); T10 was built in a scratch folder on lane R10's views](doc/images/engine_final.png)
+![Routed engine T11 with six lanes (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue)](doc/images/engine_final.png)
 
-Neither release 1.0 nor the engine is signed off. The lane's run R12,
-built by make on the current lane flow, ended SIGNOFF PASS in a whole
+Release 1.0 is not made, and the design is not signed off. The lane's run
+R12, built by make on the current lane flow, ended SIGNOFF PASS in a whole
 sign-off run (28 checks; setup +12.6 ps, hold +3.5 ps, IR 0.37% on VDD and
-0.46% on VSS). The engine flow of this tree was tried as
-run T10 on R10's lane views, in a scratch build folder: in a sign-off run
-of all layout and timing checks (not the bench, coverage and mutants, which
-read the RTL, nor the netlist simulation),
-slack passes in every mode and corner, as do clocks, IR (1.44% on each rail
-at 468.8 mW, with every lane counted at its own 77.2 mW), power, LVS,
-routing, placement, grid, macros, corners, parasitics, equivalence,
-structure, crossings and the constraint checks; electrical fails on 3 pins
-over the slew limit, port buffers at the south edge whose nets run down the
-M3 channels between the south lanes (0.354 ns at worst). The deck, on 287 of the
-die's 1,431 windows, found no marker beyond the rule classes that stock
-blocks break too; T5's M5.AUX.3 and M6.S.2 markers did not recur.
+0.46% on VSS). The engine's run T11, built by make from the floorplan in
+R12's build folder on R12's views, passed every check of a whole sign-off
+run (setup +11.9 ps at SS, hold +9.3 ps at FF, IR 1.44% on each rail at
+468.9 mW with every lane counted at its own 77.25 mW, DRC, LVS, slew,
+clocks, bench, coverage, mutants and the gate-level simulation); its
+verdict was FAIL on one item only, the pending row of T10's slew misses,
+under which nothing failed any more, and the row is removed. Its flat timing
+with R12 (run F3) passes setup and misses hold by 7.5 ps (SS) and 7.0 ps
+(FF) from lane outputs into spine registers, paths that the lanes' Liberty
+views time 18 to 32 ps too late. The engine's constraints now derate early
+delays through the lanes to 0.85, tried on T11 by an ECO round only. The
+release build, one `make signoff` of a clean checkout, was started on this
+tree and had not finished when these figures were written.
 
-The causes of the engine's misses in run T9 were found and fixed in the
-flow: no check saw the lane pins' slew (the lanes' Liberty carries no
-limit; the engine's constraints now set 320 ps on the whole design), the
-global router took south-edge and lane-to-lane nets round the lanes on M2
-and M3, which repair_design, buffering along the straight line over the
-lanes, could not mend (flow/engine/long_routes.tcl now buffers them on
-their routes), and the plain global router left the reset paths to the
-west and east output ports on resistive layers (the routes are now
-resistance-aware and timing-driven for the worst 10% of nets). The last
-three fixes (f86003b, 5c98c50, a978f2a), for the south-edge and lane-output
-nets that T10 still missed in sign-off and in flat timing, were tried at
-global route only. The figures of this README come from commit 892333a's
-tree for R12 and from the runs named in the table.
+The fixes of the engine's earlier misses all came through detailed route
+in T11: the lane pins are held to the 320 ps slew limit (the lanes' Liberty
+carries none), long nets round the lanes are buffered on their global
+routes (flow/engine/long_routes.tcl), lane outputs on long routes get a
+buffer whatever their slack, and global routing is resistance-aware. T10's
+three slew pins at the south edge (0.354 ns at worst) and F2's -107.8 ps
+setup to scan_out[15] are gone: T11's worst slew is 0.282 ns and flat setup
+passes at +11.9 ps. The figures of this README come from the runs named in
+the table, R12 on the tree of 892333a and T11 on that of 50100d2.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst) on the RTL
 of commit 1e3d972. R12 is the lane built by make in one build folder: its
 floorplan to clock tree stages on the flow of f9c1666 (run R11), its global
-route and later stages on that of 1da4942; its whole sign-off run (on the tree
-of 892333a) ended SIGNOFF PASS and wrote the lane rows of runs/signoff.csv. T10 is the engine flow of 23abbaf (global route to final)
-on lane R10's views in a scratch folder, signed off in its layout and timing
-checks from a worktree of 5f33f11, with R10's sign-off run for the lane's
-power; T5 wrote the engine rows of runs/signoff.csv. R12 and T10 figures are
-sign-off's (extracted parasitics, SS and FF, 5% OCV) unless marked "flow";
-F2 is flow/check/flat_timing.py on T10 with R10, F1 on T5 with R5.
+route and later stages on that of 1da4942; its whole sign-off run (on the
+tree of 892333a) ended SIGNOFF PASS and wrote the lane rows of
+runs/signoff.csv. T11 is the engine built by make in the same folder on
+R12's views with the flow of 4ad05bb (floorplan to final); its whole
+sign-off run (on the tree of 50100d2) wrote the engine rows. R12 and T11
+figures are sign-off's (extracted parasitics, SS and FF, 5% OCV) unless
+marked "flow"; F3 is flow/check/flat_timing.py on T11 with R12.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,25 +57,27 @@ F2 is flow/check/flat_timing.py on T10 with R10, F1 on T5 with R5.
 | keypoints per microsecond, mix | at least 24 | 29.62 | bench test=mix, six lanes (R12's run) |
 | lane setup at 0.943 ns, every mode | 0 ps or more | +12.6 ps (SS) | R12 |
 | lane hold, every mode | 0 ps or more (6 ps kept for flat timing) | +3.5 ps (FF) | R12 |
-| lane clock pins and port registers | within 47 ps of the mean | 40.4 ps (sign-off's port_skew_ns) | R12 |
+| lane clock pins and port registers | within 47 ps of the mean (clk, functional modes) | 24.2 ps at FF, 24.0 ps at SS (the port_skew_ns figure, 40.4 ps, is shift mode's, whose bar is 500 ps) | R12 |
 | lane slew | at most 0.32 ns | electrical passes | R12 |
 | lane utilization | 52% | 51.9% at floorplan, 54.9% routed (42,129 cells) | R12 |
 | lane outline | 17,530 to 18,250 um2 | 17,924 um2 (164.3 x 109.1 um die) | R12 |
 | lane power | | 77.2 mW (TT, workload) | R12 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R12 |
-| DRC, LVS and routing | clean | lane: all pass (R12); engine: deck (287 of 1,431 windows), LVS and routing pass | R12, T10 |
-| engine setup | 0 ps or more | +10.3 ps (SS) | T10 |
-| engine hold | 0 ps or more | +9.2 ps (FF) | T10 |
-| engine clock pins and port registers | within 47 ps of the mean | clocks passes, 55 items (port_skew_ns figure 105.2 ps, whose definition was not read) | T10 |
-| engine slew and port buffers | at most 0.32 ns; a buffer at each port | 3 pins over at SS, 0.354 ns at worst; a buffer at every port | T10 |
-| flat setup and hold, six lanes | 0 ps or more | setup -107.8 ps (SS, scan_out[15]); hold +5.7 ps (FF); shift setup +50.5 ps | F2 (T10 and R10) |
-| engine aspect | 1.9 to 2.1 | 1.992 (520.7 x 261.4 um) | T10 |
-| channels between lanes | at most 12 um | 7.66 to 7.71 um | T9 |
-| SLVT share | at most 35% | lane 0.5%, engine 1.1% | R10, T9 |
-| scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 711 to 712, top 4 x 1,083 to 1,084 | R12, T9 |
-| IR drop | lane 0.5%, engine 1.9% (2.4% together) | lane 0.37% VDD, 0.46% VSS (R12); engine 1.44% on each rail at 468.8 mW (T10); together 1.81% VDD, 1.90% VSS | R12, T10 |
+| engine sign-off | SIGNOFF PASS | every check passed (28); verdict FAIL on a stale pending row, since removed | T11 |
+| engine power | | 468.9 mW (TT, workload, lanes at 77.25 mW each) | T11 |
+| DRC, LVS and routing | clean | lane: all pass (R12); engine: deck (287 of 1,431 windows, no marker beyond the stock classes), LVS and routing pass | R12, T11 |
+| engine setup | 0 ps or more | +11.9 ps (SS) | T11 |
+| engine hold | 0 ps or more | +9.3 ps (FF) | T11 |
+| engine clock pins and port registers | within 47 ps of the mean (clk) | clk 33.1 ps at SS, 12.4 ps at FF; clocks passes, 55 items (the port_skew_ns figure, 105.3 ps, is the tap_tck domain's, whose bar is 2 ns) | T11 |
+| engine slew and port buffers | at most 0.32 ns; a buffer at each port | 0.282 ns at worst (SS); a buffer at every port | T11 |
+| flat setup and hold, six lanes | 0 ps or more | setup +11.9 ps (SS); hold -7.5 ps (SS) and -7.0 ps (FF), lane outputs into g_column[1].u_return; shift setup +25.0 ps | F3 (T11 and R12) |
+| engine aspect | 1.9 to 2.1 | 1.992 (520.7 x 261.4 um) | T11 |
+| channels between lanes | at most 12 um | 7.66 to 7.71 um | T11 |
+| SLVT share | at most 35% | lane 0.5%, engine 0.9% | R10, T11 |
+| scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 711 to 712, top 4 x 1,083 to 1,084 | R12, T11 |
+| IR drop | lane 0.5%, engine 1.9% (2.4% together) | lane 0.37% VDD, 0.46% VSS (R12); engine 1.44% on each rail at 468.9 mW (T11); together 1.81% VDD, 1.90% VSS | R12, T11 |
 | coverage | 90% lines and branches | engine 99.9% / 99.6%, lane 99.9% / 99.7% | CI, R12 |
-| mutants | 85% of 30 | engine 29 of 30, lane 26 of 30 | T5, R12 |
+| mutants | 85% of 30 | engine 29 of 30 (control 18 of 20), lane 26 of 30 (control 19 of 20) | T11, R12 |
 
 ## Status
 
@@ -101,12 +100,11 @@ Closed:
   build folder on the current lane flow; targets.py passes on it);
 - engine: clock trunks from the floorplan, M7 to M9 grid and bump feed
   points sized for six lanes, a buffer at each port, the lane pins held to
-  the 320 ps slew limit in every mode, long nets buffered on their global
-  routes and resistance-aware global routing; run T10 (scratch folder, on
-  R10's views) passes sign-off's slack in every mode and corner, clocks,
-  IR (1.44% on each rail at 468.8 mW, the lanes counted at their own
-  77.2 mW), power, LVS, routing and the other layout checks, and its flow
-  view ends at +15.0 ps setup and +9.2 ps hold;
+  the 320 ps slew limit in every mode, long nets and lane outputs buffered
+  on their global routes and resistance-aware global routing; run T11,
+  built by make on R12's views, passed every check of a whole sign-off run
+  (setup +11.9 ps, hold +9.3 ps, worst slew 0.282 ns, IR 1.44% on each rail
+  at 468.9 mW), and targets.py passes on it;
 - hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlists,
   SPEF, SDC of every mode and a traced scan chain definition), tried on the
   lane and on a placed engine;
@@ -116,38 +114,33 @@ Closed:
   and its Liberty against flat timing (flow/check), and `make signoff`,
   which chains all of them.
 
-Open (each failing sign-off item has its row in signoff/pending):
-- engine electrical: T10 has 3 pins over the slew limit at SS (the inputs
-  of the port buffers of scan_out[14] and scan_out[17] at 0.354 and 0.327
-  ns, and u_mbist/wire2641's at 0.320 ns). The south-edge nets run down the
-  M3 channels beside the south lanes and read 1.6 to 1.9 times their
-  global-route slew once routed. The long-route step now buffers such nets
-  from 150 ps on routes of 100 um or more, and buffers a lane output at its
-  pin (5c98c50, f86003b); this was tried at global route only (no pin over
-  the limit there, setup unchanged), not yet through detailed route;
-- engine whole sign-off: T10 is not a build of one make folder (R10's views
-  were copied in) and its run left out the bench, coverage, mutants and the
-  netlist simulation; the engine has no whole sign-off run since T5;
-- lane: R12 passes sign-off, but its hold margin (+3.5 ps at FF) is under
-  the 6 ps meant to stay inside the lane for flat timing; flat timing of
-  the engine with R12 has not run (F2 used R10, +4.9 ps);
+Open (each failing sign-off item and own check has its row in signoff/pending):
+- flat timing (flow/check/flat_timing.py on T11 with R12, run F3): hold
+  -7.5 ps at SS and -7.0 ps at FF in every mode, lane outputs (lane 4's
+  dr_data) into g_column[1].u_return; setup passes (+11.9 ps at SS, shift
+  +25.0 ps). The lanes' Liberty views hold the latest path of each clock to
+  output arc, 5 to 8% over the lane's own timing of the same path, and the
+  engine times hold with it. The engine's constraints now derate early
+  delays through the lanes to 0.85 in every mode (6 ps under flat timing on
+  the worst paths); tried on T11 by an ECO round in a scratch folder, not
+  yet in a build;
+- lane hold margin: R12 passes sign-off at +3.5 ps (FF), under the 6 ps
+  meant to stay inside the lane for flat timing (F3 read no lane-internal
+  hold miss). The lane's ECO round now repairs hold a second time on its own
+  extraction where it is under 10 ps; not yet run (the trial was killed by
+  the out-of-memory killer beside two other routing runs);
+- mutant survivors: engine 25 (lane 5's idle code), 101 (lane 0's crossbar
+  tap load) and 106 (the fetch unit's clock-gate enable); lane 18, 20, 23,
+  25 and 94 (runs T11 and R12). Both levels pass the mutants check, but
+  these have no better test yet;
 - lane port buffers sit up to 51 um inside the lane from their pins (R10's
   bist_fail[1] from an INVx1 at 51 um, pb_data[38] into an HB4xp67 at
   45 um), so the lane pins carry 7 to 15 fF of the lane's wire; not changed;
-- flat timing (flow/check/flat_timing.py on T10 with R10's lane): setup
-  -107.8 ps at SS in the functional, capture, MBIST and TAP modes, from
-  lane 1's kernel registers through its scan_out pins to scan_out[14] and
-  scan_out[15], with 476 ps of wire down the M3 channel beside lane 4, a
-  path that the engine's own timing passes through the lane's Liberty view;
-  every other setup figure and every hold figure pass (hold +5.7 ps at FF,
-  shift setup +50.5 ps at SS; F1 had read -10.5 ps and -103.1 ps). The long-route
-  step now buffers lane outputs on long routes whatever their slack (tried
-  at global route only);
-- release 1.0: not made; it needs one `make signoff` of a clean checkout.
-  A clean `make signoff` takes about 7 hours on this machine (the lane about
-  2.5, the engine about 2.5, the sign-off runs and own checks the rest),
-  longer than the part of a session that can land, so it is to start at
-  the beginning of a session.
+- release 1.0: not made. One `make signoff` of a clean checkout (about 7
+  hours on this machine) was started on the tree of 6b97bee, taken to
+  50100d2 before its lane ECO stage, and had reached the lane's ECO round
+  when these figures were written; it is to be finished, with the engine's
+  new constraints, and followed by `signoff run --release` on both levels.
 
 ## Use
 
