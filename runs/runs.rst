@@ -431,3 +431,14 @@ runs/signoff.csv is written by ``signoff run --record``: its engine rows by T11,
      - 19,205 and 6 x 42,129
      - 520.7 x 261.4
      - `T11 <engine_route.rst>`_
+   * - F4
+     - engine and six lanes, flat
+     - T11's routed database through an ECO round with the lane derate and the final stage (scratch folder), flat with R12
+     - +11.8 (SS)
+     - 0
+     - +3.5 FF (inside the lanes), +19.7 SS
+     - not run
+     - not run
+     - 19,314 and 6 x 42,129
+     - 520.7 x 261.4
+     - `T11 <engine_route.rst>`_

@@ -122,8 +122,16 @@ Open (each failing sign-off item and own check has its row in signoff/pending):
   output arc, 5 to 8% over the lane's own timing of the same path, and the
   engine times hold with it. The engine's constraints now derate early
   delays through the lanes to 0.85 in every mode (6 ps under flat timing on
-  the worst paths); tried on T11 by an ECO round in a scratch folder, not
-  yet in a build;
+  the worst paths); tried on T11 by an ECO round in a scratch folder, where
+  flat timing then passed every mode (run F4: hold +19.7 ps at SS, +3.5 ps
+  at FF inside the lanes), not yet in a build;
+- engine clock balance (flow/check/clocks.py on T11): the east column's
+  lanes read 51.0 ps (SS) and 56.5 ps (FF) after the spine's mean against
+  47 ps, and the spine's skew 61.5 ps against 60 at SS. The check and the
+  tree's balance both place a lane's registers at the midpoint of its view's
+  min and max clock tree paths, about 36 ps over the lanes' mean register
+  arrival, so the spine is held about that much late; the lanes' own mean is
+  to replace the midpoint in both;
 - lane hold margin: R12 passes sign-off at +3.5 ps (FF), under the 6 ps
   meant to stay inside the lane for flat timing (F3 read no lane-internal
   hold miss). The lane's ECO round now repairs hold a second time on its own
