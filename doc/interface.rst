@@ -253,6 +253,12 @@ write cut short by rst_n sets CUT_SHORT. The minimum lengths cover the
 synchronizers in both directions and the reset pipeline to the lanes. After
 rst_n ends, kp_ready rises within 8 cycles.
 
+rst_n may be asserted while ring_clk is stopped. Each lane then holds the clk
+end of its crossings in reset until ring_clk runs again and the ring end has
+been reset too, so a transfer that was crossing, or held in MBIST mode, ends
+cut short: a write sets CUT_SHORT, and neither a write nor a fetch runs
+later. The testbench's ring run checks this for a write held in MBIST mode.
+
 At power-up, and whenever both resets are asserted together, rst_n must stay
 asserted until ring_rst_n has reached the last lane: for at least
 N_LANES + 5 ring_clk cycles after ring_rst_n is asserted, and at least 128

@@ -207,11 +207,14 @@ module fde_tb;
     end
   end
 
+  // ring_clk stays low while ring_stopped is set
+  bit ring_stopped;
+
   initial begin : ring_clock
     ring_clk = 1'b0;
     #0.25;
     forever begin
-      #(ring_period_ns / 2.0) ring_clk = 1'b1;
+      #(ring_period_ns / 2.0) ring_clk = !ring_stopped;
       #(ring_period_ns / 2.0) ring_clk = 1'b0;
     end
   end
@@ -1757,6 +1760,34 @@ module fde_tb;
     set_enable(lane_dest(0), 1'b0);
     wait_drained(0, 0);
     table_check_word(0, TARGET_SAMPLE, address);
+
+    // The held write is cut by rst_n while ring_clk is stopped. The core end of the crossing
+    // must stay in reset until ring_clk runs again and its ring end has been reset too, so the
+    // write ends cut short and never runs when MBIST mode ends.
+    step("held table write cut by rst_n with ring_clk stopped");
+    tap_set_test_mode(2'b10);
+    table_write(lane_dest(0), TARGET_SAMPLE, address, parity_word(104));
+    ring_wait_idle();
+    lane_status(0, value);
+    if (!value[XFER_BUSY]) fail($sformatf("lane 0 STATUS %b: a table write in MBIST mode is not held", value));
+    @(negedge ring_clk);
+    ring_stopped = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RST_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RST_CYCLES + 16) @(negedge clk);
+    ring_stopped = 1'b0;
+    repeat (40) @(posedge ring_clk);
+    tap_set_test_mode(2'b00);
+    repeat (40) @(posedge ring_clk);
+    lane_status(0, value);
+    if (!value[CUT_SHORT] || value[XFER_BUSY]) begin
+      fail($sformatf("lane 0 STATUS %b after rst_n with ring_clk stopped cut a held table write", value));
+    end
+    clear_status(0);
+    wait_drained(0, 0);
+    table_check_word(0, TARGET_SAMPLE, address);
   endtask
 
   // RUN: PARITY
@@ -2462,6 +2493,7 @@ module fde_tb;
     alarm_still = 0;
     alarm_before = 2'b00;
     ring_current_cycle = 0;
+    ring_stopped = 1'b0;
     ring_latency_check = 1'b0;
     compare_descriptors = 1'b1;
     pyramid_latency = 8;
