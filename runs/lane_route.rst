@@ -856,3 +856,32 @@ repairs hold once more on that extraction and routes only those nets again
 kernel's out-of-memory killer 55 minutes in, beside two other routing runs
 (each lane detailed route holds 18 to 21 GB); the change runs first in the
 release build.
+
+Mutant survivors
+----------------
+
+R12's run left lane mutants 18, 20, 23, 25 and 94 alive, and T11's run engine
+mutants 25, 101 and 106. The bench's ring run now cuts a table write held in
+MBIST mode by rst_n while ring_clk is stopped, and requires CUT_SHORT with
+the write never performed; it catches lane mutant 25. With the same draws,
+``signoff run --only bench,mutants -j 4`` read lane 27 of 30 (from 26),
+control 19 of 20, and engine 29 of 30, control 18 of 20 (unchanged). The
+bench's 11 runs took 27.4 to 27.6 s of wall time, against 28.7 s before.
+
+The others were judged unobservable at the ports under the interface and
+specification, by reading the RTL and a Python model of the checker tree,
+not by simulation of each mutant:
+
+- lane 18 (fde_grad_product.sv:71, carry[20] stuck at 1) adds 2^20 to each
+  of the 60 pass-1 products, a multiple of 2^22, the accumulator's width;
+- lane 20 (fde_sample_regs.sv:26) writes sample 12 early or after the
+  descriptor register has loaded, never while it is read;
+- lane 94 (fde_lane_seq.sv:185) leaves pass at 1 after pass 2, which the next
+  keypoint's start clears before it is read;
+- lane 23 and engine 25 (fde_idle_code.sv) change the idle alarm's sequence
+  but keep it changing, which is all that the interface defines (the model
+  only; an RTL run to confirm it did not finish);
+- engine 101 (fde_xbar.sv:94) loads tap 15 in cycles where the multiplier
+  does not read it;
+- engine 106 (fde_pyr_fetch.sv:236) keeps the fetch's patch-bus clock gate
+  open, which changes power only.
