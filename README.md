@@ -77,7 +77,7 @@ marked "flow"; F3 is flow/check/flat_timing.py on T11 with R12.
 | scan chains | 8 per lane, 4 at the top, within 5% | lane 8 x 711 to 712, top 4 x 1,083 to 1,084 | R12, T11 |
 | IR drop | lane 0.5%, engine 1.9% (2.4% together) | lane 0.37% VDD, 0.46% VSS (R12); engine 1.44% on each rail at 468.9 mW (T11); together 1.81% VDD, 1.90% VSS | R12, T11 |
 | coverage | 90% lines and branches | engine 99.9% / 99.6%, lane 99.9% / 99.7% | CI, R12 |
-| mutants | 85% of 30 | engine 29 of 30 (control 18 of 20), lane 26 of 30 (control 19 of 20) | T11, R12 |
+| mutants | 85% of 30 | engine 29 of 30 (control 18 of 20), lane 27 of 30 (control 19 of 20) | T11; lane from `signoff run --only bench,mutants` at 22a74c8 (R12's run: 26) |
 
 ## Status
 
@@ -108,8 +108,9 @@ Closed:
 - hand-off views (`make views`: GDS, LEF, Liberty at three corners, netlists,
   SPEF, SDC of every mode and a traced scan chain definition), tried on the
   lane and on a placed engine;
-- netlist simulations (tests/netlist) with their bad cases on R7's and T6's
-  final netlists, the engine's broken-chain cases included;
+- netlist simulations (tests/netlist) with their bad cases, which pass on
+  T11's and R12's final netlists (52 chains, 60 macros; the bad cases fail
+  as they must);
 - own checks for flat timing, clock trees, targets, the engine's abstract
   and its Liberty against flat timing (flow/check), and `make signoff`,
   which chains all of them.
@@ -137,18 +138,24 @@ Open (each failing sign-off item and own check has its row in signoff/pending):
   hold miss). The lane's ECO round now repairs hold a second time on its own
   extraction where it is under 10 ps; not yet run (the trial was killed by
   the out-of-memory killer beside two other routing runs);
-- mutant survivors: engine 25 (lane 5's idle code), 101 (lane 0's crossbar
-  tap load) and 106 (the fetch unit's clock-gate enable); lane 18, 20, 23,
-  25 and 94 (runs T11 and R12). Both levels pass the mutants check, but
-  these have no better test yet;
+- mutant survivors: lane 18, 20, 23 and 94, engine 25, 101 and 106. Both
+  levels pass the mutants check. The bench's ring run now catches lane 25;
+  the others were judged unobservable at the ports under the documents
+  (runs/lane_route.rst gives each reason), by reading the RTL and a model,
+  not by a simulation of each;
 - lane port buffers sit up to 51 um inside the lane from their pins (R10's
   bist_fail[1] from an INVx1 at 51 um, pb_data[38] into an HB4xp67 at
   45 um), so the lane pins carry 7 to 15 fF of the lane's wire; not changed;
 - release 1.0: not made. One `make signoff` of a clean checkout (about 7
-  hours on this machine) was started on the tree of 6b97bee, taken to
-  50100d2 before its lane ECO stage, and had reached the lane's ECO round
-  when these figures were written; it is to be finished, with the engine's
-  new constraints, and followed by `signoff run --release` on both levels.
+  hours on this machine) was started on the tree of 6b97bee and brought up
+  to 4610a6b as it went, each time before it reached a stage whose inputs
+  had changed (the lane's ECO round, the engine's constraints and the
+  bench). When these figures were written it had reached the lane's second
+  ECO hold round, which read +3.49 ps after the first round, as R12 did,
+  and put in 8 cells. It is to be finished and followed by
+  `signoff run --release` on both levels;
+- the engine's Liberty against flat timing (flow/check/timing_model.py) was
+  started on T11 and had not finished; it has run only on a placed engine.
 
 ## Use
 
@@ -166,10 +173,10 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 15.5 minutes
-at commit e28af5f on a clean clone, beside an engine flow run on 12 threads
-(19.1 minutes at f9c1666 beside a lane flow run on 8 threads and the
-engine's ECO round on 6).
+even after another has failed. On this machine it passed in 17.7 minutes
+at commit 4610a6b on a clean clone, beside the release build's lane ECO
+round on 8 threads and the engine Liberty comparison on 4 (15.5 minutes
+at e28af5f beside an engine flow run on 12 threads).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
