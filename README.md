@@ -152,10 +152,14 @@ Open (each failing sign-off item and own check has its row in signoff/pending):
   had changed (the lane's ECO round, the engine's constraints and the
   bench). When these figures were written it had reached the lane's second
   ECO hold round, which read +3.49 ps after the first round, as R12 did,
-  and put in 8 cells. It is to be finished and followed by
+  and put in 8 cells; that round destroyed no old wire of the 16 nets that
+  it touched, which its own detailed route and the sign-off LVS of the lane
+  must show to be harmless. It is to be finished and followed by
   `signoff run --release` on both levels;
-- the engine's Liberty against flat timing (flow/check/timing_model.py) was
-  started on T11 and had not finished; it has run only on a placed engine.
+- the engine's Liberty views against flat timing (flow/check/timing_model.py
+  on T11): 1,884 arcs more than 5 ps optimistic, outputs up to 67.6 ps and
+  input setup up to 44.5 ps; write_timing_model keeps one delay per arc.
+  The integration notes give the figures;
 
 ## Use
 
