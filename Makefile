@@ -109,7 +109,8 @@ $(L)/placed.odb: $(L)/placed.sum
 # Timing views of the routed lane, one corner a session, since with several corners
 # loaded the fast view gets the slow clock-to-output.
 $(L)/views.sum: $(L)/final.odb $(L)/final.spef flow/lane/views.tcl constraints/lane/func.sdc FORCE ; $(sum)
-$(L)/views/fde_lane.lef $(L)/views/fde_lane_ss.lib $(L)/views/fde_lane_tt.lib $(L)/views/fde_lane_ff.lib &: $(L)/views.sum
+$(L)/views/fde_lane.lef $(L)/views/fde_lane_ss.lib $(L)/views/fde_lane_tt.lib $(L)/views/fde_lane_ff.lib \
+  $(L)/views/fde_lane_ss.insertion $(L)/views/fde_lane_ff.insertion &: $(L)/views.sum
 	@echo "lane: views"
 	@for corner in FF TT SS; do \
 	  CORNER=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) flow/lane/views.tcl \

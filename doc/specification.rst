@@ -849,6 +849,21 @@ go ahead of the split instead, where the delay is common to all spine
 registers and adds no skew. The lanes are the latest group, so the spine is
 held at the lane pins' arrival plus the lane insertion.
 
+That midpoint is not the lanes' mean register arrival: the view's two paths
+are the earliest and the latest register only. The lane's views stage also
+writes the mean clock arrival over its registers for each corner
+(build/lane/views/fde_lane_CORNER.insertion, each register counted midway
+between its early and late arrival, the SRAMs left out). On R12 the midpoint
+lies 46.2 ps over the mean at SS (336.5 against 290.3 ps) and 30.9 ps at FF
+(214.1 against 183.2 ps), so the balance holds the spine later than the
+lanes' registers in the placement estimate. After routing, T11's lanes read
+19.6 ps before to 4.8 ps after the spine's mean at SS and 0.1 to 25.7 ps
+after it at FF against the mean, well within the window below. Balanced on
+the mean instead (run T12, T11's placement), the spine's groups came 30 ps
+earlier at the clock-tree stage, setup read -22.4 ps at global route before
+repair (T11: +0.7 ps), and the stage stopped on GRT-0183 in its first
+repair, so the balance keeps the midpoint.
+
 Targets
 ^^^^^^^
 
@@ -907,7 +922,9 @@ SS with the lane view above. Each lane clock pin must see at most the
 transition that the lane's constraints assume (40 ps).
 
 flow/check/clocks.py holds every engine layout to these bars at every corner,
-with L read from the lane view of that corner, which leaves FF a loose bar. A
+with L read from the lane view of that corner, which leaves FF a loose bar.
+The window of each lane against the spine counts the lane's registers at its
+pin arrival plus the mean from the lane's insertion file of that corner. A
 lockup latch opens on the falling edge, so it is counted but left out of the
 skew.
 

@@ -22,8 +22,9 @@ PORT_WINDOW_LEAST_PS = 30.0
 TREE_DIFFERENCE_PS = 1000.0
 # The engine's clk trunk, as the specification derives it (Floorplan and clocking, Clock
 # tree): it reaches the farthest lane clock pins at SS within the lane pin arrival, the spine
-# registers are held to that arrival plus the lane's own insertion delay (from the lane view),
-# and balancing leaves their arrivals within the skew. The latest late arrival may exceed
+# registers are held to that arrival plus the lane's own insertion delay (from the lane view,
+# the midpoint of its min and max clock tree paths, which the trunk balance takes), and
+# balancing leaves their arrivals within the skew. The latest late arrival may exceed
 # that sum by the skew and the 5% late derate. Both bars are SS figures and hold at every
 # corner, which leaves FF a loose bar.
 ENGINE_LANE_PIN_ARRIVAL_PS = 285.0
@@ -109,6 +110,22 @@ def view_latency(lib):
                 values[kind] = float(arc.group(1)) * scale
         if len(values) == 2:
             found[pin] = (values["min"], values["max"])
+    return found
+
+
+def lane_insertion(lib):
+    """{clock pin: ps} mean clock arrival over the lane's registers, from the file that the lane's
+    views stage writes beside the timing view (NAME.insertion for NAME.lib)."""
+    path = os.path.splitext(lib)[0] + ".insertion"
+    found = {}
+    with open(path) as handle:
+        for text in handle:
+            if not text.strip() or text.startswith("#"):
+                continue
+            fields = text.split()
+            if len(fields) != 2 or fields[0] not in ("clk", "ring_clk"):
+                raise ValueError(f"{path}: unparsed line: {text.strip()}")
+            found[fields[0]] = float(fields[1])
     return found
 
 
@@ -226,9 +243,15 @@ def main():
         views = {}
         if arguments.level == "engine":
             lib = for_corner(arguments.lane_lib, corner)
-            views = view_latency(lib) if os.path.isfile(lib) else {}
+            tree = view_latency(lib) if os.path.isfile(lib) else {}
+            if "clk" not in tree:
+                misses.append(f"{corner}: {lib} gives no clock tree latency for clk")
+            try:
+                views = lane_insertion(lib)
+            except (OSError, ValueError) as error:
+                misses.append(f"{corner}: no lane insertion delay: {error}")
             if set(views) != {"clk", "ring_clk"}:
-                misses.append(f"{corner}: {lib} gives no clock tree latency for clk and ring_clk")
+                misses.append(f"{corner}: the lane insertion file beside {lib} lacks clk or ring_clk")
         for mode in arguments.modes:
             result = results[pairs.index((corner, mode))]
             corner_seconds[corner] = corner_seconds.get(corner, 0.0) + result["seconds"]
@@ -242,8 +265,8 @@ def main():
             for name, clock in sorted(result["clocks"].items()):
                 judge(corner, mode, name, "insertion, earliest", clock["first"], "no bar", None)
                 measure = f"skew ({clock['registers']} registers)"
-                if arguments.level == "engine" and name == "clk" and "clk" in views:
-                    latest = LATE_DERATE * (ENGINE_LANE_PIN_ARRIVAL_PS + sum(views["clk"]) / 2 + ENGINE_CLK_SKEW_PS)
+                if arguments.level == "engine" and name == "clk" and "clk" in tree:
+                    latest = LATE_DERATE * (ENGINE_LANE_PIN_ARRIVAL_PS + sum(tree["clk"]) / 2 + ENGINE_CLK_SKEW_PS)
                     judge(corner, mode, name, "insertion, latest", clock["last"], f"at most {latest:.0f}",
                           clock["last"] <= latest)
                     judge(corner, mode, name, measure, clock["skew"], f"at most {ENGINE_CLK_SKEW_PS:.0f}",
@@ -262,7 +285,8 @@ def main():
                           f", at {pin}" if worst > limit else "")
 
             # LANE BALANCE
-            # A lane's registers sit at its pin arrival plus the view's internal latency.
+            # A lane's registers sit at its pin arrival plus its insertion delay, the mean arrival over
+            # its own registers.
             clocks = result["clocks"]
             arrivals = {}
             for (lane, port), entry in sorted(result["lanes"].items()):
@@ -270,7 +294,7 @@ def main():
                 if port not in views or "min" not in entry or "max" not in entry or clock not in clocks:
                     misses.append(f"{corner} {mode}: no arrival or view latency for {lane}/{port}")
                     continue
-                inside = sum(views[port]) / 2
+                inside = views[port]
                 arrival = (entry["min"] + entry["max"]) / 2 + inside
                 arrivals[(lane, port)] = arrival
                 window = max(PORT_WINDOW_SHARE * clocks[clock]["period"], PORT_WINDOW_LEAST_PS)
