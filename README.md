@@ -126,13 +126,17 @@ Open (each failing sign-off item and own check has its row in signoff/pending):
   the worst paths); tried on T11 by an ECO round in a scratch folder, where
   flat timing then passed every mode (run F4: hold +19.7 ps at SS, +3.5 ps
   at FF inside the lanes), not yet in a build;
-- engine clock balance (flow/check/clocks.py on T11): the east column's
-  lanes read 51.0 ps (SS) and 56.5 ps (FF) after the spine's mean against
-  47 ps, and the spine's skew 61.5 ps against 60 at SS. The check and the
-  tree's balance both place a lane's registers at the midpoint of its view's
-  min and max clock tree paths, about 36 ps over the lanes' mean register
-  arrival, so the spine is held about that much late; the lanes' own mean is
-  to replace the midpoint in both;
+- engine clock balance (flow/check/clocks.py on T11): the spine's clk skew
+  is 61.5 ps against 60 at SS, from u_output's gated branch (531.9 ps) to
+  the two alarm port registers on the south riser tap (593.4 ps, 6 ps after
+  any other register; 55.4 ps without them). The check now counts a lane's
+  registers at its pin arrival plus the lane's mean register arrival, which
+  the lane's views stage writes beside each view; the midpoint of the view's
+  min and max clock tree paths, which it took before, lies 46.2 ps over that
+  mean at SS. Every lane is then within its 47 ps window (-19.6 to +4.8 ps
+  at SS). The trunk balance keeps the midpoint: balanced on the mean (run
+  T12), the engine lost 23 ps of setup at global route and stopped there on
+  GRT-0183;
 - lane hold margin: R12 passes sign-off at +3.5 ps (FF), under the 6 ps
   meant to stay inside the lane for flat timing (F3 read no lane-internal
   hold miss). The lane's ECO round now repairs hold a second time on its own
@@ -177,10 +181,10 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 17.7 minutes
-at commit 4610a6b on a clean clone, beside the release build's lane ECO
-round on 8 threads and the engine Liberty comparison on 4 (15.5 minutes
-at e28af5f beside an engine flow run on 12 threads).
+even after another has failed. On this machine it passed in 17.9 minutes
+at commit 8cc6564 on a clean clone, beside the release build's lane ECO
+round on 8 threads (17.7 minutes at 4610a6b beside the same round and the
+engine Liberty comparison on 4 threads).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
