@@ -137,7 +137,7 @@ $(L)/routed.odb: $(L)/routed.sum
 	$(call openroad,lane,route,routed)
 
 # ECO round on the routed lane: the last hold and slew misses, which the final stage takes.
-$(L)/eco.sum: $(L)/routed.odb $(LANE_SETUP) flow/lane/eco.tcl flow/lib/eco.tcl flow/lib/scan_out.tcl FORCE ; $(sum)
+$(L)/eco.sum: $(L)/routed.odb $(LANE_SETUP) flow/lane/eco.tcl flow/lib/eco.tcl flow/lib/scan_out.tcl flow/lib/extract.tcl FORCE ; $(sum)
 $(L)/eco.odb: $(L)/eco.sum
 	$(call openroad,lane,eco,eco)
 $(L)/eco.spef: $(L)/eco.odb
@@ -154,11 +154,15 @@ KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach v,L R SL,$(KIT)/lef/asa
 KIT_GDS := $(foreach v,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
 
 # gds LEVEL TOP LEFS GDS
+# Streamed from a copy of the DEF without the router's few-nm wire tails, which KLayout
+# reads shorter than the database holds them (flow/lib/def_tails.py).
 define gds
 	@echo "$(1): gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/klayout.lyt --lef-files $(3) --reference-dir $(BUILD)/$(1) > $(BUILD)/$(1)/logs/gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/final.def \
+	@python3 flow/lib/def_tails.py $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final_stream.def >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(BUILD)/$(1)/final_stream.def \
 	  -rd in_files="$(4)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
@@ -465,7 +469,7 @@ eco-lane: $(L)/eco.odb
 eco-engine: $(E)/eco.odb
 
 # Only flow products are removed, since other work may share these folders.
-FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def final.def final.gds routed.spef eco.spef klayout.lyt abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports
+FLOW_PRODUCTS = *.sum *.odb *.tmp synth.v placed.def final.def final_stream.def eco_round.spef final.gds routed.spef eco.spef klayout.lyt abc.constr gpl.check fde_lane.lef fde_lane_*.lib logs reports
 clean-lane:
 	cd $(L) && rm -rf $(FLOW_PRODUCTS)
 clean-engine:

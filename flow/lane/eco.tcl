@@ -66,14 +66,20 @@ eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3
 eco_end $out/reports/eco_changes.txt
 
 # REROUTE AND EXTRACTION
+# The round's database is extracted in a session of its own (flow/lib/extract.tcl), since an
+# extraction in this session would drop the router's patches from the database that the
+# stage saves.
 eco_route $out/reports/eco_drc.rpt 3
-define_process_corner -ext_model_index 0 X
 proc eco_extract {} {
-  global out kit_dir
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $out/eco.spef
-  read_spef -corner slow $out/eco.spef
-  read_spef -corner fast $out/eco.spef
+  global out
+  write_db $out/eco_round.odb
+  if {[catch {exec env EXTRACT_ODB=$out/eco_round.odb EXTRACT_SPEF=$out/eco_round.spef \
+                openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/lib/extract.tcl \
+                > $out/logs/eco_extract.log 2>@1} message]} {
+    error "eco: the round's extraction failed ($message), see $out/logs/eco_extract.log"
+  }
+  read_spef -corner slow $out/eco_round.spef
+  read_spef -corner fast $out/eco_round.spef
 }
 eco_extract
 
@@ -93,13 +99,21 @@ if {$hold_ps < 10} {
   eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 4
   eco_end $out/reports/eco_changes2.txt
   eco_route $out/reports/eco_drc2.rpt 3
-  eco_extract
 }
 
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 check_placement -verbose
 global_connect
 save_stage eco
+file delete $out/eco_round.odb
+
+# EXTRACTION
+# After the database is saved, as in the routed stage.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
 
 puts "eco: after repair"
 report_worst_slack -max
