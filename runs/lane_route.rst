@@ -885,3 +885,45 @@ not by simulation of each mutant:
   does not read it;
 - engine 106 (fde_pyr_fetch.sv:236) keeps the fetch's patch-bus clock gate
   open, which changes power only.
+
+Release build: the ECO round's second hold pass
+-----------------------------------------------
+
+The release build (one ``make signoff`` of a clean clone, 8 threads, resumed
+at 4a4b188 and brought to 8cc6564 before the lane's views stage) ran the lane's ECO
+stage with its second hold pass for the first time. The first pass repeated
+R12's (276 cells, hold +3.49 ps on its own extraction); the second put in 8
+hold cells on 16 nets and routed them in three passes of the router (22
+minutes, against 82 for the first pass). The stage ended at setup +12.58 ps
+and hold +14.97 ps on its own extraction. Its log's "0 wires destroyed" for
+the second pass is the global router's doing: in incremental mode it drops
+the wires of each net that the repair changes (GlobalRouter::destroyNetWire),
+so eco_end found none left to destroy.
+
+An early lane sign-off of that build (``signoff run signoff/lane.toml -j 4``
+in its own folder) failed lvs::
+
+    fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS:
+    on M2 at 118.554 7.983 um, on M2 at 9.114 9.063 um, ... and 7 more
+
+Each is a wire that the router ends at a pin with a 3 nm tail of extension
+0, for example net _340_, ``( 118845 7983 ) VIA23 ( 118560 * ) ( 118557 * 0 )``:
+the database holds the segment to 118560 with its default extension (to
+118551) and the tail as a second shape, and KLayout's DEF reader makes one
+path ending at 118557, 6 nm short. flow/lib/def_tails.py now writes a copy of
+the DEF without such tails (12 on this lane, 0 on R12), from which both levels
+are streamed. A GDS streamed so from the same database passed lvs
+(``--only lvs,drc -j 3`` in a scratch clone) but drc failed::
+
+    fail rule/V1.M2.EN.2: 9680 of 'enclosure of V1 by M2 on one side : 5nm'
+    fail rule/M3.S.6: 995, rule/M2.S.6: 136, rule/V1.S.3: 5, rule/M4.S.2: 4
+
+The lane's DEF had no RECT patch in its nets, where R12's had 71,516.
+extract_parasitics orders each net's wires and drops the router's patches:
+read from routed.odb and written as DEF, the nets had 71,326 RECT shapes
+before an extraction in the same session and none after it. Since 50100d2 the
+ECO stage extracted in its own session before saving its database, for the
+second pass's hold check. The round's extraction now runs on a saved copy in
+a session of its own (flow/lib/extract.tcl), and the stage extracts in its
+own session only after saving, as the routed stage does. The release build's
+lane ECO stage was then started again on that flow.
