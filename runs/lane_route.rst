@@ -896,9 +896,11 @@ R12's (276 cells, hold +3.49 ps on its own extraction); the second put in 8
 hold cells on 16 nets and routed them in three passes of the router (22
 minutes, against 82 for the first pass). The stage ended at setup +12.58 ps
 and hold +14.97 ps on its own extraction. Its log's "0 wires destroyed" for
-the second pass is the global router's doing: in incremental mode it drops
-the wires of each net that the repair changes (GlobalRouter::destroyNetWire),
-so eco_end found none left to destroy.
+the second pass means that the 16 nets had no wire left when eco_end looked.
+OpenROAD's global router has a routine that destroys a net's wire in
+incremental mode (GlobalRouter::destroyNetWire, read in its source, not
+traced in this run), which would explain it; the sign-off lvs below found no
+open or short on those nets.
 
 An early lane sign-off of that build (``signoff run signoff/lane.toml -j 4``
 in its own folder) failed lvs::
