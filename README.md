@@ -24,9 +24,23 @@ under which nothing failed any more, and the row is removed. Its flat timing
 with R12 (run F3) passes setup and misses hold by 7.5 ps (SS) and 7.0 ps
 (FF) from lane outputs into spine registers, paths that the lanes' Liberty
 views time 18 to 32 ps too late. The engine's constraints now derate early
-delays through the lanes to 0.85, tried on T11 by an ECO round only. The
-release build, one `make signoff` of a clean checkout, was started on this
-tree and had not finished when these figures were written.
+delays through the lanes to 0.85, tried on T11 by an ECO round only.
+
+The release build, one `make signoff` of a clean checkout, has not finished.
+Its lane ECO stage, the first to run the round's second hold pass, lost all
+of the router's 71,516 patch shapes to an extraction in the same session
+before the database was saved, and an early sign-off of that lane failed drc
+(9,680 V1.M2.EN.2 markers and four other rules) and lvs (12 wire tails that
+the GDS streamed short). Both causes are fixed in the flow (the round
+extracts a saved copy in a session of its own; the GDS is streamed from a
+DEF without the tails). The lane's ECO stage, rebuilt on that flow at
+f709c26, kept its figures (setup +12.58 ps, hold +14.97 ps on its own
+extraction) and its 71,537 patches, had no tail, and gave views byte for
+byte the same as before, so the engine stages built on them stand. A second
+early sign-off of that lane passed lvs, routing, power, electrical, slack
+(72 items) and corners; the rest of it, the engine's routing and the
+release's own sign-off runs were still running when these figures were
+written, and `signoff run --release` follows them.
 
 The fixes of the engine's earlier misses all came through detailed route
 in T11: the lane pins are held to the 320 ps slew limit (the lanes' Liberty
@@ -152,14 +166,16 @@ Open (each failing sign-off item and own check has its row in signoff/pending):
   45 um), so the lane pins carry 7 to 15 fF of the lane's wire; not changed;
 - release 1.0: not made. One `make signoff` of a clean checkout (about 7
   hours on this machine) was started on the tree of 6b97bee and brought up
-  to 4610a6b as it went, each time before it reached a stage whose inputs
-  had changed (the lane's ECO round, the engine's constraints and the
-  bench). When these figures were written it had reached the lane's second
-  ECO hold round, which read +3.49 ps after the first round, as R12 did,
-  and put in 8 cells; that round destroyed no old wire of the 16 nets that
-  it touched, which its own detailed route and the sign-off LVS of the lane
-  must show to be harmless. It is to be finished and followed by
-  `signoff run --release` on both levels;
+  to f709c26 as it went, each time before it reached a stage whose inputs
+  had changed. Its lane ECO stage read hold +3.49 ps after the first pass
+  (as R12) and put in 8 cells in the second, ending at setup +12.58 ps and
+  hold +14.97 ps on its own extraction, but the database that it saved had
+  lost the router's patches (see above; runs/lane_route.rst), so that stage
+  was rebuilt on the fixed flow (same timing figures, patches kept, views
+  unchanged). The engine's detailed route in this build left 3 to 5
+  violations after its first pass (T11: none) and was in its third rerouting
+  try when these figures were written. The build is to be finished and
+  followed by `signoff run --release` on both levels;
 - the engine's Liberty views against flat timing (flow/check/timing_model.py
   on T11): 1,884 arcs more than 5 ps optimistic, outputs up to 67.6 ps and
   input setup up to 44.5 ps; write_timing_model keeps one delay per arc.
@@ -181,10 +197,10 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 17.9 minutes
-at commit 8cc6564 on a clean clone, beside the release build's lane ECO
-round on 8 threads (17.7 minutes at 4610a6b beside the same round and the
-engine Liberty comparison on 4 threads).
+even after another has failed. On this machine it passed in 18.0 minutes
+at commit b28cf0a on a clean clone, beside the release build's engine
+detailed route on 8 threads and a lane sign-off run on 4 (17.9 minutes at
+8cc6564 beside the lane ECO round, 17.7 at 4610a6b).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
