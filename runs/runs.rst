@@ -442,3 +442,25 @@ runs/signoff.csv is written by ``signoff run --record``: its engine rows by T11,
      - 19,314 and 6 x 42,129
      - 520.7 x 261.4
      - `T11 <engine_route.rst>`_
+   * - T12
+     - engine
+     - T11's placed database, trunk balanced on the lanes' mean register arrival (scratch folder); stopped at global route on GRT-0183
+     - -22.4 (global route, before repair)
+     - not recorded
+     - -63.2 (global route, before repair)
+     - not reached
+     - not run
+     - not recorded
+     - 520.7 x 261.4
+     - `T11 <engine_route.rst>`_
+   * - R13
+     - lane
+     - release build at f709c26 (make, 8 threads): ECO with the second hold pass, final, views; early sign-off run in its own folder
+     - +12.58 (flow, SS)
+     - 0
+     - +14.97 FF (flow)
+     - 0
+     - 0 (router); lvs passed in the early sign-off
+     - 42,137
+     - 164.3 x 109.1
+     - `Release build <lane_route.rst>`_
