@@ -37,10 +37,13 @@ DEF without the tails). The lane's ECO stage, rebuilt on that flow at
 f709c26, kept its figures (setup +12.58 ps, hold +14.97 ps on its own
 extraction) and its 71,537 patches, had no tail, and gave views byte for
 byte the same as before, so the engine stages built on them stand. A second
-early sign-off of that lane passed lvs, routing, power, electrical, slack
-(72 items) and corners; the rest of it, the engine's routing and the
-release's own sign-off runs were still running when these figures were
-written, and `signoff run --release` follows them.
+early sign-off of that lane (run R13, `signoff run signoff/lane.toml -j 4`
+by hand in its own folder of the release build, outside the project's
+parent folder, so lock read N/A) ended SIGNOFF PASS with 28 checks: setup
++12.6 ps, hold +15.0 ps, IR 0.37% on VDD and 0.46% on VSS at 77.2 mW,
+mutants 27 of 30 (control 19 of 20). The engine's routing and the release's
+own sign-off runs were still running when these figures were written, and
+`signoff run --release` follows them.
 
 The fixes of the engine's earlier misses all came through detailed route
 in T11: the lane pins are held to the 320 ps slew limit (the lanes' Liberty
@@ -152,10 +155,9 @@ Open (each failing sign-off item and own check has its row in signoff/pending):
   T12), the engine lost 23 ps of setup at global route and stopped there on
   GRT-0183;
 - lane hold margin: R12 passes sign-off at +3.5 ps (FF), under the 6 ps
-  meant to stay inside the lane for flat timing (F3 read no lane-internal
-  hold miss). The lane's ECO round now repairs hold a second time on its own
-  extraction where it is under 10 ps; not yet run (the trial was killed by
-  the out-of-memory killer beside two other routing runs);
+  meant to stay inside the lane for flat timing. The ECO round's second hold
+  pass brings it to +15.0 ps at sign-off in R13 (the release build's lane,
+  early sign-off run); it closes with the release's own sign-off run;
 - mutant survivors: lane 18, 20, 23 and 94, engine 25, 101 and 106. Both
   levels pass the mutants check. The bench's ring run now catches lane 25;
   the others were judged unobservable at the ports under the documents
