@@ -41,9 +41,9 @@ early sign-off of that lane (run R13, `signoff run signoff/lane.toml -j 4`
 by hand in its own folder of the release build, outside the project's
 parent folder, so lock read N/A) ended SIGNOFF PASS with 28 checks: setup
 +12.6 ps, hold +15.0 ps, IR 0.37% on VDD and 0.46% on VSS at 77.2 mW,
-mutants 27 of 30 (control 19 of 20). The engine's routing and the release's
-own sign-off runs were still running when these figures were written, and
-`signoff run --release` follows them.
+mutants 27 of 30 (control 19 of 20). The engine's detailed route did not converge
+(3, 5 and 7 violations at the west edge's pin rows, see Open), so the
+release's own sign-off runs and `signoff run --release` have not run.
 
 The fixes of the engine's earlier misses all came through detailed route
 in T11: the lane pins are held to the 320 ps slew limit (the lanes' Liberty
@@ -174,9 +174,13 @@ Open (each failing sign-off item and own check has its row in signoff/pending):
   hold +14.97 ps on its own extraction, but the database that it saved had
   lost the router's patches (see above; runs/lane_route.rst), so that stage
   was rebuilt on the fixed flow (same timing figures, patches kept, views
-  unchanged). The engine's detailed route in this build left 3 to 5
-  violations after its first pass (T11: none) and was in its third rerouting
-  try when these figures were written. The build is to be finished and
+  unchanged). The engine's detailed route in this build left 3
+  violations after its first pass (T11: none), and its rerouting tries went
+  to 5 and 7, all at the west edge's pyr_rsp_data pins (M3 shorts and
+  spacing to VDD and VSS at x = 0.9 um, y = 121.5 to 122.3 um), where
+  place_pins packs the kp_* and pyr_* pins one M4 track apart
+  (runs/engine_route.rst). A wider pin pitch, which reruns the engine from
+  its floorplan, was not tried. The build is to be finished and
   followed by `signoff run --release` on both levels;
 - the engine's Liberty views against flat timing (flow/check/timing_model.py
   on T11): 1,884 arcs more than 5 ps optimistic, outputs up to 67.6 ps and
