@@ -36,10 +36,10 @@ extracts a saved copy in a session of its own; the GDS is streamed from a
 DEF without the tails). The lane's ECO stage, rebuilt on that flow at
 f709c26, kept its figures (setup +12.58 ps, hold +14.97 ps on its own
 extraction) and its 71,537 patches, had no tail, and gave views byte for
-byte the same as before, so the engine stages built on them stand. A second
-early sign-off of that lane (run R13, `signoff run signoff/lane.toml -j 4`
-by hand in its own folder of the release build, outside the project's
-parent folder, so lock read N/A) ended SIGNOFF PASS with 28 checks: setup
+byte the same as before, so the engine stages built on them stand. Sign-off of
+that lane (run R13, `signoff run signoff/lane.toml -j 4` by hand, in a clone
+of 97bcf50 on the release build folder, into build/signoff/lane_r13) ended
+SIGNOFF PASS with 29 checks, lock included: setup
 +12.6 ps, hold +15.0 ps, IR 0.37% on VDD and 0.46% on VSS at 77.2 mW,
 mutants 27 of 30 (control 19 of 20). The engine's detailed route did not converge
 (3, 5 and 7 violations at the west edge's pin rows, see Open), so the
