@@ -433,14 +433,18 @@ netsim-engine: $(E)/final.v $(E)/scan_chains.txt $(L)/final.v
 
 # SIGN-OFF
 # Both levels to GDS, then signoff whole on each, then the checks that it does not make.
-# Every step runs, and the target fails at the end if any of them failed.
+# The engine's sign-off (about 100 minutes) runs in the background beside the lane's
+# (about 55) and the own checks that follow it, each on SIGNOFF_JOBS cores; its output
+# goes to $(SO)/engine.log and its last lines are printed at the end. Every step runs,
+# and the target fails at the end if any of them failed.
 SO := $(BUILD)/signoff
 CHECKS := $(BUILD)/checks
 
 signoff: $(L)/final.gds $(E)/final.gds $(L)/views/fde_lane.lef $(L)/scan_chains.txt $(E)/scan_chains.txt
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/failed
+	@mkdir -p $(CHECKS) $(SO); rm -f $(CHECKS)/failed $(CHECKS)/engine.failed
+	{ signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SO)/engine > $(SO)/engine.log 2>&1 \
+	  || touch $(CHECKS)/engine.failed; } & echo $$! > $(CHECKS)/engine.pid
 	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out $(SO)/lane || touch $(CHECKS)/failed
-	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SO)/engine || touch $(CHECKS)/failed
 	$(MAKE) netsim-lane netsim-engine fourstate || touch $(CHECKS)/failed
 	python3 flow/check/targets.py lane --odb $(L)/final.odb --chains $(L)/scan_chains.txt || touch $(CHECKS)/failed
 	python3 flow/check/targets.py engine --odb $(E)/final.odb --chains $(E)/scan_chains.txt || touch $(CHECKS)/failed
@@ -453,6 +457,12 @@ signoff: $(L)/final.gds $(E)/final.gds $(L)/views/fde_lane.lef $(L)/scan_chains.
 	python3 flow/check/flat_timing.py --engine-netlist $(E)/final.v --lane-netlist $(L)/final.v \
 	  --engine-spef $(E)/final.spef --lane-spef $(L)/final.spef \
 	  --jobs 2 --threads 4 --out $(CHECKS)/flat || touch $(CHECKS)/failed
+	# make runs each line in a shell of its own, so the background run is waited for by
+	# its process number; a run that is not found counts as failed.
+	@pid=$$(cat $(CHECKS)/engine.pid); while kill -0 $$pid 2>/dev/null; do sleep 30; done
+	@echo "engine sign-off ($(SO)/engine.log):"; tail -5 $(SO)/engine.log || touch $(CHECKS)/failed
+	@if [ -e $(CHECKS)/engine.failed ]; then touch $(CHECKS)/failed; fi
+	@grep -q "^SIGNOFF " $(SO)/engine.log || { echo "engine sign-off gave no verdict" >&2; touch $(CHECKS)/failed; }
 	@if [ -e $(CHECKS)/failed ]; then echo "make signoff: some step failed, see above" >&2; exit 1; fi
 
 # FOUR-STATE RUN

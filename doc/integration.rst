@@ -250,8 +250,9 @@ Inside the lanes nothing is above M6.
 Pins
 ----
 
-All pins are placed by the flow within the regions below, at least one
-track apart. West and east pins are on M4, south pins on M5. The order of
+All pins are placed by the flow within the regions below, at least three
+tracks apart (so that each west and east pin has a free M4 track beside it
+to pass the supply stacks at the core edge). West and east pins are on M4, south pins on M5. The order of
 pins within a region is the pin placer's, and the engine LEF gives the
 final positions.
 

@@ -120,8 +120,15 @@ set_io_pin_constraint -pin_names [port_names {desc_*}] -region right:$spine_low-
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
   -region bottom:[expr {$middle - 10}]-[expr {$middle + 10}]
 set_io_pin_constraint -pin_names [port_names {ring_* tap_* scan_* alarm*}] -region bottom:*
+# Three tracks apart: the M5 supply straps at the west and east core edges (x = 0.78 to
+# 1.09 um on the west) have a stack from the M1 and M2 rails on every row, whose M4 pads
+# take about two of the 5.6 M4 tracks in each 0.27 um row. Pins on consecutive tracks then
+# left the detailed router no free track to pass the stacks (release build: 3 to 7
+# shorts and spacing errors to VDD and VSS at x = 0.9 um that rerouting did not clear);
+# one pin in three tracks leaves each pin a free track beside it. 338 west pins take
+# 48.7 um and 321 east pins 46.2 um of the 70.2 um regions.
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance 1 -min_distance_in_tracks
+  -min_distance 3 -min_distance_in_tracks
 
 # TIE CELLS
 repair_tie_fanout $tie_low
