@@ -435,16 +435,18 @@ netsim-engine: $(E)/final.v $(E)/scan_chains.txt $(L)/final.v
 # Both levels to GDS, then signoff whole on each, then the checks that it does not make.
 # The engine's sign-off (about 100 minutes) runs in the background beside the lane's
 # (about 55) and the own checks that follow it, each on SIGNOFF_JOBS cores; its output
-# goes to $(SO)/engine.log and its last lines are printed at the end. Every step runs,
-# and the target fails at the end if any of them failed.
+# goes to $(SO)/engine.log and its last lines are printed at the end. Both runs write
+# their figures to runs/signoff.csv (--record; signoff locks the file), which a later
+# 'signoff run --release' compares with. Every step runs, and the target fails at the
+# end if any of them failed.
 SO := $(BUILD)/signoff
 CHECKS := $(BUILD)/checks
 
 signoff: $(L)/final.gds $(E)/final.gds $(L)/views/fde_lane.lef $(L)/scan_chains.txt $(E)/scan_chains.txt
 	@mkdir -p $(CHECKS) $(SO); rm -f $(CHECKS)/failed $(CHECKS)/engine.failed
-	{ signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SO)/engine > $(SO)/engine.log 2>&1 \
+	{ signoff run signoff/engine.toml --record -j $(SIGNOFF_JOBS) --out $(SO)/engine > $(SO)/engine.log 2>&1 \
 	  || touch $(CHECKS)/engine.failed; } & echo $$! > $(CHECKS)/engine.pid
-	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) --out $(SO)/lane || touch $(CHECKS)/failed
+	signoff run signoff/lane.toml --record -j $(SIGNOFF_JOBS) --out $(SO)/lane || touch $(CHECKS)/failed
 	$(MAKE) netsim-lane netsim-engine fourstate || touch $(CHECKS)/failed
 	python3 flow/check/targets.py lane --odb $(L)/final.odb --chains $(L)/scan_chains.txt || touch $(CHECKS)/failed
 	python3 flow/check/targets.py engine --odb $(E)/final.odb --chains $(E)/scan_chains.txt || touch $(CHECKS)/failed
