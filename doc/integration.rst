@@ -225,13 +225,13 @@ M7 band period (6.144 um). The lane outline is that of the routed lane R5,
 =============================  =========================  ==========================
 item                           value                      source
 =============================  =========================  ==========================
-die                            520.67 x 261.36 um         floorplan.tcl, T5
-aspect                         1.992                      T5
+die                            520.67 x 261.36 um         floorplan.tcl, T13
+aspect                         1.992                      T13
 core                           die less 0.54 um each      floorplan.tcl
                                side
 lane columns                   3, pitch 172.032 um (28    floorplan.tcl
                                band periods)
-channels between lanes         7.66 to 7.71 um            T5
+channels between lanes         7.66 to 7.71 um            T13
 margin at the die edges        6.144 um                   floorplan.tcl
 south row (MX, pins north)     y 6.144 to 115.224 um      floorplan.tcl
 spine                          y 115.224 to 145.464 um    floorplan.tcl
@@ -299,18 +299,21 @@ The insertion delay is the time from a clock pin to the mean arrival at the
 engine's port registers, which every port budget counts from. The chip's
 tree is balanced to it.
 
-=========  ========================  ========================  ========================
-clock      SS                        TT                        FF
-=========  ========================  ========================  ========================
-clk        from the release run      from the release run      from the release run
-ring_clk   from the release run      from the release run      from the release run
-tap_tck    from the release run      from the release run      from the release run
-=========  ========================  ========================  ========================
+=========  ==========  ==========  ==========
+clock      SS          TT          FF
+=========  ==========  ==========  ==========
+clk        559.7 ps    420.6 ps    340.9 ps
+ring_clk   422.0 ps    317.1 ps    256.1 ps
+tap_tck    223.8 ps    173.9 ps    145.1 ps
+=========  ==========  ==========  ==========
 
-For orientation only, the clock check of T5 (flow/check/clocks.py with the
-flow's SPEF) saw clk arrive at the spine registers 644 to 937 ps after the
-pin at SS. T5 is not the layout that ``make`` rebuilds, and its figure is
-no hand-off value.
+These are the mean clock arrivals over the engine's registers that sign-off
+reports (clock_arrival_CLOCK_func_CORNER_ns) in the whole sign-off run of
+the release build (engine run T13 on lane R13, build/signoff/engine). In
+the same build, flow/check/clocks.py read clk at the spine registers 497.4
+to 627.2 ps after the pin at SS (54.2 ps of skew over 4,158 registers) and
+309.3 to 384.4 ps at FF (30.0 ps), and every port register within 21 ps of
+the mean at SS (sign-off's port_skew items).
 
 Port budgets
 ------------
@@ -383,7 +386,7 @@ pitch outside its first track to half a pitch outside its last:
 
 Every band is 2.048 um (32 tracks) wide, and 4.096 um (64 tracks) of M7 is
 free between bands. The 520.67 um die holds 84 bands (k = 0 to 83), 33.0%
-of its M7 tracks (T5, flow/check/targets.py). The engine
+of its M7 tracks (T13, flow/check/targets.py). The engine
 puts no M7 shape of its own, signal or supply, inside a band. The chip's
 buses may cross the engine in the bands only, and must not via down inside
 the outline. The engine's M6 straps, its M8 and M9 grid and the lanes' own
@@ -425,11 +428,13 @@ figure                            value                     source
 ================================  ========================  ==========================
 macro power, six lanes            99 mW (estimate)          the requirement's 1.5 and
                                                             3 mW a macro
-lane power, workload              77.4 mW (estimate)        S1
-engine power, workload            from the release run
-lane static drop                  1.44% VDD, 1.59% VSS      S1, over its 0.5% budget
+lane power, workload              77.25 mW (TT; estimate)   R13
+engine power, workload            469.0 mW (TT; estimate)   T13, the six lanes at
+                                                            R13's 77.25 mW each
+lane static drop                  0.37% VDD, 0.46% VSS      R13
                                   (estimate)
-engine static drop                from the release run      (T5's ir check passed)
+engine static drop                1.44% VDD, 1.44% VSS      T13, with the lanes'
+                                  (estimate)                power in it
 ================================  ========================  ==========================
 
 Alarm
@@ -453,9 +458,9 @@ value    meaning
 The alarm in each test mode is given in the TAP section of the interface
 note. Entering scan or MBIST mode clears a stored error, so the safety
 manager must record the alarm before a test starts, and must ignore it while
-scan mode is set. Note that in T5 the two alarm output registers are clocked
-102.9 ps from the mean arrival at SS, against 47 ps allowed (open in
-signoff/pending), so the alarm budget is not yet met in that layout.
+scan mode is set. In the release build (T13) every port register of the
+clk domain, the alarm's included, is within 20.9 ps of the mean arrival at
+SS (47 ps allowed).
 
 Test modes
 ----------

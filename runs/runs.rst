@@ -8,7 +8,7 @@ global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
 routed run; its slack is sign-off's, from extracted parasitics, as are
 those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
-runs/signoff.csv is written by ``signoff run --record``: its engine rows by T11, its lane rows by R12.
+runs/signoff.csv is written by ``signoff run --record``: its rows by the release build's sign-off runs (lane R13, engine T13).
 
 .. list-table::
    :header-rows: 1
@@ -463,4 +463,26 @@ runs/signoff.csv is written by ``signoff run --record``: its engine rows by T11,
      - 0 (router); lvs passed in the early sign-off
      - 42,137
      - 164.3 x 109.1
-     - `Release build <lane_route.rst>`_
+     - `Release build <lane_route.rst>`_; sign-off in `Release 1.0 build <release.rst>`_: SIGNOFF PASS (make at cc674ee; --release)
+   * - T13
+     - engine
+     - release build at cc674ee (make, 8 threads, on R13's views), pins three tracks apart: floorplan to final; whole sign-off run with --record
+     - +16.1 (SS)
+     - 0
+     - +10.2 FF
+     - 0
+     - 0 (router and sign-off deck)
+     - 19,593 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_
+   * - F5
+     - engine and six lanes, flat
+     - T13 with R13 (make signoff's flat_timing.py)
+     - -54.4 (SS, shift); +16.1 other modes
+     - -1,486.5 (shift)
+     - +10.2 FF, +30.3 SS
+     - not run
+     - not run
+     - 19,593 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_

@@ -1,32 +1,32 @@
 name,figure,value
 engine,bench_kp_cycles,144
 engine,bench_mkps,29.62
-engine,cell_area_um2,3237.53
+engine,cell_area_um2,3294.12
 engine,core_area_um2,135238
 engine,die_area_um2,136082
 engine,die_aspect,1.99215
 engine,excepted_endpoints,1739
 engine,exceptions,70
-engine,hold_slack_ns,0.009341
+engine,hold_slack_ns,0.010153
 engine,max_delays_ns,22.829
 engine,period_ns,0.943
-engine,power_mw,468.915
-engine,setup_slack_ns,0.011931
+engine,power_mw,468.976
+engine,setup_slack_ns,0.016136
 engine,synth_cells,13626
 engine,timed_endpoints,60950
-engine,wire_length_um,341236
+engine,wire_length_um,337903
 lane,bench_kp_cycles,144
 lane,bench_mkps,29.62
-lane,cell_area_um2,5954.84
+lane,cell_area_um2,5955.65
 lane,core_area_um2,17630.1
 lane,die_area_um2,17924.2
 lane,excepted_endpoints,6805
 lane,exceptions,36
-lane,hold_slack_ns,0.003491
+lane,hold_slack_ns,0.014968
 lane,max_delays_ns,0.943
 lane,period_ns,0.943
-lane,power_mw,77.245
-lane,setup_slack_ns,0.012577
+lane,power_mw,77.2451
+lane,setup_slack_ns,0.012576
 lane,synth_cells,37613
 lane,timed_endpoints,55832
-lane,wire_length_um,346538
+lane,wire_length_um,346566

@@ -1,0 +1,136 @@
+Release 1.0 build
+=================
+
+The release build is one ``make signoff`` at commit cc674ee, in a clone of
+the repository whose build folder a first ``make signoff`` (started at
+4a4b188 on a clean checkout) had filled. Make's stage sums hash each
+stage's inputs by content, so a stage reran where the files of cc674ee
+differed from those it was built from, and no other. At cc674ee:
+
+* the lane's stages were all up to date: synthesis to the ECO round had
+  last run on the flow of f709c26 (run R13 in runs.rst and
+  lane_route.rst), and the lane's final GDS, database, netlist, SPEF and
+  views had the same MD5 sums before and after the make;
+* the engine reran from its floorplan, since flow/engine/floorplan.tcl now
+  places the west and east pins three M4 tracks apart (engine run T13);
+* sign-off ran whole on both levels with ``--record``, which wrote
+  runs/signoff.csv, followed by every own check of the target.
+
+``make views`` (hand-off views), ``make pictures`` and
+``make timing-model-engine`` then ran on the same build, and
+``signoff run --release`` on each level.
+
+Engine T13
+----------
+
+T13 is the engine of the release build (make, 8 threads, on R13's views).
+The pins now take 57.5 um of the west edge (y = 107.86 to 165.31 um, one
+9.1 um gap) and 44.8 um of the east edge (y = 108.00 to 152.78 um), where
+they took 43.4 and 14.9 um one track apart.
+
+=================================  ======================  ======================
+stage                              setup (ps, SS, flow)    hold (ps, FF, flow)
+=================================  ======================  ======================
+placed                             +23.35                  not timed
+clock tree                         +10.90                  +8.01
+global route, after repair         +19.08                  +7.06
+detailed route                     -5.70                   +6.39
+ECO round (88 cells), final        +16.14                  +10.15
+=================================  ======================  ======================
+
+The detailed route ended with no violation after its own iterations
+(11,065 markers after the first, then 1,823, 1,323, 95 and 3 for several
+iterations on M3 spacing, then 0; 62.8 minutes), so the stage's rerouting
+tries did not run. The west edge, where the same flow with one track between
+pins had left 3 to 7 markers that rerouting did not clear
+(engine_route.rst), is clean. The ECO round resized 3 cells on
+scan_out[51] (setup -5.70 to +14.94 ps), split two patch-bus nets for slew,
+put in 2 hold buffers and routed the 88 changed cells clean.
+
+Sign-off runs
+-------------
+
+=======================================  ======================================================
+run                                      verdict
+=======================================  ======================================================
+lane, make signoff, --record             SIGNOFF PASS, 28 passed (record N/A: 15 figures written)
+engine, make signoff, --record           SIGNOFF PASS, 29 passed (record N/A: 16 figures written)
+lane, ``signoff run --release -j 4``     SIGNOFF PASS, 29 passed, record included
+engine, ``signoff run --release -j 4``   see the README's Release 1.0 section
+=======================================  ======================================================
+
+The lane's release run was started while the engine was being rebuilt, on
+the lane products that the make then left unchanged (same MD5 sums); its
+record check compared with the lane rows of runs/signoff.csv as committed
+at cc674ee (from R12), and passed all 17 figures. The make's lane run then
+wrote R13's rows. The engine's release run was started while the make's
+engine run was in its drc and mutants checks; its record check reads the
+file at its end, after the make's run had written the engine rows.
+
+Figures of the make's runs (sign-off's, extracted parasitics, 5% OCV):
+
+=========================  ===========================  ===========================
+figure                     lane R13                     engine T13
+=========================  ===========================  ===========================
+setup, worst mode          +12.6 ps (SS)                +16.1 ps (SS)
+hold, worst mode           +15.0 ps (FF)                +10.2 ps (FF)
+port registers, clk        24.0 ps (SS) of 47.15        20.9 ps (SS) of 47.15
+IR drop                    0.37% VDD, 0.46% VSS         1.44% VDD, 1.44% VSS
+power (TT, workload)       77.25 mW                     468.98 mW (lanes 463.47)
+placed cells               42,137                       19,593 (and 6 lanes)
+wire length                346,566 um                   337,903 um
+utilization                54.9%                        82.1%
+coverage                   99.9% lines, 99.7% branches  99.9% lines, 99.6% branches
+mutants                    27 of 30 (control 19 of 20)  29 of 30 (control 18 of 20)
+drc                        0 (38,806 stock markers)     0 (287 of 1,431 windows;
+                                                        909,137 stock markers)
+=========================  ===========================  ===========================
+
+Own checks of make signoff
+--------------------------
+
+=============================  ========  ==================================================
+check                          result    figures
+=============================  ========  ==================================================
+netlist scan, lane             PASS      8 chains of 711 to 712, bad cases fail
+netlist MBIST, lane            PASS      10 macros, planted fault sets only its bit
+netlist scan, engine           PASS      52 chains, bad cases fail
+netlist MBIST, engine          PASS      60 macros, planted fault sets only bit 39
+four-state run                 PASS      control outputs known from cycle 7 (56 together);
+                                         the queue without its count reset fails
+targets.py lane, engine        PASS      SLVT 0.5% and 0.9%; aspect 1.992; channels
+                                         7.66 to 7.71 um; M7 bands 33.0%
+clocks.py lane                 PASS
+clocks.py engine               PASS      clk skew 54.2 ps at SS (60 allowed), 30.0 at FF;
+                                         every lane within its 47 ps window
+flat_timing.py (run F5)        FAIL      shift setup -54.4 ps at SS (below)
+=============================  ========  ==================================================
+
+Flat timing F5 (both netlists, every lane copy, the flow's SPEFs)::
+
+    corner mode       setup WNS     setup TNS   hold WNS      hold TNS
+    SS     func            16.1           0.0       30.3           0.0
+    SS     shift          -54.4       -1486.5       18.7           0.0
+    SS     capture         16.1           0.0       30.3           0.0
+    SS     mbist           16.1           0.0       30.3           0.0
+    SS     tap             16.1           0.0       30.3           0.0
+    FF     func           161.0           0.0       10.2           0.0
+    FF     shift          161.0           0.0       10.2           0.0
+    FF     capture        161.0           0.0       10.2           0.0
+    FF     mbist          161.0           0.0       10.2           0.0
+    FF     tap            161.0           0.0       10.2           0.0
+    FAIL: SS shift: setup slack -54.4 ps at g_lane[2].u_lane/u_ring_node/tbl_data[40]$_DFFE_PP_/SE
+
+Hold now passes flat in every mode (F3 on T11: -7.5 ps at SS, -7.0 ps at
+FF), with the engine's early derate of 0.85 through the lanes. The setup
+miss is new: scan_en, whose shift budget is 5 ns at the engine's pin, reaches
+lane 2's ring_clk registers through the port buffer and a chain of 26
+BUFx16f repair buffers in the spine (2,497.5 ps from the pin to the lane's
+input, each buffer driving the next and 20 to 55 loads), and then a
+271.7 ps HB4xp67 hold buffer and 29 more BUFx16f inside the lane (2,285.7 ps
+to the SE pin). The engine's own
+sign-off passes the same path, because the lanes' Liberty view puts the
+setup of scan_en against ring_clk at 2,006 ps (SS, fall), where the lane's
+own path with its 5% late derate needs about 2,190 ps: write_timing_model
+keeps no derate. The lane's shift constraints give the engine 500 ps to
+bring scan_en to the lanes, and the engine took 2.5 ns. Not yet changed.
