@@ -131,6 +131,28 @@ input, each buffer driving the next and 20 to 55 loads), and then a
 to the SE pin). The engine's own
 sign-off passes the same path, because the lanes' Liberty view puts the
 setup of scan_en against ring_clk at 2,006 ps (SS, fall), where the lane's
-own path with its 5% late derate needs about 2,190 ps: write_timing_model
-keeps no derate. The lane's shift constraints give the engine 500 ps to
+own path with its 5% late derate needs about 2,159 ps: write_timing_model
+keeps no derate. An sta session on the engine alone (R13's SS view, T13's
+SPEF, the engine's shift constraints) reads +98.0 ps on the same path,
+arriving at lane 2's scan_en pin at 8,134.2 ps; flat timing reads -54.4 ps,
+so the view's arc is 152.4 ps optimistic here. The flow itself never
+times setup from the scan inputs: its merged constraints carry only the
+943 ps clk, so constrain_scan_ports (flow/lib/util.tcl) sets a setup false
+path from scan_en and scan_in, and nothing bounds the chain that
+repair_design builds on the scan_en net for slew and capacitance. The
+engine's sign-off run, which times shift at 10 ns through the views,
+passes it. A branch of its own from the scan_en pin to the six lane pins,
+apart from the spine's 4,158 scan-enable loads, or a bound on that branch
+in the flow's constraints, are the likely cures.
+
+After the release commit, flow/engine/place.tcl gives the six lane
+scan_en pins a net of their own from the port buffer before the first
+repair_design. Trial T14 ran T13's global placement database through the
+flow's resized, repaired and placed stages with that change (a scratch
+folder, 4 threads) and timed scan_en with the engine's shift constraints,
+R13's SS view and placement parasitics: the lanes' scan_en pins are reached
+219.7 to 537.2 ps after the pin (lane 2: port buffer, the branch's
+BUFx16f and three repair buffers, 535.2 ps), where T13 took 2,535 ps at
+the engine level; the placed stage read setup +23.35 ps, as T13, with 17,214
+cells against 17,209. It is not yet built through routing or signed off. The lane's shift constraints give the engine 500 ps to
 bring scan_en to the lanes, and the engine took 2.5 ns. Not yet changed.

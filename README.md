@@ -43,10 +43,17 @@ Open at release 1.0 (each has its row in signoff/pending):
   brings scan_en to the lanes through 26 chained BUFx16f repair buffers,
   2,497.5 ps from the pin where the lane's shift constraints allow 500 ps,
   and the engine's own timing passes this because the lanes' Liberty views
-  put scan_en's setup to ring_clk at 2,006 ps (SS) against about 2,190 ps
+  put scan_en's setup to ring_clk at 2,006 ps (SS) against about 2,159 ps
   of the lane's own derated path (write_timing_model keeps no derate). The
-  effect is a scan_en budget 55 ps short of 5 ns at the engine's pin in
-  shift; functional modes are not affected. Not yet changed;
+  flow never bounds that chain, since its constraints set a setup false
+  path from the scan inputs (constrain_scan_ports in flow/lib/util.tcl).
+  The effect is a scan_en budget 55 ps short of 5 ns at the engine's pin in
+  shift; functional modes are not affected. After the release commit, the
+  engine flow gives the six lane scan_en pins a net of their own from the
+  port buffer (flow/engine/place.tcl); trial T14 (T13's global placement
+  and the flow's placement stages) brought scan_en to the lanes 219.7 to
+  537.2 ps after the pin at placement, against 2,535 ps in T13. That flow
+  has not been built through routing or signed off;
 - the engine's Liberty views against flat timing: open from T11 (1,884 arcs
   more than 5 ps optimistic, up to 67.6 ps); not yet rerun on T13.
 
