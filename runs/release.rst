@@ -151,7 +151,7 @@ repair_design. Trial T14 ran T13's global placement database through the
 flow's resized, repaired and placed stages with that change (a scratch
 folder, 4 threads) and timed scan_en with the engine's shift constraints,
 R13's SS view and placement parasitics: the lanes' scan_en pins are reached
-219.7 to 537.2 ps after the pin (lane 2: port buffer, the branch's
+218.0 to 535.2 ps after the pin (lane 2: port buffer, the branch's
 BUFx16f and three repair buffers, 535.2 ps), where T13 took 2,535 ps at
 the engine level; the placed stage read setup +23.35 ps, as T13, with 17,214
 cells against 17,209. It is not yet built through routing or signed off. The lane's shift constraints give the engine 500 ps to

@@ -40,7 +40,7 @@ switch $stage {
     # lane 2 2,497.5 ps after the pin, where the lanes' shift constraints allow 500 ps,
     # and flat timing read -54.4 ps of shift setup at SS (run F5). With the branch, trial
     # T14 (T13's global placement, this stage and the next two) brought it to the lanes
-    # 219.7 to 537.2 ps after the pin at placement.
+    # 218.0 to 535.2 ps after the pin at placement.
     set se_pins [get_pins {g_lane*/scan_en}]
     set se_net [get_nets -of_objects [lindex $se_pins 0]]
     set se_driver ""
