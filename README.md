@@ -51,8 +51,8 @@ Open at release 1.0 (each has its row in signoff/pending):
   shift; functional modes are not affected. After the release commit, the
   engine flow gives the six lane scan_en pins a net of their own from the
   port buffer (flow/engine/place.tcl); trial T14 (T13's global placement
-  and the flow's placement stages) brought scan_en to the lanes 219.7 to
-  537.2 ps after the pin at placement, against 2,535 ps in T13. That flow
+  and the flow's placement stages) brought scan_en to the lanes 218.0 to
+  535.2 ps after the pin at placement, against 2,535 ps in T13. That flow
   has not been built through routing or signed off;
 - the engine's Liberty views against flat timing: open from T11 (1,884 arcs
   more than 5 ps optimistic, up to 67.6 ps); not yet rerun on T13.
