@@ -111,13 +111,14 @@ one side only, or where the model is more than 5 ps optimistic. A copy of
 the models with one setup arc made 100 ps optimistic is then compared with
 the same flat sessions, and the check must find that arc. The reset
 ports (rst_n, ring_rst_n, tap_trst_n) are not compared, because their arcs
-follow the SDC's exceptions, which the comparison does not apply. On the routed engine T11 with lane R12 (2,176 arcs a corner),
-the check fails. Over SS, TT and FF, 1,884 arcs are more than 5 ps
-optimistic. Output arcs are up to 67.6 ps optimistic, for example
-desc_tuser[41] early at SS (756.5 ps in the model, 688.9 ps flat) and
-scan_out[36] late at FF (524.9 against 587.9 ps), with a mean of 6.7 to
-10.3 ps. Input setup checks are up to 44.5 ps optimistic (pyr_rsp_data at
-SS), with a mean of 0.3 to 0.5 ps. The chip's analysis should therefore time
+follow the SDC's exceptions, which the comparison does not apply. On the release build's engine T13 with lane R13 (2,176 arcs a corner),
+the check fails. Over SS, TT and FF, 1,759 arcs are more than 5 ps
+optimistic. Output arcs are up to 73.4 ps optimistic, for example
+scan_out[4] late at SS (823.0 ps in the model, 895.4 ps flat) and
+ring_dout[6] early at SS (765.3 against 701.5 ps), with a mean of 6.6 to
+10.2 ps. Input setup checks are up to 50.9 ps optimistic on scan_en (SS)
+and up to 7.6 ps on the other inputs (pyr_rsp_data at SS), with a mean of
+0.3 to 0.5 ps. The chip's analysis should therefore time
 the engine's ports flat, or add these margins to the models.
 
 Scan chain definition

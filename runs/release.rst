@@ -47,6 +47,20 @@ pins had left 3 to 7 markers that rerouting did not clear
 scan_out[51] (setup -5.70 to +14.94 ps), split two patch-bus nets for slew,
 put in 2 hold buffers and routed the 88 changed cells clean.
 
+Views and the timing-model check
+--------------------------------
+
+``make views`` built both levels' hand-off views from the release build:
+abstract lane PASS (475 signal pins, M1 to M6 obstructed over the rows,
+supply pins on M6), the engine abstract's check and its bad case, the scan
+definitions (lane 8 chains of 711 to 712, engine 52 chains with 4 of its
+own of 1,083 to 1,084, one lockup latch each) and their bad cases.
+``make timing-model-engine`` failed: 1,759 arcs more than 5 ps optimistic
+over SS, TT and FF (T11: 1,884), outputs up to 73.4 ps (scan_out[4] late;
+72.4 ps at SS), input setup up to 50.9 ps on scan_en and 7.6 ps on other
+inputs (pyr_rsp_data at SS). The recipe stops at that failure, so its
+must-fail copy with a planted optimistic arc did not run in this build.
+
 Sign-off runs
 -------------
 

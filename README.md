@@ -35,8 +35,7 @@ commit **cc674ee** (runs/release.rst) unless a row names another run.
   scan_en into lane 2's ring_clk registers. Hold passes flat in every mode.
 - Hand-off views (`make views`) were built from the release build and their
   abstract and scan-definition checks pass; the engine's Liberty against
-  flat timing (`make timing-model-engine`) was running on it when this was
-  written.
+  flat timing (`make timing-model-engine`) fails as in T11 (below).
 
 Open at release 1.0 (each has its row in signoff/pending):
 - flat timing, shift setup -54.4 ps at SS (TNS -1,486.5 ps): the spine
@@ -54,8 +53,12 @@ Open at release 1.0 (each has its row in signoff/pending):
   and the flow's placement stages) brought scan_en to the lanes 218.0 to
   535.2 ps after the pin at placement, against 2,535 ps in T13. That flow
   has not been built through routing or signed off;
-- the engine's Liberty views against flat timing: open from T11 (1,884 arcs
-  more than 5 ps optimistic, up to 67.6 ps); not yet rerun on T13.
+- the engine's Liberty views against flat timing (`make
+  timing-model-engine` on T13): 1,759 arcs more than 5 ps optimistic over
+  the three corners, outputs up to 73.4 ps (scan_out[4] late) and input
+  setup up to 50.9 ps (scan_en) and 7.6 ps on other inputs;
+  write_timing_model keeps one delay per arc. The integration notes give
+  the figures, and the chip's analysis should time the engine's ports flat.
 
 ## Targets and results
 
@@ -125,8 +128,8 @@ Closed:
 
 Open (each failing own check has its row in signoff/pending):
 - flat timing: shift setup -54.4 ps at SS (see Release 1.0);
-- the engine's Liberty views against flat timing (T11's figures until the
-  release build's run is recorded);
+- the engine's Liberty views against flat timing (1,759 arcs over 5 ps
+  optimistic on T13, up to 73.4 ps);
 - mutant survivors: lane 18, 20, 23 and 94, engine 25, 101 and 106. Both
   levels pass the mutants check. The survivors were judged unobservable at
   the ports under the documents (runs/lane_route.rst gives each reason), by
