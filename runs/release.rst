@@ -52,8 +52,9 @@ Views and the timing-model check
 
 ``make views`` built both levels' hand-off views from the release build:
 abstract lane PASS (475 signal pins, M1 to M6 obstructed over the rows,
-supply pins on M6), the engine abstract's check and its bad case, the scan
-definitions (lane 8 chains of 711 to 712, engine 52 chains with 4 of its
+supply pins on M6), abstract engine PASS (784 signal pins, 84 M7 bands
+open, supply pins on M8 and M9 with 806 VDD and 700 VSS bump ports), each
+abstract check's bad case failing as it must, the scan definitions (lane 8 chains of 711 to 712, engine 52 chains with 4 of its
 own of 1,083 to 1,084, one lockup latch each) and their bad cases.
 ``make timing-model-engine`` failed: 1,759 arcs more than 5 ps optimistic
 over SS, TT and FF (T11: 1,884), outputs up to 73.4 ps (scan_out[4] late;
