@@ -169,5 +169,9 @@ R13's SS view and placement parasitics: the lanes' scan_en pins are reached
 218.0 to 535.2 ps after the pin (lane 2: port buffer, the branch's
 BUFx16f and three repair buffers, 535.2 ps), where T13 took 2,535 ps at
 the engine level; the placed stage read setup +23.35 ps, as T13, with 17,214
-cells against 17,209. It is not yet built through routing or signed off. The lane's shift constraints give the engine 500 ps to
+cells against 17,209. T14's clock tree and global route stages (same
+scratch folder, 4 threads) ended at setup +22.38 ps and hold +9.81 ps after
+both repair passes (T13: +19.01 and +8.34 ps), with the lanes' scan_en pins
+187.7 to 580.4 ps after the pin (placement parasitics). It is not yet
+routed in detail or signed off. The lane's shift constraints give the engine 500 ps to
 bring scan_en to the lanes, and the engine took 2.5 ns. Not yet changed.

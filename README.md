@@ -51,8 +51,10 @@ Open at release 1.0 (each has its row in signoff/pending):
   engine flow gives the six lane scan_en pins a net of their own from the
   port buffer (flow/engine/place.tcl); trial T14 (T13's global placement
   and the flow's placement stages) brought scan_en to the lanes 218.0 to
-  535.2 ps after the pin at placement, against 2,535 ps in T13. That flow
-  has not been built through routing or signed off;
+  535.2 ps after the pin at placement, against 2,535 ps in T13, and its
+  global route stage ended at setup +22.38 ps and hold +9.81 ps (T13:
+  +19.01 and +8.34 ps). That flow has not been routed in detail or signed
+  off;
 - the engine's Liberty views against flat timing (`make
   timing-model-engine` on T13): 1,759 arcs more than 5 ps optimistic over
   the three corners, outputs up to 73.4 ps (scan_out[4] late) and input
