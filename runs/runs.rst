@@ -475,6 +475,17 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the release
      - 19,593 and 6 x 42,137
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_
+   * - T14
+     - engine
+     - T13's global placement through the resized to global route stages with the lane scan_en branch (scratch folder, 4 threads, at fc2157d's place.tcl)
+     - +22.38 (global route, after repair)
+     - not recorded
+     - +9.81 (global route, after repair)
+     - not recorded
+     - not run
+     - 17,214 at placement
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_
    * - F5
      - engine and six lanes, flat
      - T13 with R13 (make signoff's flat_timing.py)
