@@ -477,7 +477,7 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the release
      - `Release 1.0 build <release.rst>`_
    * - T14
      - engine
-     - T13's global placement through the resized to global route stages with the lane scan_en branch (scratch folder, 4 threads, at fc2157d's place.tcl)
+     - T13's global placement through the resized to global route stages with a trial copy of the lane scan_en branch (the insert_buffer of fc2157d's place.tcl without its guard; scratch folder, 4 threads)
      - +22.38 (global route, after repair)
      - not recorded
      - +9.81 (global route, after repair)
