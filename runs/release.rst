@@ -71,7 +71,7 @@ run                                      verdict
 lane, make signoff, --record             SIGNOFF PASS, 28 passed (record N/A: 15 figures written)
 engine, make signoff, --record           SIGNOFF PASS, 29 passed (record N/A: 16 figures written)
 lane, ``signoff run --release -j 4``     SIGNOFF PASS, 29 passed, record included
-engine, ``signoff run --release -j 4``   see the README's Release 1.0 section
+engine, ``signoff run --release -j 4``   SIGNOFF PASS, 30 passed, record included
 =======================================  ======================================================
 
 The lane's release run was started while the engine was being rebuilt, on
@@ -80,7 +80,8 @@ record check compared with the lane rows of runs/signoff.csv as committed
 at cc674ee (from R12), and passed all 17 figures. The make's lane run then
 wrote R13's rows. The engine's release run was started while the make's
 engine run was in its drc and mutants checks; its record check reads the
-file at its end, after the make's run had written the engine rows.
+file at its end, after the make's run had written the engine rows, and
+compared 18 figures within 2%.
 
 Figures of the make's runs (sign-off's, extracted parasitics, 5% OCV):
 

@@ -11,9 +11,10 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
 ## Release 1.0
 
-Release 1.0 is built, and it is **not signed off**: one of the project's own
-checks fails on it (flat timing, below), so the release bars of the issue
-are not all met. The figures of this README come from the release build at
+Release 1.0 is built, and it is **not signed off**: both levels end SIGNOFF
+PASS under `signoff run --release`, but two of the project's own checks
+fail on it (flat timing and the engine's Liberty against flat timing,
+below), so the release bars are not all met. The figures of this README come from the release build at
 commit **cc674ee** (runs/release.rst) unless a row names another run.
 
 - Build: one `make signoff` at cc674ee in a build folder that a first
@@ -26,8 +27,8 @@ commit **cc674ee** (runs/release.rst) unless a row names another run.
   runs/signoff.csv holds their figures.
 - `signoff run signoff/lane.toml --release`: SIGNOFF PASS, 29 checks,
   record and lock included.
-- `signoff run signoff/engine.toml --release`: running on the same build
-  when this was written; not yet recorded.
+- `signoff run signoff/engine.toml --release`: SIGNOFF PASS, 30 checks,
+  record and lock included.
 - Own checks of the make: netlist scan and MBIST simulations of both levels
   on the final netlists (52 chains, 60 macros, every bad case failing as it
   must), four-state run, targets.py and clocks.py of both levels pass;
@@ -81,7 +82,7 @@ same make.
 | lane outline | 17,530 to 18,250 um2 | 17,924 um2 (164.3 x 109.1 um die) | R13 |
 | lane power | | 77.25 mW (TT, workload) | R13 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS (make: 28 checks; --release: 29) | R13 |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS (make: 29 checks); --release: not yet recorded | T13 |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS (make: 29 checks; --release: 30) | T13 |
 | engine power | | 469.0 mW (TT, workload, lanes at 77.25 mW each) | T13 |
 | DRC, LVS and routing | clean | lane: all pass; engine: deck (287 of 1,431 windows, no marker beyond the stock classes), LVS and routing pass | R13, T13 |
 | engine setup | 0 ps or more | +16.1 ps (SS) | T13 |
