@@ -14,14 +14,18 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 Release 1.0 is built, and it is **not signed off**: both levels end SIGNOFF
 PASS under `signoff run --release`, but two of the project's own checks
 fail on it (flat timing and the engine's Liberty against flat timing,
-below), so the release bars are not all met. The figures of this README come from the release build at
-commit **cc674ee** (runs/release.rst) unless a row names another run.
+below), so the release bars are not all met. The figures of this README
+come from the release build at commit **cc674ee** (runs/release.rst)
+unless a row names another run.
 
 - Build: one `make signoff` at cc674ee in a build folder that a first
   `make signoff` of a clean checkout had filled; make's content sums reran
   the engine from its floorplan (its pins are now three tracks apart) and
   no lane stage (the lane products kept their MD5 sums). Lane run R13,
-  engine run T13.
+  engine run T13. It is therefore not one run of a clean checkout at one
+  commit: the folder's first make started at 4a4b188 and was brought
+  forward through f709c26 to cc674ee. A clean run at the current commit,
+  whose engine flow has changed since (below), is still to be made.
 - Sign-off in that make, with `--record`: lane SIGNOFF PASS (28 checks,
   record not applicable while recording), engine SIGNOFF PASS (29 checks).
   runs/signoff.csv holds their figures.
