@@ -136,7 +136,15 @@ Closed:
 Open (each failing own check has its row in signoff/pending):
 - flat timing: shift setup -54.4 ps at SS (see Release 1.0);
 - the engine's Liberty views against flat timing (1,759 arcs over 5 ps
-  optimistic on T13, up to 73.4 ps);
+  optimistic on T13, up to 73.4 ps); in the release build the check's
+  must-fail copy did not run, since the recipe stops at the failing
+  comparison;
+- the lanes' Liberty views carry no OCV derate on their setup arcs (152.4 ps
+  optimistic on scan_en to ring_clk at SS against flat timing), which the
+  engine's own timing and sign-off take as they are;
+- release: a `make signoff` of a clean checkout at one commit, on the
+  engine flow with the scan_en branch, followed by `signoff run --release`
+  on both levels;
 - mutant survivors: lane 18, 20, 23 and 94, engine 25, 101 and 106. Both
   levels pass the mutants check. The survivors were judged unobservable at
   the ports under the documents (runs/lane_route.rst gives each reason), by
