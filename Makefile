@@ -334,12 +334,15 @@ views: views-lane views-engine
 TIMING_MODEL := python3 flow/check/timing_model.py --liberty '$(E)/handoff/fde_engine_{lower}.lib' \
   --engine-netlist $(E)/final.v --lane-netlist $(L)/final.v --engine-spef $(E)/final.spef --lane-spef $(L)/final.spef
 
+# The must-fail copy runs whatever the comparison gave, and the target then fails if the
+# comparison did.
 timing-model-engine: $(E)/handoff.done
-	@mkdir -p $(BUILD)/checks
-	$(TIMING_MODEL) --jobs 2 --threads 4 --out $(BUILD)/checks/timing_model
+	@mkdir -p $(BUILD)/checks; rm -f $(BUILD)/checks/timing_model.failed
+	$(TIMING_MODEL) --jobs 2 --threads 4 --out $(BUILD)/checks/timing_model || touch $(BUILD)/checks/timing_model.failed
 	! $(TIMING_MODEL) --corners SS --bad --flat-from $(BUILD)/checks/timing_model --out $(BUILD)/checks/timing_model_bad \
 	  > $(BUILD)/checks/timing_model_bad.log 2>&1
 	grep -q "^  planted fault in .*: found" $(BUILD)/checks/timing_model_bad.log
+	@if [ -e $(BUILD)/checks/timing_model.failed ]; then echo "timing-model-engine: the comparison failed, see above" >&2; exit 1; fi
 
 # LAYOUT PICTURES
 # Committed into doc/images with the README; drawn from the final DEFs by KLayout.
