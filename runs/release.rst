@@ -62,6 +62,34 @@ over SS, TT and FF (T11: 1,884), outputs up to 73.4 ps (scan_out[4] late;
 inputs (pyr_rsp_data at SS). The recipe stops at that failure, so its
 must-fail copy with a planted optimistic arc did not run in this build.
 
+The must-fail copy was then run by hand on this build (the recipe's command
+with ``--corners SS --bad --flat-from``): the planted arc on desc_tready was
+found 104.9 ps optimistic and the copy failed, as it must. The recipe now runs
+the copy whatever the comparison gives and fails afterwards if the
+comparison failed.
+
+Three sta sessions on this build at TT (scratch folder, 2 to 3 threads)
+narrowed the output arcs down:
+
+* The engine with the lanes' TT views, its final SPEF and the functional
+  SDC, its derates and uncertainty removed, times desc_tdata[43] at
+  522.91 ps late and 505.45 ps early, equal to flat timing to the
+  hundredth. The view written in that session gives 548.5 ps at 4 fF for
+  both. Written with derates and uncertainty, without them, or with the
+  outputs' 4 fF load set to 0, the view came out byte for byte the same. So
+  the engine's own timing matches flat timing on spine paths, and the
+  model's arcs lie about 25 ps over the session's own timing (5% at TT)
+  for reasons inside write_timing_model that were not found.
+* scan_out[4] comes from lane 0 through the engine's port buffer
+  eco_port_0728 (BUFx2) on a 49 fF net. Through the lane's view the path
+  takes 632.7 ps (the view's arc 346.7 ps, then 102.4 ps to the port);
+  flat, the lane's own path to its max_cap4283 buffer takes 493.0 ps and
+  the port buffer with the wire 222.5 ps, 715.8 ps in all. The late output
+  misses are such lane outputs, where the view's single drive cannot
+  stand for the lane's driver and the long wire together.
+* The early output misses follow from one table per arc, which serves
+  as the early delay too.
+
 Sign-off runs
 -------------
 
