@@ -82,11 +82,12 @@ narrowed the output arcs down:
   for reasons inside write_timing_model that were not found.
 * scan_out[4] comes from lane 0 through the engine's port buffer
   eco_port_0728 (BUFx2) on a 49 fF net. Through the lane's view the path
-  takes 632.7 ps (the view's arc 346.7 ps, then 102.4 ps to the port);
+  takes 632.7 ps late (the view's arc 346.7 ps, then 102.4 ps to the port);
   flat, the lane's own path to its max_cap4283 buffer takes 493.0 ps and
   the port buffer with the wire 222.5 ps, 715.8 ps in all. The late output
-  misses are such lane outputs, where the view's single drive cannot
-  stand for the lane's driver and the long wire together.
+  misses are all on scan_out ports, 27 to 29 a corner; only scan_out[4]
+  was traced, where the view's single drive does not stand for the
+  lane's driver and the long wire together.
 * The early output misses follow from one table per arc, which serves
   as the early delay too.
 
