@@ -868,23 +868,149 @@ the write never performed; it catches lane mutant 25. With the same draws,
 control 19 of 20, and engine 29 of 30, control 18 of 20 (unchanged). The
 bench's 11 runs took 27.4 to 27.6 s of wall time, against 28.7 s before.
 
-The others were judged unobservable at the ports under the interface and
-specification, by reading the RTL and a Python model of the checker tree,
-not by simulation of each mutant:
+The other seven were first judged unobservable at the ports by reading the
+RTL and a Python model of the checker tree. We then simulated each of them
+against the unmutated RTL. None of them changes a port in a way that the
+interface note defines, so the bench gained no test for them.
 
-- lane 18 (fde_grad_product.sv:71, carry[20] stuck at 1) adds 2^20 to each
-  of the 60 pass-1 products, a multiple of 2^22, the accumulator's width;
-- lane 20 (fde_sample_regs.sv:26) writes sample 12 early or after the
-  descriptor register has loaded, never while it is read;
-- lane 94 (fde_lane_seq.sv:185) leaves pass at 1 after pass 2, which the next
-  keypoint's start clears before it is read;
-- lane 23 and engine 25 (fde_idle_code.sv) change the idle alarm's sequence
-  but keep it changing, which is all that the interface defines (the model
-  only; an RTL run to confirm it did not finish);
-- engine 101 (fde_xbar.sv:94) loads tap 15 in cycles where the multiplier
-  does not read it;
-- engine 106 (fde_pyr_fetch.sv:236) keeps the fetch's patch-bus clock gate
-  open, which changes power only.
+Each mutant was written by hand into a copy of the RTL under build/mutsim
+(not committed), as the check's mutants.csv states it, and switched on by a
+plusarg, with rtl/ left as it is. A lane mutant acts in all six lanes, since
+the lane's mutants check builds its mutated fde_lane for every lane of the
+bench. An engine mutant acts only in the instance named. The copy was built
+as signoff builds the bench (Verilator 5.046, the same options), with a copy
+of tb/fde_tb.sv that records every engine output and every output of the six
+lanes at each falling clk edge, and one internal signal at each mutated site.
+The two levels share the bench's 11 runs. Each run was made with signoff's
+mutant arguments (``+verilator+seed+1 +verilator+rand+reset+1
++period_ns=0.943``), once with no mutant and once with each, 272,063 clk
+cycles per configuration: 38,306 in the tap run, 85,185 in the mbist run and
+148,572 in the nine runs that send keypoints. All 88 runs ended with BENCH
+PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - engine outputs
+     - lane outputs
+     - internal signal (cycles different)
+   * - lane 18
+     - same in every cycle
+     - same in every cycle
+     - gradient_y of lane 0 (4,089)
+   * - lane 20
+     - same in every cycle
+     - same in every cycle
+     - sample 12 of lane 0 (6,642)
+   * - lane 94
+     - same in every cycle
+     - same in every cycle
+     - pass of lane 0 (27,665)
+   * - engine 101
+     - same in every cycle
+     - same in every cycle
+     - tap 15 of lane 0 (75,729, of which 74,909 in the mbist run)
+   * - engine 106
+     - same in every cycle
+     - same in every cycle
+     - the fetch's pb_lane, pb_slot, pb_row and pb_data (29,265)
+   * - lane 23
+     - alarm in 4,530 cycles, only in the runs with keypoints
+     - alarm_out of all six lanes, about 134,600 cycles each
+     - idle patterns of lane 0 (134,658)
+   * - engine 25
+     - alarm in 262,162 cycles
+     - alarm_out of lane 5 (266,260)
+     - idle patterns of lane 5 (134,656)
+
+The five mutants that leave every port alone are equivalent in function:
+
+- Lane 18 (fde_grad_product.sv:71). Enumerating all 256 x 128 inputs of
+  the unmutated product shows carry[20] always 0, so the mutant adds exactly
+  2^20 to each product. Pass 1 sums exactly 60 products from zero, and
+  60 x 2^20 = 15 x 2^22 drops out of the 22-bit gradient. gradient_y
+  differed while pass 1 summed and was equal at each of the 104 rises of
+  gradient_done.
+- Lane 20 (fde_sample_regs.sv:26). Sample 12 also takes the MAC output in
+  every other cycle in which point 12 passes, as in pass 1 and in the first
+  read of a two-cycle point. Pass 2 writes it last with the valid sample,
+  the descriptor register loads after point 59, and the next keypoint
+  cannot start before that load.
+- Lane 94 (fde_lane_seq.sv:185). pass stays 1 from the end of pass 2 until
+  the next start clears it. No point is extracted in that time, so neither
+  the quadrant nor point_pass sees it.
+- Engine 101 (fde_xbar.sv:94). Tap 15 loads in every cycle. It lies in the
+  last read of every two-cycle sample (row 3 at stride 2, column 3 at
+  stride 3 with x0 mod 8 = 7), so its last load is the unmutated one, and
+  the MAC takes the taps only with tap_valid.
+- Engine 106 (fde_pyr_fetch.sv:236). The fetch's patch-bus registers load in
+  every cycle, so they differ only while pb_valid is low. The first column
+  stage loads the patch bus only with pb_valid, and the start command's lane
+  and slot, which follow pb_lane and pb_slot to the lanes, are taken only
+  with cmd_valid. The change costs power only.
+
+Lane 23 and engine 25 (fde_idle_code.sv) do reach a port, the two-rail alarm.
+Engine 25 turns lane 5's XOR pattern into bit 1, and the engine's alarm then
+shows the other code word (10 for 01 and back) in 262,162 of the 272,063
+cycles, from the first cycle after the first reset. The rest, where both
+agree, include the resets and the stored errors of the parity run.
+
+Lane 23 ties bit 1 of every lane's idle counter to bit 0. Every lane's
+alarm_out changes, but the engine's alarm changed only in the runs that send
+keypoints, in 4,530 of their 148,572 cycles, and never in the mbist and tap
+runs. The model's reading, a changed idle sequence, is therefore wrong for
+the engine's port. Each alarm word of both mutants is still 01 or 10, and the
+bench's alarm checks pass.
+
+The interface note defines the alarm while no error is stored only as a code
+word that changes with the idle counter. Which word comes in which cycle
+follows from the pattern labels in fde_alarm_pkg, which no document gives, so
+a bench check of the exact sequence would test the RTL against itself. A
+lane's alarm_out is defined no further (the interface names the pattern it is
+mixed with, not the pattern of the lane's tree), and the bench sees the lanes
+only through the engine. By the labels in fde_alarm_pkg, both mutants leave
+some checker cells with one pattern on both inputs, so those cells no longer
+see all four code words. That matters only for a fault inside a checker cell,
+and no port can plant one (tests/tworail plants such faults in the
+synthesized trees). If the interface fixed the alarm's sequence after rst_n,
+a bench step on idle cycles would catch engine 25. Lane 23 would still need a
+model of the whole tree with its data words.
+
+We did not rerun signoff's own mutated netlists (mutated.v) with the trace,
+and we ran no equivalence proof. The five verdicts rest on the reasons above
+and on these 11 runs, and for lane 18 also on the enumeration.
+
+With the RTL, bench and configurations of 2f9d906, ``signoff run
+signoff/lane.toml --only bench,mutants -j 4`` (out build/signoff/lane_mut)
+and the same for the engine (build/signoff/engine_mut) drew the same
+mutants with the same verdicts, survivors included. ``--only
+design,bench,coverage -j 4`` of both levels passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - lane mutants
+     - 27 of 30, control 19 of 20 (the run after the ring-run change)
+     - 27 of 30 (90.0%), control 19 of 20 (95.0%)
+   * - engine mutants
+     - 29 of 30, control 18 of 20 (same run)
+     - 29 of 30 (96.7%), control 18 of 20 (90.0%)
+   * - lane coverage, lines and branches
+     - 99.9%, 99.7% (R13)
+     - 99.9% (738 of 739), 99.7% (289 of 290)
+   * - engine coverage, lines and branches
+     - 99.9%, 99.6% (T13)
+     - 99.9% (1,198 of 1,199), 99.6% (515 of 517)
+   * - bench, 11 runs, Verilator wall time added up
+     - 27.4 to 27.6 s
+     - 14.9 to 16.7 s over the four sign-off runs
+
+The bench is the same as in the earlier runs, and the cause of the shorter
+times was not traced.
 
 Release build: the ECO round's second hold pass
 -----------------------------------------------
