@@ -113,6 +113,13 @@ Closed:
   checks of the TAP codes and the MBIST status register (the interface note
   says which test exercises each code and bit, and which are not);
 - two-rail checker test, four-state Icarus run (tests/fourstate);
+- mutant survivors (lane 18, 20, 23 and 94, engine 25, 101 and 106), each
+  simulated against the unmutated RTL in the bench's 11 runs
+  (runs/lane_route.rst). Five change no engine or lane output in any cycle
+  of those runs. Lane 23 and engine 25 change only which code word the
+  alarm shows, which the interface leaves free, so no bench test was added.
+  `signoff run --only bench,mutants -j 4` of both levels at 2f9d906 drew
+  the same mutants and read the figures of the table again;
 - lane: grid derived from its current, scan, clock tree with balanced clock
   gates, hold repaired in the flow for every mode with a second hold pass
   in the ECO round, routing, fill, GDS, LEF and Liberty views (one corner a
@@ -145,10 +152,10 @@ Open (each failing own check has its row in signoff/pending):
 - release: a `make signoff` of a clean checkout at one commit, on the
   engine flow with the scan_en branch, followed by `signoff run --release`
   on both levels;
-- mutant survivors: lane 18, 20, 23 and 94, engine 25, 101 and 106. Both
-  levels pass the mutants check. The survivors were judged unobservable at
-  the ports under the documents (runs/lane_route.rst gives each reason), by
-  reading the RTL and a model, not by a simulation of each;
+- lane mutant 23 and engine mutant 25 stay alive, because the interface
+  does not fix which code word the alarm shows in each cycle. If it did, a
+  bench step on idle cycles would catch engine 25, and lane 23 would also
+  need a model of the whole checker tree with its data;
 - lane port buffers sit up to 51 um inside the lane from their pins (R10's
   bist_fail[1] from an INVx1 at 51 um, pb_data[38] into an HB4xp67 at
   45 um), so the lane pins carry 7 to 15 fF of the lane's wire; not changed.
