@@ -1,7 +1,95 @@
 Release 1.0 build
 =================
 
-The release build is one ``make signoff`` at commit cc674ee, in a clone of
+The release build is one ``make signoff`` of a clean checkout at commit
+2f9d906 (8 threads), whose engine flow gives the six lane scan_en pins a
+branch of their own. The make was started in an empty build folder,
+was stopped while the lane's ECO stage ran, and was started again in the
+same folder at the same commit. Make's
+stage sums then reran the ECO stage, whose database had not been written,
+and kept the stages before it. No file of the checkout changed between the
+two starts.
+
+Lane R14
+--------
+
+The lane came out as R13: its ECO database, final netlist and three
+Liberty views have the MD5 sums of R13's, and its final SPEF and GDS
+differ from R13's only in their date stamps. The lane's figures are
+therefore R13's.
+
+``signoff run signoff/lane.toml --release -j 3`` on this lane, started
+once its views were written and run beside the engine's build, ended::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check comparing its figures with R13's rows in
+runs/signoff.csv.
+
+Engine T15
+----------
+
+=================================  ======================  ======================
+stage                              setup (ps, SS, flow)    hold (ps, FF, flow)
+=================================  ======================  ======================
+placed                             +23.35                  not timed
+clock tree                         +11.29                  +8.01
+global route, after repair         +22.38                  +9.81
+detailed route                     +20.38                  +2.79
+ECO round (127 new cells)          route not finished      route not finished
+=================================  ======================  ======================
+
+The resized stage put the six lane scan_en pins on their branch::
+
+    eco: port scan_en gets a BUFx2_ASAP7_75t_R at (9.37, 0.04) um
+    resized: 6 lane scan_en pins on a branch from eco_port_0631/Y
+
+Global route ended without overflow (M2 21.6%, M4 19.1% of resources).
+The detailed route reached 0 violations in its sixth pass (10,761, 1,816,
+1,342, 86, 4, 4, 0; 37.0 minutes). These stages equal trial T14's, run on
+the same database in a scratch folder.
+
+The ECO round put in 124 hold buffers (HB4xp67, for 123 endpoints under
+its 10 ps margin, from +2.79 ps), a BUFx4f for each of the slow loads of
+pb_data[483] and pb_data[714], and a buffer for g_lane[4]'s scan_in[3]
+(343.8 ps against 320 ps); no cell of the routed database moved. Its
+detailed route then stopped once on DRT-1231 (u_output/desc_tuser[13]'s SE
+pin without an access point), destroyed 33 more wires and routed again, as
+the round provides. That route held 275 violations (M1 and M2 spacing, 9
+shorts) from its 4th pass to its 64th, and the round's first leftover try
+destroyed 3,272 wires around them and routed again (6,092 violations after
+its first pass, 275 again at its end); the second try started the same way
+(6,130 after its first pass).
+
+When these records were written, the round's second and last leftover try
+was still routing, and the final stage, sign-off and the own checks of the
+make had not run on T15.
+
+The 275 violations were already there after the round's first route (465
+after its first pass, 271 after its second, before the DRT-1231 stop): 101 on
+M1 and 153 on M2 of metal spacing, almost all between a clock net and VDD or
+VSS, spread over the spine::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_0_u_queue\/entry_clk\[9\]
+        bbox = (49.7880, 132.2730) - (49.8240, 132.2910) on Layer M1
+
+The nets named most are the roots of the clock-gate subtrees
+(clknet_0_u_queue/entry_clk, clknet_0_u_output/gather_clk,
+clknet_0_u_fetch/pb_clk) and the trunk's tap nets (ring_clk_register_tap_net,
+clk_register_tap_0_net, clk_gate_tap_2_net). None of their drivers was moved
+by the round, the routed database had no violation, and rerouting them from
+new global routes gave the same count, so the cause lies with the cells
+that the round placed beside them or with the router's view of their
+non-default rule in the round's session. It was not found.
+T13's round, on the same flow before the scan_en branch, routed its 88
+cells clean. Trial T14's round (the same database, scratch folder) showed the
+same 465 and 271 violations and the same DRT-1231 stop.
+
+Earlier build at cc674ee
+------------------------
+
+This build was one ``make signoff`` at commit cc674ee, in a clone of
 the repository whose build folder a first ``make signoff`` (started at
 4a4b188 on a clean checkout) had filled. Make's stage sums hash each
 stage's inputs by content, so a stage reran where the files of cc674ee
@@ -21,7 +109,7 @@ differed from those it was built from, and no other. At cc674ee:
 ``signoff run --release`` on each level.
 
 Engine T13
-----------
+~~~~~~~~~~
 
 T13 is the engine of the release build (make, 8 threads, on R13's views).
 The pins now take 57.5 um of the west edge (y = 107.86 to 165.31 um, one
@@ -48,7 +136,7 @@ scan_out[51] (setup -5.70 to +14.94 ps), split two patch-bus nets for slew,
 put in 2 hold buffers and routed the 88 changed cells clean.
 
 Views and the timing-model check
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` built both levels' hand-off views from the release build:
 abstract lane PASS (475 signal pins, M1 to M6 obstructed over the rows,
@@ -92,7 +180,7 @@ narrowed the output arcs down:
   as the early delay too.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 =======================================  ======================================================
 run                                      verdict
@@ -132,7 +220,7 @@ drc                        0 (38,806 stock markers)     0 (287 of 1,431 windows;
 =========================  ===========================  ===========================
 
 Own checks of make signoff
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =============================  ========  ==================================================
 check                          result    figures

@@ -497,3 +497,25 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the release
      - 19,593 and 6 x 42,137
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_
+   * - R14
+     - lane
+     - release build at 2f9d906 (make of a clean checkout, 8 threads): synthesis to views; ``signoff run --release``
+     - as R13 (same ECO database, netlist and views by MD5)
+     - 0
+     - as R13
+     - 0
+     - 0 (router); sign-off's drc and lvs pass
+     - 42,137
+     - 164.3 x 109.1
+     - `Release 1.0 build <release.rst>`_: --release SIGNOFF PASS
+   * - T15
+     - engine
+     - release build at 2f9d906 (make, 8 threads, on R14's views), lane scan_en branch: floorplan to the ECO round, whose detailed route held 275 violations
+     - +20.38 (detailed route, flow)
+     - 0
+     - +2.79 FF (detailed route, flow)
+     - 0
+     - 0 after detailed route; 275 in the ECO round's route (M1 and M2 spacing of clock nets to the rails)
+     - 17,214 at placement
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_

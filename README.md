@@ -11,61 +11,61 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
 ## Release 1.0
 
-Release 1.0 is built, and it is **not signed off**: both levels end SIGNOFF
-PASS under `signoff run --release`, but two of the project's own checks
-fail on it (flat timing and the engine's Liberty against flat timing,
-below), so the release bars are not all met. The figures of this README
-come from the release build at commit **cc674ee** (runs/release.rst)
-unless a row names another run.
+Release 1.0 is **not signed off**. Its clean build, one `make signoff` of
+a clean checkout at commit **2f9d906** (runs/release.rst), has not reached
+sign-off at the engine: the lane (run R14) came out identical to R13 and
+passes `signoff run --release` (SIGNOFF PASS, 29 checks), and the engine
+(run T15, with the lanes' scan_en on a branch of its own) routed with no
+violation at setup +20.38 ps and hold +2.79 ps (flow figures), but its ECO
+round's detailed route held 275 spacing violations between clock nets and
+the rails and had not finished when this README was written. Until that
+build is signed off, the figures of this README come from the earlier
+release build at commit **cc674ee** unless a row names another run.
 
-- Build: one `make signoff` at cc674ee in a build folder that a first
-  `make signoff` of a clean checkout had filled; make's content sums reran
-  the engine from its floorplan (its pins are now three tracks apart) and
-  no lane stage (the lane products kept their MD5 sums). Lane run R13,
-  engine run T13. It is therefore not one run of a clean checkout at one
-  commit: the folder's first make started at 4a4b188 and was brought
-  forward through f709c26 to cc674ee. A clean run at the current commit,
-  whose engine flow has changed since (below), is still to be made.
-- Sign-off in that make, with `--record`: lane SIGNOFF PASS (28 checks,
-  record not applicable while recording), engine SIGNOFF PASS (29 checks).
-  runs/signoff.csv holds their figures.
-- `signoff run signoff/lane.toml --release`: SIGNOFF PASS, 29 checks,
-  record and lock included.
-- `signoff run signoff/engine.toml --release`: SIGNOFF PASS, 30 checks,
-  record and lock included.
-- Own checks of the make: netlist scan and MBIST simulations of both levels
-  on the final netlists (52 chains, 60 macros, every bad case failing as it
-  must), four-state run, targets.py and clocks.py of both levels pass;
-  **flat timing fails** (run F5): setup -54.4 ps at SS in shift mode, from
-  scan_en into lane 2's ring_clk registers. Hold passes flat in every mode.
-- Hand-off views (`make views`) were built from the release build and their
+- Earlier build at cc674ee: one `make signoff` in a build folder that a
+  first `make signoff` of a clean checkout had filled (started at 4a4b188,
+  brought forward through f709c26 to cc674ee by make's content sums; lane
+  run R13, engine run T13). Sign-off in that make, with `--record`: lane
+  SIGNOFF PASS (28 checks), engine SIGNOFF PASS (29 checks); runs/signoff.csv
+  holds their figures. `signoff run --release`: lane SIGNOFF PASS (29
+  checks), engine SIGNOFF PASS (30 checks), record and lock included.
+- Own checks of that make: netlist scan and MBIST simulations of both
+  levels on the final netlists (52 chains, 60 macros, every bad case
+  failing as it must), four-state run, targets.py and clocks.py of both
+  levels pass; **flat timing fails** (run F5): setup -54.4 ps at SS in
+  shift mode, from scan_en into lane 2's ring_clk registers. Hold passes
+  flat in every mode.
+- Hand-off views (`make views`) were built from that build and their
   abstract and scan-definition checks pass; the engine's Liberty against
-  flat timing (`make timing-model-engine`) fails as in T11 (below).
+  flat timing (`make timing-model-engine`) fails (below). Its must-fail
+  copy, which the recipe skipped after the failure, was run by hand on that
+  build and failed as it must.
 
-Open at release 1.0 (each has its row in signoff/pending):
-- flat timing, shift setup -54.4 ps at SS (TNS -1,486.5 ps): the spine
-  brings scan_en to the lanes through 26 chained BUFx16f repair buffers,
-  2,497.5 ps from the pin where the lane's shift constraints allow 500 ps,
-  and the engine's own timing passes this because the lanes' Liberty views
-  put scan_en's setup to ring_clk at 2,006 ps (SS) against about 2,159 ps
-  of the lane's own derated path (write_timing_model keeps no derate). The
-  flow never bounds that chain, since its constraints set a setup false
-  path from the scan inputs (constrain_scan_ports in flow/lib/util.tcl).
-  The effect is a scan_en budget 55 ps short of 5 ns at the engine's pin in
-  shift; functional modes are not affected. After the release commit, the
-  engine flow gives the six lane scan_en pins a net of their own from the
-  port buffer (flow/engine/place.tcl); trial T14 (T13's global placement
-  and the flow's placement stages) brought scan_en to the lanes 218.0 to
-  535.2 ps after the pin at placement, against 2,535 ps in T13, and its
-  global route stage ended at setup +22.38 ps and hold +9.81 ps (T13:
-  +19.01 and +8.34 ps). That flow has not been routed in detail or signed
-  off;
+Open at release 1.0 (each failing own check has its row in signoff/pending):
+- the clean build's engine (T15): its ECO round's detailed route held 275
+  violations (M1 and M2 spacing between the roots of the clock-gate
+  subtrees or the trunk's tap nets and VDD or VSS) through 64 passes and a
+  leftover try that rerouted 3,272 nets, after the round had put in 124
+  hold buffers; T13's round routed clean. The cause was not found;
+- flat timing, shift setup -54.4 ps at SS (TNS -1,486.5 ps) on the cc674ee
+  build: the spine brought scan_en to the lanes through 26 chained BUFx16f
+  repair buffers, 2,497.5 ps from the pin where the lane's shift constraints
+  allow 500 ps, and the engine's own timing passed it because the lanes'
+  Liberty views put scan_en's setup to ring_clk at 2,006 ps (SS) against
+  about 2,159 ps of the lane's own derated path. The flow never bounded that
+  chain, since its constraints set a setup false path from the scan inputs
+  (constrain_scan_ports in flow/lib/util.tcl). Functional modes are not
+  affected. The flow at 2f9d906 gives the six lane scan_en pins a net of
+  their own from the port buffer (flow/engine/place.tcl); T15 placed them
+  on it, and flat timing of T15 has not run;
 - the engine's Liberty views against flat timing (`make
   timing-model-engine` on T13): 1,759 arcs more than 5 ps optimistic over
   the three corners, outputs up to 73.4 ps (scan_out[4] late) and input
-  setup up to 50.9 ps (scan_en) and 7.6 ps on other inputs;
-  write_timing_model keeps one delay per arc. The integration notes give
-  the figures, and the chip's analysis should time the engine's ports flat.
+  setup up to 50.9 ps (scan_en) and 7.6 ps on other inputs.
+  write_timing_model gives one delay per arc, about 25 ps over its own
+  session's timing on the spine path that was traced, and the late misses
+  are all on scan_out. The integration notes give the figures, and the
+  chip's analysis should time the engine's ports flat.
 
 ## Targets and results
 
@@ -143,15 +143,15 @@ Closed:
 Open (each failing own check has its row in signoff/pending):
 - flat timing: shift setup -54.4 ps at SS (see Release 1.0);
 - the engine's Liberty views against flat timing (1,759 arcs over 5 ps
-  optimistic on T13, up to 73.4 ps); in the release build the check's
-  must-fail copy did not run, since the recipe stops at the failing
-  comparison;
+  optimistic on T13, up to 73.4 ps). The recipe now runs the check's
+  must-fail copy whatever the comparison gives;
 - the lanes' Liberty views carry no OCV derate on their setup arcs (152.4 ps
   optimistic on scan_en to ring_clk at SS against flat timing), which the
   engine's own timing and sign-off take as they are;
-- release: a `make signoff` of a clean checkout at one commit, on the
-  engine flow with the scan_en branch, followed by `signoff run --release`
-  on both levels;
+- release: the clean build at 2f9d906 stopped short of the engine's
+  sign-off in the ECO round's detailed route (see Release 1.0); its engine
+  sign-off, own checks and `signoff run --release` of the engine are still
+  to be made;
 - lane mutant 23 and engine mutant 25 stay alive, because the interface
   does not fix which code word the alarm shows in each cycle. If it did, a
   bench step on idle cycles would catch engine 25, and lane 23 would also
