@@ -77,14 +77,27 @@ VSS, spread over the spine::
 The nets named most are the roots of the clock-gate subtrees
 (clknet_0_u_queue/entry_clk, clknet_0_u_output/gather_clk,
 clknet_0_u_fetch/pb_clk) and the trunk's tap nets (ring_clk_register_tap_net,
-clk_register_tap_0_net, clk_gate_tap_2_net). None of their drivers was moved
-by the round, the routed database had no violation, and rerouting them from
-new global routes gave the same count, so the cause lies with the cells
-that the round placed beside them or with the router's view of their
-non-default rule in the round's session. It was not found.
-T13's round, on the same flow before the scan_en branch, routed its 88
-cells clean. Trial T14's round (the same database, scratch folder) showed the
-same 465 and 271 violations and the same DRT-1231 stop.
+clk_register_tap_0_net, clk_gate_tap_2_net), which carry the tree's
+non-default rule (double spacing). None of their drivers was moved by the
+round, and rerouting them from new global routes gave the same count. Two
+detailed routes of T15's routed database in sessions of their own (scratch
+folder, fill removed as in the round, no other change) settled it:
+
+=================================  ==========================================
+session                            violations in the router's first pass
+=================================  ==========================================
+as read                            252 (101 M1, 151 M2 metal spacing)
+non-default rule taken off         0 up to 70% of the pass (then stopped)
+=================================  ==========================================
+
+So the round's cells did not cause them: a router session that reads the
+routed wires back judges the clock nets' pin stacks against the rule's
+spacing, which the first route, keeping the rule, had left alone. The
+ECO round (flow/engine/eco.tcl) now takes the rule off every net before its
+detailed route. T13's round, on the same flow, routed its 88 cells clean;
+why T13's routed database showed no such violations was not examined. A trial of the changed
+round on T15's routed database (T16, scratch folder, 6 threads) had not
+ended when these records were written.
 
 Earlier build at cc674ee
 ------------------------

@@ -44,6 +44,16 @@ repair_hold -hold_margin 10 -setup_margin 0
 eco_end $out/reports/eco_changes.txt
 
 # REROUTE
+# The clock nets' non-default rule is taken off first. Read again in a new session, the
+# routed engine of run T15 showed 252 M1 and M2 spacing violations between the clock-gate
+# roots and tap nets and the rails before any change, and none in 70% of a pass with the
+# rule off. The router could not clear them in 64 passes, and the first route, which kept
+# the rule, had left none.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 eco_route $out/reports/eco_drc.rpt 3
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 check_placement -verbose

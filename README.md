@@ -44,9 +44,13 @@ release build at commit **cc674ee** unless a row names another run.
 Open at release 1.0 (each failing own check has its row in signoff/pending):
 - the clean build's engine (T15): its ECO round's detailed route held 275
   violations (M1 and M2 spacing between the roots of the clock-gate
-  subtrees or the trunk's tap nets and VDD or VSS) through 64 passes and a
-  leftover try that rerouted 3,272 nets, after the round had put in 124
-  hold buffers; T13's round routed clean. The cause was not found;
+  subtrees or the trunk's tap nets and VDD or VSS) through 64 passes and
+  two leftover tries. A router session that reads T15's routed wires back
+  finds 252 of them with no change at all, and none in the first 70% of
+  its first pass with the clock nets' non-default rule taken off, so the
+  round now takes that rule off before its detailed route
+  (flow/engine/eco.tcl, after 2f9d906). A trial of the changed round and a
+  new clean build are still to be run;
 - flat timing, shift setup -54.4 ps at SS (TNS -1,486.5 ps) on the cc674ee
   build: the spine brought scan_en to the lanes through 26 chained BUFx16f
   repair buffers, 2,497.5 ps from the pin where the lane's shift constraints
