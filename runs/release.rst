@@ -36,7 +36,7 @@ placed                             +23.35                  not timed
 clock tree                         +11.29                  +8.01
 global route, after repair         +22.38                  +9.81
 detailed route                     +20.38                  +2.79
-ECO round (127 new cells)          route not finished      route not finished
+ECO round (127 new cells)          +18.11                  +9.16
 =================================  ======================  ======================
 
 The resized stage put the six lane scan_en pins on their branch::
@@ -61,9 +61,26 @@ destroyed 3,272 wires around them and routed again (6,092 violations after
 its first pass, 275 again at its end); the second try started the same way
 (6,130 after its first pass).
 
-When these records were written, the round's second and last leftover try
-was still routing, and the final stage, sign-off and the own checks of the
-make had not run on T15.
+The round then ended with 275 violations left, and make went on to the
+final stage (setup +18.11 ps, hold +9.16 ps on the flow's extraction, 19,612
+cells) and to sign-off, which had not ended when these records were written.
+
+Flat timing F6 (flow/check/flat_timing.py on T15's final netlist and SPEF
+with R14's, run by hand beside the make with --jobs 2 --threads 2, 16.0 and
+17.9 minutes a corner) passes in every mode::
+
+    corner mode       setup WNS     setup TNS   hold WNS      hold TNS  worst setup endpoint
+    SS     func            17.5           0.0       29.1           0.0  scan_out[51]
+    SS     shift           26.3           0.0       21.2           0.0  pyr_req_valid
+    FF     func           168.3           0.0        9.2           0.0  scan_out[22]
+    FF     shift          169.8           0.0        9.2           0.0  pyr_req_valid
+    flat timing: PASS
+
+(capture, mbist and tap as func). Shift setup, -54.4 ps in F5 on scan_en
+into lane 2's ring_clk registers, is now +26.3 ps: the lanes' scan_en pins
+hang on their own branch from the port buffer. F6 times wires that still
+hold the ECO round's 275 spacing violations, so it stands for T15 as
+routed, not for a clean database.
 
 The 275 violations were already there after the round's first route (465
 after its first pass, 271 after its second, before the DRT-1231 stop): 101 on
@@ -95,9 +112,13 @@ routed wires back judges the clock nets' pin stacks against the rule's
 spacing, which the first route, keeping the rule, had left alone. The
 ECO round (flow/engine/eco.tcl) now takes the rule off every net before its
 detailed route. T13's round, on the same flow, routed its 88 cells clean;
-why T13's routed database showed no such violations was not examined. A trial of the changed
-round on T15's routed database (T16, scratch folder, 6 threads) had not
-ended when these records were written.
+why T13's routed database showed no such violations was not examined.
+
+Trial T16 runs the changed round on T15's routed database (scratch folder,
+6 threads). It made the same 127 cells, and its detailed route read 218
+violations after its first pass and 19 after its second, where T15's round
+read 465 and 271 and then held 275. The trial was still routing when these
+records were written.
 
 Earlier build at cc674ee
 ------------------------

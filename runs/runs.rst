@@ -510,12 +510,34 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the release
      - `Release 1.0 build <release.rst>`_: --release SIGNOFF PASS
    * - T15
      - engine
-     - release build at 2f9d906 (make, 8 threads, on R14's views), lane scan_en branch: floorplan to the ECO round, whose detailed route held 275 violations
-     - +20.38 (detailed route, flow)
+     - release build at 2f9d906 (make, 8 threads, on R14's views), lane scan_en branch: floorplan to final; the ECO round's detailed route left 275 violations
+     - +18.11 (final, flow; +20.38 after detailed route)
      - 0
-     - +2.79 FF (detailed route, flow)
+     - +9.16 FF (final, flow)
      - 0
-     - 0 after detailed route; 275 in the ECO round's route (M1 and M2 spacing of clock nets to the rails)
-     - 17,214 at placement
+     - 0 after detailed route; 275 left by the ECO round (M1 and M2 spacing of clock nets to the rails)
+     - 19,612 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_
+   * - F6
+     - engine and six lanes, flat
+     - T15 with R14 (flat_timing.py run by hand beside the make)
+     - +17.5 (SS, func); +26.3 (SS, shift)
+     - 0
+     - +9.2 FF, +21.2 SS
+     - not run
+     - 275 in T15's wires (ECO round)
+     - 19,612 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_
+   * - T16
+     - engine
+     - T15's routed database through the ECO round with the clock nets' non-default rule taken off before its detailed route (scratch folder, 6 threads)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 218, then 19 after the second pass (still routing)
+     - 19,612
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_

@@ -12,15 +12,16 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 ## Release 1.0
 
 Release 1.0 is **not signed off**. Its clean build, one `make signoff` of
-a clean checkout at commit **2f9d906** (runs/release.rst), has not reached
-sign-off at the engine: the lane (run R14) came out identical to R13 and
-passes `signoff run --release` (SIGNOFF PASS, 29 checks), and the engine
-(run T15, with the lanes' scan_en on a branch of its own) routed with no
-violation at setup +20.38 ps and hold +2.79 ps (flow figures), but its ECO
-round's detailed route held 275 spacing violations between clock nets and
-the rails and had not finished when this README was written. Until that
-build is signed off, the figures of this README come from the earlier
-release build at commit **cc674ee** unless a row names another run.
+a clean checkout at commit **2f9d906** (runs/release.rst), has no clean
+engine: the lane (run R14) came out identical to R13 and passes `signoff
+run --release` (SIGNOFF PASS, 29 checks), and the engine (run T15, with
+the lanes' scan_en on a branch of its own) routed with no violation at
+setup +20.38 ps and hold +2.79 ps (flow figures), but its ECO round's
+detailed route left 275 spacing violations between clock nets and the
+rails. Flat timing of T15 passes in every mode (F6). The make's sign-off
+of T15 had not ended when this README was written. The figures of the
+targets table below come from the earlier release build at commit
+**cc674ee** unless a row names another run.
 
 - Earlier build at cc674ee: one `make signoff` in a build folder that a
   first `make signoff` of a clean checkout had filled (started at 4a4b188,
@@ -51,17 +52,13 @@ Open at release 1.0 (each failing own check has its row in signoff/pending):
   round now takes that rule off before its detailed route
   (flow/engine/eco.tcl, after 2f9d906). A trial of the changed round and a
   new clean build are still to be run;
-- flat timing, shift setup -54.4 ps at SS (TNS -1,486.5 ps) on the cc674ee
-  build: the spine brought scan_en to the lanes through 26 chained BUFx16f
-  repair buffers, 2,497.5 ps from the pin where the lane's shift constraints
-  allow 500 ps, and the engine's own timing passed it because the lanes'
-  Liberty views put scan_en's setup to ring_clk at 2,006 ps (SS) against
-  about 2,159 ps of the lane's own derated path. The flow never bounded that
-  chain, since its constraints set a setup false path from the scan inputs
-  (constrain_scan_ports in flow/lib/util.tcl). Functional modes are not
-  affected. The flow at 2f9d906 gives the six lane scan_en pins a net of
-  their own from the port buffer (flow/engine/place.tcl); T15 placed them
-  on it, and flat timing of T15 has not run;
+- flat timing on the cc674ee build (F5) missed shift setup by 54.4 ps at
+  SS, from scan_en into lane 2's ring_clk registers, which the spine had
+  reached through 26 chained BUFx16f repair buffers. The flow at 2f9d906
+  gives the six lane scan_en pins a net of their own from the port buffer,
+  and flat timing of T15 (run F6, by hand beside the make) passes in every
+  mode: setup +17.5 ps (SS, func), +26.3 ps in shift, hold +9.2 ps (FF).
+  F6 times T15 as routed, with the ECO round's 275 violations in its wires;
 - the engine's Liberty views against flat timing (`make
   timing-model-engine` on T13): 1,759 arcs more than 5 ps optimistic over
   the three corners, outputs up to 73.4 ps (scan_out[4] late) and input
@@ -74,9 +71,10 @@ Open at release 1.0 (each failing own check has its row in signoff/pending):
 ## Targets and results
 
 Figures are sign-off's (extracted parasitics, SS and FF, 5% OCV) from the
-release build at cc674ee on the RTL of 1e3d972: lane R13 and engine T13
-from the make's sign-off runs, F5 from flow/check/flat_timing.py in the
-same make.
+release build at cc674ee on the RTL of 1e3d972 (lane R13 and engine T13
+from the make's sign-off runs), except the flat timing row, which is
+flow/check/flat_timing.py on the clean build at 2f9d906 (F6, engine T15
+with lane R14, whose products equal R13's).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -97,7 +95,7 @@ same make.
 | engine hold | 0 ps or more | +10.2 ps (FF) | T13 |
 | engine clock pins and port registers | within 47 ps of the mean (clk) | 20.9 ps at SS, 12.2 ps at FF; clocks passes (the port_skew_ns figure, 96.9 ps, is the tap_tck domain's, whose bar is 2 ns) | T13 |
 | engine clock tree (own check) | clk skew at most 60 ps, lanes within 47 ps | 54.2 ps at SS, 30.0 ps at FF; every lane within its window | T13 (clocks.py) |
-| flat setup and hold, six lanes | 0 ps or more | **setup -54.4 ps (SS, shift)**, +16.1 ps (SS, other modes); hold +30.3 ps (SS), +10.2 ps (FF) | F5 |
+| flat setup and hold, six lanes | 0 ps or more | setup +17.5 ps (SS), +26.3 ps in shift; hold +21.2 ps (SS), +9.2 ps (FF); on T15 with its ECO route not clean (F5 on T13: shift setup -54.4 ps) | F6 |
 | engine aspect | 1.9 to 2.1 | 1.992 (520.7 x 261.4 um) | T13 |
 | channels between lanes | at most 12 um | 7.66 to 7.71 um | T13 |
 | SLVT share | at most 35% | lane 0.5%, engine 0.9% | R13, T13 |
@@ -145,7 +143,8 @@ Closed:
   which chains them after sign-off of both levels.
 
 Open (each failing own check has its row in signoff/pending):
-- flat timing: shift setup -54.4 ps at SS (see Release 1.0);
+- flat timing passes on T15 (F6), whose ECO route is not clean, and has
+  not run on a signed-off engine (see Release 1.0);
 - the engine's Liberty views against flat timing (1,759 arcs over 5 ps
   optimistic on T13, up to 73.4 ps). The recipe now runs the check's
   must-fail copy whatever the comparison gives;
