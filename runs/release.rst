@@ -114,11 +114,24 @@ ECO round (flow/engine/eco.tcl) now takes the rule off every net before its
 detailed route. T13's round, on the same flow, routed its 88 cells clean;
 why T13's routed database showed no such violations was not examined.
 
-Trial T16 runs the changed round on T15's routed database (scratch folder,
-6 threads). It made the same 127 cells, and its detailed route read 218
-violations after its first pass and 19 after its second, where T15's round
-read 465 and 271 and then held 275. The trial was still routing when these
-records were written.
+Trial T16 ran the changed round on T15's routed database (scratch folder,
+6 threads, eco.tcl as committed but for its comment). It made the same 127
+cells, and its detailed route read 218, 19, 22 and 0 violations after its
+four passes (18.6 minutes), where T15's round read 465 and 271, stopped on
+DRT-1231 and then held 275. T16 did not stop on DRT-1231. The round ended
+at setup +20.29 ps and hold +9.48 ps on its own extraction (T15's: +18.11
+and +9.16 ps with the violations left). T16 was not taken through the
+final stage or signed off.
+
+=================================  =================  =================
+ECO round                          T15                T16
+=================================  =================  =================
+clock nets' non-default rule       kept               taken off
+violations after each pass         465, 271, (1231)   218, 19, 22, 0
+violations left                    275                0
+setup, SS (flow)                   +18.11 ps          +20.29 ps
+hold, FF (flow)                    +9.16 ps           +9.48 ps
+=================================  =================  =================
 
 Earlier build at cc674ee
 ------------------------

@@ -532,12 +532,12 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the release
      - `Release 1.0 build <release.rst>`_
    * - T16
      - engine
-     - T15's routed database through the ECO round with the clock nets' non-default rule taken off before its detailed route (scratch folder, 6 threads)
-     - not reached
-     - not reached
-     - not reached
+     - T15's routed database through the ECO round with the clock nets' non-default rule taken off before its detailed route (scratch folder, 6 threads); not taken to final or sign-off
+     - +20.29 (ECO round, flow)
      - 0
-     - 218, then 19 after the second pass (still routing)
+     - +9.48 FF (ECO round, flow)
+     - 0
+     - 0 (router, four passes)
      - 19,612
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_

@@ -50,8 +50,9 @@ Open at release 1.0 (each failing own check has its row in signoff/pending):
   finds 252 of them with no change at all, and none in the first 70% of
   its first pass with the clock nets' non-default rule taken off, so the
   round now takes that rule off before its detailed route
-  (flow/engine/eco.tcl, after 2f9d906). A trial of the changed round and a
-  new clean build are still to be run;
+  (flow/engine/eco.tcl, after 2f9d906). Trial T16 of the changed round on
+  T15's routed database routed clean in four passes (setup +20.29 ps, hold
+  +9.48 ps, flow figures); a new clean build with it is still to be run;
 - flat timing on the cc674ee build (F5) missed shift setup by 54.4 ps at
   SS, from scan_en into lane 2's ring_clk registers, which the spine had
   reached through 26 chained BUFx16f repair buffers. The flow at 2f9d906
