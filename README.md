@@ -180,10 +180,10 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 20.5 minutes
-at commit b555d04 on a clean clone, beside the release build's engine
-route and a lane sign-off run (13.3 minutes at 3184a0f beside a scratch
-engine route on 6 threads).
+even after another has failed. On this machine it passed in 20.0 minutes
+at commit e93c265 on a clean clone, beside two engine sign-off runs (20.5
+minutes at b555d04 beside the release build's engine route, 13.3 minutes
+at 3184a0f beside a scratch engine route on 6 threads).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
