@@ -111,15 +111,28 @@ one side only, or where the model is more than 5 ps optimistic. A copy of
 the models with one setup arc made 100 ps optimistic is then compared with
 the same flat sessions, and the check must find that arc. The reset
 ports (rst_n, ring_rst_n, tap_trst_n) are not compared, because their arcs
-follow the SDC's exceptions, which the comparison does not apply. On the release build's engine T13 with lane R13 (2,176 arcs a corner),
-the check fails. Over SS, TT and FF, 1,759 arcs are more than 5 ps
-optimistic. Output arcs are up to 73.4 ps optimistic, for example
-scan_out[4] late at SS (823.0 ps in the model, 895.4 ps flat) and
-ring_dout[6] early at SS (765.3 against 701.5 ps), with a mean of 6.6 to
-10.2 ps. Input setup checks are up to 50.9 ps optimistic on scan_en (SS)
-and up to 7.6 ps on the other inputs (pyr_rsp_data at SS), with a mean of
-0.3 to 0.5 ps. The chip's analysis should therefore time
-the engine's ports flat, or add these margins to the models.
+follow the SDC's exceptions, which the comparison does not apply.
+
+On the release 1.0 build (engine T15 with lane R14, 2,176 arcs a corner) the
+check fails, so the models are optimistic by the margins below. Over SS, TT
+and FF, 1,761 arcs are more than 5 ps optimistic.
+
+========================  =====  ===============  ===================================
+arcs                      over   most optimistic  example
+                          5 ps
+========================  =====  ===============  ===================================
+scan_out, late            87     82.9 ps          scan_out[28] at TT (637.2 ps in the
+                                                  model, 720.0 ps flat)
+scan_out, early           85     47.7 ps          scan_out[0] at SS
+other outputs, early      1,062  64.3 ps          desc_tdata[43] at SS (746.6 against
+                                                  682.4 ps)
+scan_en, scan_in          282    61.6 ps          scan_en setup to ring_clk at SS
+other inputs              245    10.7 ps          tap_tms at SS; pyr_rsp_data up to
+                                                  7.7 ps
+========================  =====  ===============  ===================================
+
+The chip's analysis should therefore time the engine's ports flat, or add
+these margins to the models.
 
 Scan chain definition
 ~~~~~~~~~~~~~~~~~~~~~
@@ -226,13 +239,13 @@ M7 band period (6.144 um). The lane outline is that of the routed lane R5,
 =============================  =========================  ==========================
 item                           value                      source
 =============================  =========================  ==========================
-die                            520.67 x 261.36 um         floorplan.tcl, T13
-aspect                         1.992                      T13
+die                            520.67 x 261.36 um         floorplan.tcl, T15
+aspect                         1.992                      T15
 core                           die less 0.54 um each      floorplan.tcl
                                side
 lane columns                   3, pitch 172.032 um (28    floorplan.tcl
                                band periods)
-channels between lanes         7.66 to 7.71 um            T13
+channels between lanes         7.66 to 7.71 um            T15
 margin at the die edges        6.144 um                   floorplan.tcl
 south row (MX, pins north)     y 6.144 to 115.224 um      floorplan.tcl
 spine                          y 115.224 to 145.464 um    floorplan.tcl
@@ -303,18 +316,18 @@ tree is balanced to it.
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-clk        559.7 ps    420.6 ps    340.9 ps
-ring_clk   422.0 ps    317.1 ps    256.1 ps
-tap_tck    223.8 ps    173.9 ps    145.1 ps
+clk        558.9 ps    420.4 ps    341.1 ps
+ring_clk   422.9 ps    317.8 ps    256.9 ps
+tap_tck    223.9 ps    174.0 ps    145.2 ps
 =========  ==========  ==========  ==========
 
 These are the mean clock arrivals over the engine's registers that sign-off
 reports (clock_arrival_CLOCK_func_CORNER_ns) in the whole sign-off run of
-the release build (engine run T13 on lane R13, build/signoff/engine). In
-the same build, flow/check/clocks.py read clk at the spine registers 497.4
-to 627.2 ps after the pin at SS (54.2 ps of skew over 4,158 registers) and
-309.3 to 384.4 ps at FF (30.0 ps), and every port register within 21 ps of
-the mean at SS (sign-off's port_skew items).
+the release 1.0 build (engine run T15 on lane R14, build/signoff/engine).
+In the same build, flow/check/clocks.py read clk at the spine registers
+497.2 to 623.7 ps after the pin at SS (51.2 ps of skew over 4,158
+registers) and 309.5 to 382.3 ps at FF (27.9 ps), and every port register
+is within 19.5 ps of the mean at SS (sign-off's port_skew items).
 
 Port budgets
 ------------
@@ -387,7 +400,7 @@ pitch outside its first track to half a pitch outside its last:
 
 Every band is 2.048 um (32 tracks) wide, and 4.096 um (64 tracks) of M7 is
 free between bands. The 520.67 um die holds 84 bands (k = 0 to 83), 33.0%
-of its M7 tracks (T13, flow/check/targets.py). The engine
+of its M7 tracks (T15, flow/check/targets.py). The engine
 puts no M7 shape of its own, signal or supply, inside a band. The chip's
 buses may cross the engine in the bands only, and must not via down inside
 the outline. The engine's M6 straps, its M8 and M9 grid and the lanes' own
@@ -429,12 +442,12 @@ figure                            value                     source
 ================================  ========================  ==========================
 macro power, six lanes            99 mW (estimate)          the requirement's 1.5 and
                                                             3 mW a macro
-lane power, workload              77.25 mW (TT; estimate)   R13
-engine power, workload            469.0 mW (TT; estimate)   T13, the six lanes at
-                                                            R13's 77.25 mW each
-lane static drop                  0.37% VDD, 0.46% VSS      R13
+lane power, workload              77.25 mW (TT; estimate)   R14
+engine power, workload            469.0 mW (TT; estimate)   T15, the six lanes at
+                                                            R14's 77.25 mW each
+lane static drop                  0.37% VDD, 0.46% VSS      R14
                                   (estimate)
-engine static drop                1.44% VDD, 1.44% VSS      T13, with the lanes'
+engine static drop                1.44% VDD, 1.44% VSS      T15, with the lanes'
                                   (estimate)                power in it
 ================================  ========================  ==========================
 
@@ -459,9 +472,9 @@ value    meaning
 The alarm in each test mode is given in the TAP section of the interface
 note. Entering scan or MBIST mode clears a stored error, so the safety
 manager must record the alarm before a test starts, and must ignore it while
-scan mode is set. In the release build (T13) every port register of the
-clk domain, the alarm's included, is within 20.9 ps of the mean arrival at
-SS (47 ps allowed).
+scan mode is set. In the release 1.0 build (T15) every port register of
+the clk domain, the alarm's included, is within 19.5 ps of the mean arrival
+at SS (47 ps allowed).
 
 Test modes
 ----------

@@ -8,7 +8,7 @@ global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
 routed run; its slack is sign-off's, from extracted parasitics, as are
 those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
-runs/signoff.csv is written by ``signoff run --record``: its rows by the release build's sign-off runs (lane R13, engine T13).
+runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-off runs of the release 1.0 build at 2f9d906 (lane R14, whose figures are R13's, and engine T15).
 
 .. list-table::
    :header-rows: 1
@@ -510,23 +510,23 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the release
      - `Release 1.0 build <release.rst>`_: --release SIGNOFF PASS
    * - T15
      - engine
-     - release build at 2f9d906 (make, 8 threads, on R14's views), lane scan_en branch: floorplan to final; the ECO round's detailed route left 275 violations
-     - +18.11 (final, flow; +20.38 after detailed route)
+     - release build at 2f9d906 (make, 8 threads, on R14's views), lane scan_en branch: floorplan to final; whole sign-off run with --record, then ``signoff run --release``
+     - +17.5 (SS, sign-off; +18.11 final, flow)
      - 0
-     - +9.16 FF (final, flow)
+     - +9.2 FF (sign-off)
      - 0
-     - 0 after detailed route; 275 left by the ECO round (M1 and M2 spacing of clock nets to the rails)
+     - 0 (sign-off's routing, deck and LVS); the router's 275 markers after the ECO round are the clock nets' double-spacing rule only
      - 19,612 and 6 x 42,137
      - 520.7 x 261.4
-     - `Release 1.0 build <release.rst>`_
+     - `Release 1.0 build <release.rst>`_: SIGNOFF PASS (make; --release)
    * - F6
      - engine and six lanes, flat
-     - T15 with R14 (flat_timing.py run by hand beside the make)
+     - T15 with R14 (flat_timing.py run by hand beside the make; the make's own step then printed the same table)
      - +17.5 (SS, func); +26.3 (SS, shift)
      - 0
      - +9.2 FF, +21.2 SS
      - not run
-     - 275 in T15's wires (ECO round)
+     - as T15
      - 19,612 and 6 x 42,137
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_

@@ -1,20 +1,20 @@
 name,figure,value
 engine,bench_kp_cycles,144
 engine,bench_mkps,29.62
-engine,cell_area_um2,3294.12
+engine,cell_area_um2,3296.29
 engine,core_area_um2,135238
 engine,die_area_um2,136082
 engine,die_aspect,1.99215
 engine,excepted_endpoints,1739
 engine,exceptions,70
-engine,hold_slack_ns,0.010153
+engine,hold_slack_ns,0.009162
 engine,max_delays_ns,22.829
 engine,period_ns,0.943
-engine,power_mw,468.976
-engine,setup_slack_ns,0.016136
+engine,power_mw,468.981
+engine,setup_slack_ns,0.017469
 engine,synth_cells,13626
 engine,timed_endpoints,60950
-engine,wire_length_um,337903
+engine,wire_length_um,338520
 lane,bench_kp_cycles,144
 lane,bench_mkps,29.62
 lane,cell_area_um2,5955.65
