@@ -284,14 +284,14 @@ $(L)/handoff.done: $(L)/final.gds $(L)/final.odb $(L)/views/fde_lane.lef $(L)/vi
 	grep -q "^scan definition lane --bad swap: FAIL" $(L)/logs/scan_definition_bad.log
 	@touch $@
 
-# Engine timing models, one corner a session like the lane's, each on the lanes' view of the
-# same corner.
-$(E)/handoff/fde_engine_ss.lib $(E)/handoff/fde_engine_tt.lib $(E)/handoff/fde_engine_ff.lib &: $(E)/final.odb \
-    $(E)/final.spef $(L)/views/fde_lane_ss.lib $(L)/views/fde_lane_tt.lib $(L)/views/fde_lane_ff.lib \
-    flow/engine/timing_model.tcl constraints/engine/func.sdc
+# Engine timing models, one corner a session like the lane's, with every lane copy read from
+# the lane's netlist and SPEF. Each corner has a late view and an early view for read_liberty -min.
+ENGINE_MODELS := $(foreach corner,ss tt ff,$(E)/handoff/fde_engine_$(corner).lib $(E)/handoff/fde_engine_$(corner)_early.lib)
+$(ENGINE_MODELS) &: $(E)/final.v $(E)/final.spef $(L)/final.v $(L)/final.spef \
+    flow/engine/timing_model.tcl flow/check/parasitics.tcl constraints/engine/func.sdc
 	@echo "engine: timing models"
 	@for corner in FF TT SS; do \
-	  CORNER=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) flow/engine/timing_model.tcl \
+	  CORNER=$$corner sta -no_init -no_splash -exit -threads $(THREADS) flow/engine/timing_model.tcl \
 	    > $(E)/logs/timing_model_$$corner.log 2>&1 || { tail -20 $(E)/logs/timing_model_$$corner.log; exit 1; }; \
 	done
 
@@ -332,6 +332,7 @@ views: views-lane views-engine
 # $(BUILD)/checks/timing_model. A copy of the models with one setup arc made optimistic must fail
 # against the same flat sessions.
 TIMING_MODEL := python3 flow/check/timing_model.py --liberty '$(E)/handoff/fde_engine_{lower}.lib' \
+  --early-liberty '$(E)/handoff/fde_engine_{lower}_early.lib' \
   --engine-netlist $(E)/final.v --lane-netlist $(L)/final.v --engine-spef $(E)/final.spef --lane-spef $(L)/final.spef
 
 # The must-fail copy runs whatever the comparison gave, and the target then fails if the

@@ -32,6 +32,8 @@ netlist and SPEF refer to.
      - abstract with pins, obstructions and supply pins (below)
    * - fde_engine_ss.lib, fde_engine_tt.lib, fde_engine_ff.lib
      - timing models, one corner per file (below)
+   * - fde_engine_ss_early.lib, _tt_early, _ff_early
+     - early views of the same models, for read_liberty -min (below)
    * - fde_engine.v, fde_lane.v
      - netlists after scan insertion and routing. fde_engine holds the
        N_LANES instances of fde_lane
@@ -83,29 +85,38 @@ missing pin for the lane), and that run must fail.
 Timing models
 ~~~~~~~~~~~~~
 
-The engine's models are written by write_timing_model in one session per
-corner, with the lanes' views of the same corner, as the lane's are. They
-are written from the functional SDC without its case analysis, so that the
-scan, MBIST and TAP arcs stay in the model, and without the driving cell,
-which would otherwise be counted into every arc from the clock ports.
+The engine's models are written by write_timing_model in one sta session per
+corner, with every lane copy read from the lane's netlist and SPEF, so that
+the lanes' wires are timed as in flat timing. They are written from the
+functional SDC without its case analysis, so that the scan, MBIST and TAP
+arcs stay in the model, and without the driving cell, which would otherwise
+be counted into every arc from the clock ports. The SDC's output load is
+left out as well, because a load read with the SDC stays in the arrivals
+that write_timing_model starts from and was then counted twice.
 write_timing_model sets aside port delays, loads and derates, so the models
 hold neither the 5% OCV derate nor clock uncertainty. The chip's analysis
-must apply both. Two further limits come from write_timing_model itself:
+must apply both.
 
-* each clock to output arc holds the latest path only, and it serves as the
-  minimum delay too. A hold check at a chip register fed by an engine output
-  is therefore optimistic by the spread between the earliest and the latest
-  path to that output, and must be made flat or with that margin;
-* each input check is one value, taken with the ideal input transition of
-  the model session, so an input driven through a real buffer needs slightly
-  more setup than the model asks.
+write_timing_model gives each clock to output arc the latest path only. The
+early view of each corner is the same model with every clock to output table
+lowered by the gap between the earliest and the latest arrival at its port,
+from the same session. It must be read for min paths, for example::
+
+    read_liberty -max fde_engine_ss.lib
+    read_liberty -min fde_engine_ss_early.lib
+
+Its transitions and its setup and hold checks are those of the late view.
+Each input check is one value, taken with the ideal input transition of the
+model session, so an input driven through a real buffer needs slightly more
+setup than the model asks, up to 10.7 ps at SS (below).
 
 ``make timing-model-engine`` compares the models with flat timing of the
 same layout (both netlists, every lane copy and the flow's SPEFs) at every
 port: setup and hold of each input against each clock, each clock to output
 delay, and each path from an input to an output. Both sides are timed under
 the model's own conditions, with propagated clocks and no derate,
-uncertainty or port delay. Every difference goes to
+uncertainty or port delay, and the model side reads the early views for
+min paths. Every difference goes to
 build/checks/timing_model/arcs.txt. The check fails where an arc exists on
 one side only, or where the model is more than 5 ps optimistic. A copy of
 the models with one setup arc made 100 ps optimistic is then compared with
@@ -113,26 +124,30 @@ the same flat sessions, and the check must find that arc. The reset
 ports (rst_n, ring_rst_n, tap_trst_n) are not compared, because their arcs
 follow the SDC's exceptions, which the comparison does not apply.
 
-On the release 1.0 build (engine T15 with lane R14, 2,176 arcs a corner) the
-check fails, so the models are optimistic by the margins below. Over SS, TT
-and FF, 1,761 arcs are more than 5 ps optimistic.
+The models of release 1.0 were written before this method, through the
+lanes' views and with the SDC's load, and 1,761 of their arcs are more than
+5 ps optimistic over SS, TT and FF (runs/release.rst). Written as above from
+the same layout (engine T15 with lane R14, 2,176 arcs a corner) and compared
+with the same flat sessions, the models still fail the check at SS, on input
+setup only. TT and FF pass.
 
 ========================  =====  ===============  ===================================
 arcs                      over   most optimistic  example
                           5 ps
 ========================  =====  ===============  ===================================
-scan_out, late            87     82.9 ps          scan_out[28] at TT (637.2 ps in the
-                                                  model, 720.0 ps flat)
-scan_out, early           85     47.7 ps          scan_out[0] at SS
-other outputs, early      1,062  64.3 ps          desc_tdata[43] at SS (746.6 against
-                                                  682.4 ps)
-scan_en, scan_in          282    61.6 ps          scan_en setup to ring_clk at SS
+outputs, late             0      1.8 ps           desc_tdata[28] at SS (672.7 ps in
+                                                  the model, 674.5 ps flat)
+outputs, early            0      1.0 ps           desc_tdata[119] at SS
+scan_en, scan_in          55     5.3 ps           scan_en setup to clk at SS
 other inputs              245    10.7 ps          tap_tms at SS; pyr_rsp_data up to
                                                   7.7 ps
 ========================  =====  ===============  ===================================
 
-The chip's analysis should therefore time the engine's ports flat, or add
-these margins to the models.
+The input misses come from the ideal input transition. Many input ports
+first meet an HB4xp67 hold buffer, whose delay grows with its input slew
+(pyr_rsp_data[150] at SS: 84.6 ps from an ideal input, 91.8 ps behind the
+SDC's BUFx4). The chip's analysis should add these margins to the input
+setup checks at SS.
 
 Scan chain definition
 ~~~~~~~~~~~~~~~~~~~~~

@@ -244,6 +244,63 @@ the input setup misses on scan_en (61.6 ps at SS) and, by 5.1 to 5.6 ps, on
 functional inputs (desc_tready, kp_valid, pyr_rsp_data). The causes found
 on T13 (below) stand.
 
+Timing models with the lanes flat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's models of this build were rewritten in scratch folders (sta, 2
+threads a session, about 3 minutes and 3.6 GB a corner) and compared with
+the check's flat sessions of the build (``--flat-from``). Three causes were
+found, and one change was tried for each.
+
+The SDC's output load leaked into the models. write_timing_model sets port
+loads aside for its tables, but a load read with the SDC stayed in the
+arrivals that the tables start from, so the 4 fF was counted twice. Left out
+of the SDC that the session reads, desc_tdata[43] at SS drops 42.1 ps (713.3
+to 671.2 ps at 0.72 fF), where setting the load to 0 later in the session
+had changed nothing. The lane's views have the same fault: written without
+the load, 216 of their tables at SS move, by up to 35.0 ps (ring_out[6]).
+flow/lane/views.tcl was not changed, since the engine's clock tree and
+routing read the lane's FF view.
+
+The lanes' views drop the wire behind a lane's output driver. scan_out[28]
+at SS, through lane 3's view and flat (delay and arrival in ps)::
+
+    view   g_lane[3].u_lane/scan_out[4] (fde_lane)   453.00  683.00
+           eco_port_0704/A  slew 152.91               46.60  729.60
+    flat   g_lane[3].u_lane/max_cap4283/Y  52.17 fF   44.32  645.02
+           eco_port_0704/A  slew 453.97              143.57  788.59
+
+The view's 21.5 fF pin capacitance is counted into the engine net's load as
+it should be, and its table is read inside its range. It is the wire's
+resistance that the view can't carry. The engine's models now read every
+lane copy from the lane's netlist and SPEF.
+
+write_timing_model gives each clock to output arc the latest arrival only,
+also in the current OpenSTA source (search/MakeTimingModel.cc). Each corner
+now also gets an early view, whose clock to output tables are lowered by the
+gap between the earliest and the latest arrival at the port, and the check
+reads it with read_liberty -min.
+
+========================  ===========  ============  =============  ============  ===========
+models                    over 5 ps    outputs late  outputs early  input setup   input hold
+                          SS, TT, FF   (ps)          (ps)           (ps)          (ps)
+========================  ===========  ============  =============  ============  ===========
+release 1.0               760/505/496  82.3          64.3           61.6          -3.0
+without the SDC's load    755/500/494  96.6          51.0           61.6          -3.0
+and the lanes flat        706/406/406  1.8           32.3           10.7          -3.0
+and the early view        300/0/0      1.8           1.0            10.7          -3.0
+========================  ===========  ============  =============  ============  ===========
+
+The figures in ps are those of SS, where each is largest except release
+1.0's late outputs (82.9 ps at TT). The last row is the committed flow, and
+its must-fail copy found the planted arc on desc_tready 104.9 ps optimistic.
+The 300 misses left are input setup at SS, 5.1 to 10.7 ps. The model session
+times inputs from an ideal transition, and many inputs first meet an HB4xp67
+hold buffer, whose delay grows with its input slew (hold5399 behind
+pyr_rsp_data[150] takes 84.6 ps from an ideal input and 91.8 ps behind the
+SDC's BUFx4). No change was tried for that. The flat sessions were not rerun, and the early
+views were read by OpenSTA only.
+
 Earlier build at cc674ee
 ------------------------
 

@@ -17,6 +17,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(
         description="The engine's Liberty views against flat timing of the same layout at its ports.")
     parser.add_argument("--liberty", required=True, help="pattern with {lower} (ss) or {corner} (SS)")
+    parser.add_argument("--early-liberty", help="pattern of the early views, read with read_liberty -min")
     parser.add_argument("--engine-netlist", required=True)
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--engine-spef", help="the engine's SPEF, read at every corner")
@@ -98,7 +99,9 @@ def session(arguments, corner, side, environment, threads):
                        MODEL_ENGINE_SPEF="" if arguments.no_parasitics else os.path.abspath(arguments.engine_spef),
                        MODEL_LANE_SPEF="" if arguments.no_parasitics else os.path.abspath(arguments.lane_spef),
                        MODEL_WRAPPER=os.path.join(os.path.abspath(arguments.out), "fde_engine_top.v"),
-                       MODEL_LIBERTY=os.path.abspath(arguments.liberties[corner]))
+                       MODEL_LIBERTY=os.path.abspath(arguments.liberties[corner]),
+                       MODEL_EARLY_LIBERTY=os.path.abspath(arguments.early_liberties[corner])
+                       if arguments.early_liberty else "")
     start = time.time()
     failures = []
     if side == "flat" and arguments.flat_from:
@@ -198,6 +201,7 @@ def main():
             raise RuntimeError("%s gives a clock waveform, which the session does not read" % arguments.sdc)
         write_wrapper(arguments.engine_netlist, os.path.join(arguments.out, "fde_engine_top.v"))
         arguments.liberties = {}
+        arguments.early_liberties = {}
         arguments.planted = None
         for corner in arguments.corners:
             liberty = arguments.liberty.format(corner=corner, lower=corner.lower())
@@ -210,6 +214,11 @@ def main():
                     arguments.planted, planted))
                 liberty = planted
             arguments.liberties[corner] = liberty
+            if arguments.early_liberty:
+                early = arguments.early_liberty.format(corner=corner, lower=corner.lower())
+                if not os.path.isfile(early):
+                    raise RuntimeError("missing early Liberty %s" % early)
+                arguments.early_liberties[corner] = early
         for path in [arguments.engine_netlist, arguments.lane_netlist] + \
                 ([] if arguments.no_parasitics else [arguments.engine_spef, arguments.lane_spef]):
             if not os.path.isfile(path):

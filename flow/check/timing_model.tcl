@@ -6,7 +6,8 @@ set corner $::env(MODEL_CORNER)
 sta::suppress_msg 1212
 
 # DESIGN
-# flat: both netlists, every lane copy linked. model: a wrapper around the engine's Liberty.
+# flat: both netlists, every lane copy linked. model: a wrapper around the engine's Liberty,
+# with its early view for min paths where there is one.
 foreach lib [concat [kit_cell_libs $corner] [kit_macro_libs]] {
   read_liberty $lib
 }
@@ -31,7 +32,12 @@ if {$side eq "flat"} {
     puts "MODEL unannotated [llength [unannotated_pins $::env(MODEL_OUT).unannotated]]"
   }
 } else {
-  read_liberty $::env(MODEL_LIBERTY)
+  if {$::env(MODEL_EARLY_LIBERTY) eq ""} {
+    read_liberty $::env(MODEL_LIBERTY)
+  } else {
+    read_liberty -max $::env(MODEL_LIBERTY)
+    read_liberty -min $::env(MODEL_EARLY_LIBERTY)
+  }
   read_verilog $::env(MODEL_WRAPPER)
   link_design fde_engine_top
 }

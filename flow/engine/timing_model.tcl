@@ -1,24 +1,110 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
+source flow/check/parasitics.tcl
 
 set out $::env(BUILD)/engine
 set corner $::env(CORNER)
 set lower [string tolower $corner]
-set_thread_count $::env(THREADS)
+sta::suppress_msg 1212
 
-# One corner a session, the lanes by their own view of the same corner.
-foreach lib [concat [kit_cell_libs $corner] [kit_macro_libs] $::env(BUILD)/lane/views/fde_lane_$lower.lib] {
+# DESIGN
+# Lane copies are read from the lane's netlist and SPEF, not from its view. A view drives its
+# pin from the lane's driver alone and drops the wire behind it, which left scan_out[28] 96 ps
+# early at SS.
+foreach lib [concat [kit_cell_libs $corner] [kit_macro_libs]] {
   read_liberty $lib
 }
-read_db $out/final.odb
-# The flow extracts once, with the kit's single set of rules, so every corner reads this SPEF.
-read_spef $out/final.spef
+read_verilog $out/final.v
+read_verilog $::env(BUILD)/lane/final.v
+link_design fde_engine
+read_level_spef $out/final.spef
+foreach lane [get_cells -filter "ref_name == fde_lane" *] {
+  read_level_spef $::env(BUILD)/lane/final.spef -path [get_full_name $lane]
+}
 
 # CONSTRAINTS FOR THE MODEL
-# As for the lane: no case analysis, so that scan, MBIST and TAP arcs stay in the model, and
-# no driving cell, which would be counted into every arc from the clock ports.
-set ::clock_tree_built 1
-read_sdc_without constraints/engine/func.sdc {set_case_analysis set_driving_cell}
+# No case analysis, so that scan, MBIST and TAP arcs stay in the model, and no driving cell,
+# which would be counted into every arc from the clock ports. The SDC's output load is left out
+# because it stayed in the arrivals that write_timing_model builds its tables on, so it was
+# counted twice (desc_tdata[43] 42.1 ps late at SS). Port delays and derates, which
+# write_timing_model sets aside anyway, are left out to keep input launches out of the
+# early view.
+read_sdc_without constraints/engine/func.sdc \
+  {set_case_analysis set_driving_cell set_load set_input_delay set_output_delay set_timing_derate}
+set_propagated_clock [all_clocks]
 
 file mkdir $out/handoff
-write_timing_model -library_name fde_engine_$lower $out/handoff/fde_engine_$lower.lib
+set late $out/handoff/fde_engine_$lower.lib
+write_timing_model -library_name fde_engine_$lower $late
+
+# EARLY VIEW
+# write_timing_model keeps only the latest path of each clock to output arc. The early view,
+# for read_liberty -min, lowers those tables by the gap between the earliest and the latest
+# arrival at the port. Transitions and checks are the late view's.
+sta::worst_slack_cmd max
+set gaps {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set arrivals {}
+  foreach rf {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $rf $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) clk_src} [$path tag] -> clock edge]} continue
+        set key [list $clock $edge $rf $side]
+        set time [$path arrival]
+        if {[dict exists $arrivals $key]} {
+          set time [tcl::mathfunc::$side $time [dict get $arrivals $key]]
+        }
+        dict set arrivals $key $time
+      }
+      $paths finish
+    }
+  }
+  dict for {key time} $arrivals {
+    lassign $key clock edge rf side
+    set latest [list $clock $edge $rf max]
+    if {$side ne "min" || ![dict exists $arrivals $latest]} continue
+    set type [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]
+    dict set gaps $name $clock $type $rf [sta::time_sta_ui [expr {$time - [dict get $arrivals $latest]}]]
+  }
+}
+
+set clock_of_port {}
+foreach clock [all_clocks] {
+  dict set clock_of_port [get_full_name [lindex [get_property $clock sources] 0]] [get_full_name $clock]
+}
+set input [open $late]
+set output [open $out/handoff/fde_engine_${lower}_early.lib w]
+set pin ""
+set related ""
+set type ""
+set table ""
+set lowered 0
+foreach line [split [read $input] "\n"] {
+  if {[regexp {^library \(} $line]} {
+    set line "library (fde_engine_${lower}_early) \{"
+  } elseif {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {related_pin : "(.+)";} $line -> related]} {
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+  } elseif {$table in {cell_rise cell_fall} && [dict exists $clock_of_port $related]
+            && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head values tail]} {
+    set key [list $pin [dict get $clock_of_port $related] $type [string range $table 5 end]]
+    if {[dict exists $gaps {*}$key]} {
+      set gap [dict get $gaps {*}$key]
+      set values [join [lmap value [split $values ","] {format %.5f [expr {$value + $gap}]}] ","]
+      set line "$head$values$tail"
+      incr lowered
+    }
+    set table ""
+  }
+  puts $output $line
+}
+close $input
+close $output
+puts "early view: $lowered tables lowered"
