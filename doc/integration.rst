@@ -125,8 +125,12 @@ ports (rst_n, ring_rst_n, tap_trst_n) are not compared, because their arcs
 follow the SDC's exceptions, which the comparison does not apply.
 
 The models of release 1.0 were written before this method, through the
-lanes' views and with the SDC's load, and 1,761 of their arcs are more than
-5 ps optimistic over SS, TT and FF (runs/release.rst). Written as above from
+lanes' views, with the SDC's load and without early views, and 1,761 of
+their arcs are more than 5 ps optimistic over SS, TT and FF
+(runs/release.rst): scan_out late by up to 82.9 ps, other outputs early by
+up to 64.3 ps, scan_en and scan_in setup by up to 61.6 ps and other input
+setup by up to 10.7 ps. A chip that takes the release 1.0 views must time
+the engine's ports flat or add those margins. Written as above from
 the same layout (engine T15 with lane R14, 2,176 arcs a corner) and compared
 with the same flat sessions, the models still fail the check at SS, on input
 setup only. TT and FF pass.

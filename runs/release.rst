@@ -244,12 +244,13 @@ the input setup misses on scan_en (61.6 ps at SS) and, by 5.1 to 5.6 ps, on
 functional inputs (desc_tready, kp_valid, pyr_rsp_data). The causes found
 on T13 (below) stand.
 
-Timing models with the lanes flat
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing models with the lanes flat (V1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine's models of this build were rewritten in scratch folders (sta, 2
-threads a session, about 3 minutes and 3.6 GB a corner) and compared with
-the check's flat sessions of the build (``--flat-from``). Three causes were
+After the release, the engine's models of this build were rewritten in
+scratch folders (sta, 2 threads a session, about 3 minutes and 3.6 GB a
+corner) and compared with the check's flat sessions of the build
+(``--flat-from``). Three causes were
 found, and one change was tried for each.
 
 The SDC's output load leaked into the models. write_timing_model sets port
@@ -300,6 +301,11 @@ hold buffer, whose delay grows with its input slew (hold5399 behind
 pyr_rsp_data[150] takes 84.6 ps from an ideal input and 91.8 ps behind the
 SDC's BUFx4). No change was tried for that. The flat sessions were not rerun, and the early
 views were read by OpenSTA only.
+
+The script writes no early view where a clock to output table finds no
+earliest arrival. With its path match broken on purpose, it stopped at FF
+on all 812 tables, as it must. Run again as committed at FF, it wrote the
+same tables as V1 in another order of timing groups.
 
 Earlier build at cc674ee
 ------------------------

@@ -541,3 +541,14 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - 19,612
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_
+   * - V1
+     - engine timing models
+     - T15's models rewritten by flow/engine/timing_model.tcl as changed after the release (sta, every lane copy flat, no SDC load, an early view per corner; scratch folders, 2 threads a session) and compared with the release build's flat sessions
+     - not timed; the comparison leaves 300 arcs over 5 ps, all input setup at SS, up to 10.7 ps (release views: 1,761, up to 82.9 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19,612 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_

@@ -83,6 +83,7 @@ set related ""
 set type ""
 set table ""
 set lowered 0
+set missing {}
 foreach line [split [read $input] "\n"] {
   if {[regexp {^library \(} $line]} {
     set line "library (fde_engine_${lower}_early) \{"
@@ -100,6 +101,8 @@ foreach line [split [read $input] "\n"] {
       set values [join [lmap value [split $values ","] {format %.5f [expr {$value + $gap}]}] ","]
       set line "$head$values$tail"
       incr lowered
+    } elseif {$type in {rising_edge falling_edge}} {
+      lappend missing $key
     }
     set table ""
   }
@@ -108,3 +111,9 @@ foreach line [split [read $input] "\n"] {
 close $input
 close $output
 puts "early view: $lowered tables lowered"
+
+# A clock to output table without an earliest arrival would stay late in the early view.
+if {$lowered == 0 || [llength $missing] > 0} {
+  file delete $out/handoff/fde_engine_${lower}_early.lib
+  error "early view: [llength $missing] clock to output tables have no earliest arrival, for example [lrange $missing 0 2]"
+}

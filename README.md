@@ -45,6 +45,18 @@ this item open:
   doc/integration.rst gives the margins, and the chip's analysis must time
   the engine's ports flat or add them.
 
+After the release the engine's models are written differently
+(flow/engine/timing_model.tcl): every lane copy is read from the lane's
+netlist and SPEF, the SDC's output load is left out (write_timing_model
+counted it twice), and each corner also gets an early view for
+`read_liberty -min`. Rewritten so from the release layout and compared with
+the same flat sessions (run V1, by hand), 300 arcs stay more than 5 ps
+optimistic, all of them input setup at SS, up to 10.7 ps (tap_tms; an ideal
+input transition into the HB4xp67 hold buffers behind many inputs). TT and
+FF pass, and outputs are within 1.8 ps. The check stays open. The release's
+hand-off views are those of 2f9d906; the new models come with a build of a
+later commit.
+
 T15's ECO round left 275 markers in the router's own check. They are
 spacings of the clock nets' double-spacing rule only: sign-off's routing
 check reads no violation (nets with a non-default rule are held to the LEF's
@@ -125,7 +137,15 @@ Closed:
   which chains them after sign-off of both levels.
 
 Open (each failing own check has its row in signoff/pending):
-- the engine's Liberty views against flat timing (timing_model, above);
+- the engine's Liberty views against flat timing (timing_model, above):
+  release 1.0's views 1,761 arcs over 5 ps (up to 82.9 ps); the models as
+  now written, 300 input setup arcs at SS (up to 10.7 ps);
+- the lane's own views also carry the SDC's output load twice (up to
+  35.0 ps late on 216 of 1,900 tables at SS, found in V1). Through the
+  views, the engine's timing of paths from lane outputs is pessimistic for
+  setup and optimistic for hold by that much. flow/lane/views.tcl is not
+  changed, since the engine's tree and routing read those views; flat
+  timing of the release build passes hold by 9.2 ps at FF;
 - the lanes' Liberty views carry no OCV derate on their setup arcs (152.4 ps
   optimistic on scan_en to ring_clk at SS against flat timing on the
   cc674ee build), which the engine's own timing and sign-off take as they
