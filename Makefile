@@ -286,13 +286,17 @@ $(L)/handoff.done: $(L)/final.gds $(L)/final.odb $(L)/views/fde_lane.lef $(L)/vi
 
 # Engine timing models, one corner a session like the lane's, with every lane copy read from
 # the lane's netlist and SPEF. Each corner has a late view and an early view for read_liberty -min.
+# A first session of each corner records the transitions that the SDC's driving cell gives the
+# data inputs, since the model session has no driving cell.
 ENGINE_MODELS := $(foreach corner,ss tt ff,$(E)/handoff/fde_engine_$(corner).lib $(E)/handoff/fde_engine_$(corner)_early.lib)
 $(ENGINE_MODELS) &: $(E)/final.v $(E)/final.spef $(L)/final.v $(L)/final.spef \
     flow/engine/timing_model.tcl flow/check/parasitics.tcl constraints/engine/func.sdc
 	@echo "engine: timing models"
 	@for corner in FF TT SS; do \
-	  CORNER=$$corner sta -no_init -no_splash -exit -threads $(THREADS) flow/engine/timing_model.tcl \
-	    > $(E)/logs/timing_model_$$corner.log 2>&1 || { tail -20 $(E)/logs/timing_model_$$corner.log; exit 1; }; \
+	  for step in transitions model; do \
+	    STEP=$$step CORNER=$$corner sta -no_init -no_splash -exit -threads $(THREADS) flow/engine/timing_model.tcl \
+	      > $(E)/logs/timing_model_$${step}_$$corner.log 2>&1 || { tail -20 $(E)/logs/timing_model_$${step}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 
 $(E)/handoff/fde_engine.lef: $(E)/final.odb flow/engine/abstract.tcl signoff/engine.bumps.toml

@@ -106,9 +106,10 @@ from the same session. It must be read for min paths, for example::
     read_liberty -min fde_engine_ss_early.lib
 
 Its transitions and its setup and hold checks are those of the late view.
-Each input check is one value, taken with the ideal input transition of the
-model session, so an input driven through a real buffer needs slightly more
-setup than the model asks, up to 10.7 ps at SS (below).
+Each input check is one value. Setup is taken at the transition that a
+BUFx4_ASAP7_75t_R gives the input, the driver that the port budgets assume,
+and hold at an ideal edge, which is the earlier arrival. A chip driver much
+slower than BUFx4 needs more setup than the model asks.
 
 ``make timing-model-engine`` compares the models with flat timing of the
 same layout (both netlists, every lane copy and the flow's SPEFs) at every
@@ -130,28 +131,21 @@ their arcs are more than 5 ps optimistic over SS, TT and FF
 (runs/release.rst): scan_out late by up to 82.9 ps, other outputs early by
 up to 64.3 ps, scan_en and scan_in setup by up to 61.6 ps and other input
 setup by up to 10.7 ps. A chip that takes the release 1.0 views must time
-the engine's ports flat or add those margins. Written as above from
-the same layout (engine T15 with lane R14, 2,176 arcs a corner) and compared
-with the same flat sessions, the models still fail the check at SS, on input
-setup only. TT and FF pass.
+the engine's ports flat or add those margins. Written as above from the
+same layout (engine T15 with lane R14, 2,176 arcs a corner) and compared
+with the same flat sessions, the models pass the check at SS, TT and FF.
 
-========================  =====  ===============  ===================================
-arcs                      over   most optimistic  example
-                          5 ps
-========================  =====  ===============  ===================================
-outputs, late             0      1.8 ps           desc_tdata[28] at SS (672.7 ps in
-                                                  the model, 674.5 ps flat)
-outputs, early            0      1.0 ps           desc_tdata[119] at SS
-scan_en, scan_in          55     5.3 ps           scan_en setup to clk at SS
-other inputs              245    10.7 ps          tap_tms at SS; pyr_rsp_data up to
-                                                  7.7 ps
-========================  =====  ===============  ===================================
+Optimism is how much more the model promises than flat timing gives, over
+the three corners:
 
-The input misses come from the ideal input transition. Many input ports
-first meet an HB4xp67 hold buffer, whose delay grows with its input slew
-(pyr_rsp_data[150] at SS: 84.6 ps from an ideal input, 91.8 ps behind the
-SDC's BUFx4). The chip's analysis should add these margins to the input
-setup checks at SS.
+=================  ====================  ===============================
+arcs               optimism              extremes
+=================  ====================  ===============================
+outputs, late      0.1 to 1.8 ps         desc_tdata[28] at SS (1.8 ps)
+outputs, early     -1.5 to 1.0 ps        desc_tdata[119] at SS (1.0 ps)
+input setup        -8.0 to 0.0 ps        ring_din[2] at SS (-8.0 ps)
+input hold         -9.5 to 0.4 ps        tap_tms at SS (-9.5 ps)
+=================  ====================  ===============================
 
 Scan chain definition
 ~~~~~~~~~~~~~~~~~~~~~

@@ -244,8 +244,8 @@ the input setup misses on scan_en (61.6 ps at SS) and, by 5.1 to 5.6 ps, on
 functional inputs (desc_tready, kp_valid, pyr_rsp_data). The causes found
 on T13 (below) stand.
 
-Timing models with the lanes flat (V1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing models with the lanes flat (V1, V2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the release, the engine's models of this build were rewritten in
 scratch folders (sta, 2 threads a session, about 3 minutes and 3.6 GB a
@@ -290,22 +290,44 @@ release 1.0               760/505/496  82.3          64.3           61.6        
 without the SDC's load    755/500/494  96.6          51.0           61.6          -3.0
 and the lanes flat        706/406/406  1.8           32.3           10.7          -3.0
 and the early view        300/0/0      1.8           1.0            10.7          -3.0
+and input transitions     0/0/0        1.8           1.0            -0.02         -1.5 (TT)
 ========================  ===========  ============  =============  ============  ===========
 
 The figures in ps are those of SS, where each is largest except release
-1.0's late outputs (82.9 ps at TT). The last row is the committed flow, and
-its must-fail copy found the planted arc on desc_tready 104.9 ps optimistic.
-The 300 misses left are input setup at SS, 5.1 to 10.7 ps. The model session
-times inputs from an ideal transition, and many inputs first meet an HB4xp67
-hold buffer, whose delay grows with its input slew (hold5399 behind
-pyr_rsp_data[150] takes 84.6 ps from an ideal input and 91.8 ps behind the
-SDC's BUFx4). No change was tried for that. The flat sessions were not rerun, and the early
-views were read by OpenSTA only.
+1.0's late outputs (82.9 ps at TT) and the last row's input hold. With the
+early view, 300 misses were left, all input setup at SS, 5.1 to 10.7 ps. The
+model session timed inputs from an ideal transition, and many inputs first
+meet an HB4xp67 hold buffer, whose delay grows with its input slew
+(hold5399 behind pyr_rsp_data[150] takes 84.6 ps from an ideal input and
+91.8 ps behind the SDC's BUFx4). The flat sessions were not rerun, and the
+early views were read by OpenSTA only.
 
 The script writes no early view where a clock to output table finds no
 earliest arrival. With its path match broken on purpose, it stopped at FF
-on all 812 tables, as it must. Run again as committed at FF, it wrote the
-same tables as V1 in another order of timing groups.
+on all 812 tables, as it must. Run again at FF, it wrote the same tables as
+V1 in another order of timing groups.
+
+Run V2 (the last row) takes input setup at the transition that the SDC's
+BUFx4 gives each data input. A first sta session of each corner reads those
+transitions with the driving cell in place (pyr_rsp_data[150]: 23.65 ps
+rising at SS) and the model session sets them with set_input_transition
+-max. Setting them for hold as well left ring_din[2] 8.6 ps and tap_tms
+5.5 ps optimistic against flat hold at SS, so hold stays at an ideal edge,
+the earlier arrival. The check then passes at every corner on the release
+layout (same flat sessions, 4 threads a session)::
+
+    SS: 2176 arcs compared; optimism from -9.5 to 1.8 ps
+      input     1364 arcs, optimism     -9.5 to     -0.0 ps, mean   -2.3 ps
+      output     812 arcs, optimism     -1.5 to      1.8 ps, mean    0.2 ps
+    TT: optimism from -6.0 to 1.8 ps
+    FF: optimism from -4.2 to 1.7 ps
+    timing model: PASS
+
+Its must-fail copy at SS found the planted arc on desc_tready 100.0 ps
+optimistic and failed. The models are at most 9.5 ps pessimistic (tap_tms
+hold at SS, from its ideal edge). Neither V1 nor V2 was run by make: the
+release build's folder holds 2f9d906's products, and the commands of the
+rule and the recipe were run by hand on copies.
 
 Earlier build at cc674ee
 ------------------------

@@ -552,3 +552,14 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - 19,612 and 6 x 42,137
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_
+   * - V2
+     - engine timing models
+     - as V1, with input setup taken at the transition that the SDC's BUFx4 gives each data input (a first sta session a corner; 4 threads)
+     - not timed; the comparison passes at SS, TT and FF (optimism at most 1.8 ps, pessimism at most 9.5 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19,612 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_

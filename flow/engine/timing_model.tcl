@@ -7,6 +7,32 @@ set corner $::env(CORNER)
 set lower [string tolower $corner]
 sta::suppress_msg 1212
 
+proc data_inputs {} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+proc write_input_transitions {file} {
+  set handle [open $file w]
+  foreach port [data_inputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set slew [get_property $port slew_max_$edge]
+      if {![string is double -strict $slew] || $slew <= 0} {
+        error "input transitions: no $edge transition at $name"
+      }
+      puts $handle [format "set_input_transition -max -%s %.3f \[get_ports {%s}\]" $edge $slew $name]
+    }
+  }
+  close $handle
+}
+
 # DESIGN
 # Lane copies are read from the lane's netlist and SPEF, not from its view. A view drives its
 # pin from the lane's driver alone and drops the wire behind it, which left scan_out[28] 96 ps
@@ -29,9 +55,26 @@ foreach lane [get_cells -filter "ref_name == fde_lane" *] {
 # counted twice (desc_tdata[43] 42.1 ps late at SS). Port delays and derates, which
 # write_timing_model sets aside anyway, are left out to keep input launches out of the
 # early view.
+set transitions $out/logs/input_transitions_$lower.tcl
+if {$::env(STEP) eq "transitions"} {
+  read_sdc_without constraints/engine/func.sdc \
+    {set_case_analysis set_load set_input_delay set_output_delay set_timing_derate}
+  set_propagated_clock [all_clocks]
+  write_input_transitions $transitions
+  exit
+}
 read_sdc_without constraints/engine/func.sdc \
   {set_case_analysis set_driving_cell set_load set_input_delay set_output_delay set_timing_derate}
 set_propagated_clock [all_clocks]
+
+# INPUT TRANSITIONS
+# write_timing_model takes each input check at the port's own transition, ideal unless set,
+# and many inputs first meet an HB4xp67 hold buffer whose delay grows with its input slew
+# (pyr_rsp_data[150] 7.7 ps short of flat setup at SS). Setup is therefore taken at the
+# transition that the SDC's BUFx4 gives each data input, from a first session of the same
+# corner. Hold stays at an ideal edge, the earlier arrival: at the BUFx4 transition
+# ring_din[2] read 8.6 ps optimistic against flat hold at SS.
+source $transitions
 
 file mkdir $out/handoff
 set late $out/handoff/fde_engine_$lower.lib

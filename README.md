@@ -48,14 +48,13 @@ this item open:
 After the release the engine's models are written differently
 (flow/engine/timing_model.tcl): every lane copy is read from the lane's
 netlist and SPEF, the SDC's output load is left out (write_timing_model
-counted it twice), and each corner also gets an early view for
-`read_liberty -min`. Rewritten so from the release layout and compared with
-the same flat sessions (run V1, by hand), 300 arcs stay more than 5 ps
-optimistic, all of them input setup at SS, up to 10.7 ps (tap_tms; an ideal
-input transition into the HB4xp67 hold buffers behind many inputs). TT and
-FF pass, and outputs are within 1.8 ps. The check stays open. The release's
-hand-off views are those of 2f9d906; the new models come with a build of a
-later commit.
+counted it twice), each corner also gets an early view for
+`read_liberty -min`, and input setup is taken at the transition that the
+budgets' BUFx4 gives each input. Rewritten so from the release layout and
+compared with the same flat sessions (runs V1 and V2, by hand), the models
+pass the check at SS, TT and FF: at most 1.8 ps optimistic and 9.5 ps
+pessimistic. The release's hand-off views are those of 2f9d906; the new
+models come with a build of a later commit.
 
 T15's ECO round left 275 markers in the router's own check. They are
 spacings of the clock nets' double-spacing rule only: sign-off's routing
@@ -137,9 +136,10 @@ Closed:
   which chains them after sign-off of both levels.
 
 Open (each failing own check has its row in signoff/pending):
-- the engine's Liberty views against flat timing (timing_model, above):
-  release 1.0's views 1,761 arcs over 5 ps (up to 82.9 ps); the models as
-  now written, 300 input setup arcs at SS (up to 10.7 ps);
+- release 1.0's engine Liberty views against flat timing (timing_model,
+  above): 1,761 arcs over 5 ps, up to 82.9 ps. The models as now written
+  pass on the same layout (V2, by hand); no make of the current commit has
+  built and checked them;
 - the lane's own views also carry the SDC's output load twice (up to
   35.0 ps late on 216 of 1,900 tables at SS, found in V1). Through the
   views, the engine's timing of paths from lane outputs is pessimistic for
