@@ -14,9 +14,11 @@ read_spef $out/final.spef
 # CONSTRAINTS FOR THE MODEL
 # The functional SDC without its case analysis, so that scan and MBIST arcs stay in the
 # model, and without the driving cell, which the model would otherwise count into every
-# arc from the clock ports.
+# arc from the clock ports. The output load is left out too: it stays in the arrivals that
+# write_timing_model starts its tables from, and was counted twice (ring_out[6] 35.0 ps late
+# at SS).
 set ::clock_tree_built 1
-read_sdc_without constraints/lane/func.sdc {set_case_analysis set_driving_cell}
+read_sdc_without constraints/lane/func.sdc {set_case_analysis set_driving_cell set_load}
 
 
 file mkdir $out/views

@@ -140,16 +140,12 @@ Open (each failing own check has its row in signoff/pending):
   above): 1,761 arcs over 5 ps, up to 82.9 ps. The models as now written
   pass on the same layout (V2, by hand); no make of the current commit has
   built and checked them;
-- the lane's own views also carry the SDC's output load twice (up to
-  35.0 ps late on 216 of 1,900 tables at SS, found in V1). Through the
-  views, the engine's timing of paths from lane outputs is pessimistic for
-  setup and optimistic for hold by that much. flow/lane/views.tcl is not
-  changed, since the engine's tree and routing read those views; flat
-  timing of the release build passes hold by 9.2 ps at FF;
-- the lanes' Liberty views carry no OCV derate on their setup arcs (152.4 ps
-  optimistic on scan_en to ring_clk at SS against flat timing on the
-  cc674ee build), which the engine's own timing and sign-off take as they
-  are. Flat timing of the release build passes;
+- release 1.0's lane views also carry the SDC's output load twice (up to
+  35.0 ps late on 216 of 1,900 tables at SS, found in V1). Through them, the
+  engine's timing of paths from lane outputs is pessimistic for setup and
+  optimistic for hold by that much; flat timing of the release build passes
+  hold by 9.2 ps at FF. flow/lane/views.tcl now leaves the load out (after
+  the release); the engine has not yet been built on views written so;
 - the ECO round as changed after the release (03cb2a4) has been run only as
   trial T16 on T15's routed database, not in a clean make;
 - lane mutant 23 and engine mutant 25 stay alive, because the interface
