@@ -130,8 +130,17 @@ cells, and its detailed route read 218, 19, 22 and 0 violations after its
 four passes (18.6 minutes), where T15's round read 465 and 271, stopped on
 DRT-1231 and then held 275. T16 did not stop on DRT-1231. The round ended
 at setup +20.29 ps and hold +9.48 ps on its own extraction (T15's: +18.11
-and +9.16 ps with the violations left). T16 was not taken through the
-final stage or signed off.
+and +9.16 ps with the violations left). Its final stage and GDS then ran in
+the same scratch folder, and a whole engine sign-off run (``-j 4``, on the
+lane's make run of the release build) ended::
+
+    PASS  routing      6 of 6 items passed
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+at setup +20.8 ps (SS, scan_out[51]) and hold +9.5 ps (FF), 469.0 mW and
+1.44% of drop, with no note on non-default rules. Its record check compared
+with the rows of runs/signoff.csv at e93c265 (T13's). T16 is a trial and
+not the release engine.
 
 =================================  =================  =================
 ECO round                          T15                T16
@@ -141,6 +150,8 @@ violations after each pass         465, 271, (1231)   218, 19, 22, 0
 violations left                    275                0
 setup, SS (flow)                   +18.11 ps          +20.29 ps
 hold, FF (flow)                    +9.16 ps           +9.48 ps
+setup, SS (sign-off)               +17.5 ps           +20.8 ps
+hold, FF (sign-off)                +9.2 ps            +9.5 ps
 =================================  =================  =================
 
 Sign-off of the release build

@@ -532,15 +532,15 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - `Release 1.0 build <release.rst>`_
    * - T16
      - engine
-     - T15's routed database through the ECO round with the clock nets' non-default rule taken off before its detailed route (scratch folder, 6 threads); not taken to final or sign-off
-     - +20.29 (ECO round, flow)
+     - T15's routed database through the ECO round with the clock nets' non-default rule taken off before its detailed route (scratch folder, 6 threads), final, GDS and a whole engine sign-off run
+     - +20.8 (SS, sign-off; +20.29 ECO round, flow)
      - 0
-     - +9.48 FF (ECO round, flow)
+     - +9.5 FF (sign-off)
      - 0
-     - 0 (router, four passes)
+     - 0 (router, four passes; sign-off's routing and deck)
      - 19,612
      - 520.7 x 261.4
-     - `Release 1.0 build <release.rst>`_
+     - `Release 1.0 build <release.rst>`_: SIGNOFF PASS (trial)
    * - V1
      - engine timing models
      - T15's models rewritten by flow/engine/timing_model.tcl as changed after the release (sta, every lane copy flat, no SDC load, an early view per corner; scratch folders, 2 threads a session) and compared with the release build's flat sessions

@@ -62,8 +62,10 @@ check reads no violation (nets with a non-default rule are held to the LEF's
 spacing), and the deck and LVS pass. After the release commit the ECO round
 takes that rule off before its detailed route (flow/engine/eco.tcl,
 03cb2a4). Trial T16 of that round on T15's routed database routed clean in
-four passes. A `make signoff` of the current commit would therefore build a
-different engine ECO round than the release; that build has not been run.
+four passes and passed a whole engine sign-off run (SIGNOFF PASS, 30
+checks; setup +20.8 ps, hold +9.5 ps). A `make signoff` of the current
+commit would therefore build a different engine than the release; no clean
+make of it has been run.
 
 ## Targets and results
 
@@ -147,7 +149,7 @@ Open (each failing own check has its row in signoff/pending):
   hold by 9.2 ps at FF. flow/lane/views.tcl now leaves the load out (after
   the release); the engine has not yet been built on views written so;
 - the ECO round as changed after the release (03cb2a4) has been run only as
-  trial T16 on T15's routed database, not in a clean make;
+  trial T16 on T15's routed database (SIGNOFF PASS), not in a clean make;
 - lane mutant 23 and engine mutant 25 stay alive, because the interface
   does not fix which code word the alarm shows in each cycle. If it did, a
   bench step on idle cycles would catch engine 25, and lane 23 would also
