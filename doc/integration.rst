@@ -147,6 +147,10 @@ input setup        -8.0 to 0.0 ps        ring_din[2] at SS (-8.0 ps)
 input hold         -9.5 to 0.4 ps        tap_tms at SS (-9.5 ps)
 =================  ====================  ===============================
 
+On trial T17, the engine that the flow of 4812b78 builds, ``make
+timing-model-engine`` passes as well: its models are at most 2.3 ps
+optimistic (ring_din[2] hold at FF) and 11.2 ps pessimistic.
+
 Scan chain definition
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -340,6 +340,77 @@ hold at SS, from its ideal edge). Neither V1 nor V2 was run by make: the
 release build's folder holds 2f9d906's products, and the commands of the
 rule and the recipe were run by hand on copies.
 
+Trial T17: the current flow on R14
+----------------------------------
+
+T17 runs the flow of 4812b78 on the release build's lane: a clone with a
+scratch build folder that holds copies of the release build's lane, engine
+and kit folders, and ``make signoff`` (8 threads). Make's content sums kept
+every lane stage through the GDS and reran the lane's views, which now leave
+the SDC's output load out, so the engine reran from its floorplan on the new
+views. Its ECO round takes the clock nets' non-default rule off (03cb2a4).
+Once the engine's GDS was written, make was stopped in its lane sign-off
+run, and the engine's sign-off (``-j 8``, on the lane's make run of the
+release build) and the own checks of the engine were run by hand.
+
+=================================  ======================  ======================
+stage                              setup (ps, SS, flow)    hold (ps, FF, flow)
+=================================  ======================  ======================
+placed                             +23.35                  not timed
+clock tree                         +11.29                  +7.95
+global route, after repair         +12.90                  +9.89
+detailed route                     +4.92                   +3.67
+ECO round (95 cells), final        +16.94                  +10.01
+=================================  ======================  ======================
+
+The detailed route reached 0 violations in its ninth pass (10,350, 2,047,
+1,212, 66, 12, 5, 5, 6, 0; 60.3 minutes). The ECO round put in 92 HB4xp67
+hold buffers and two buffers and resized one cell, and its detailed route
+read 237, 20, 16 and 0 violations, with no DRT-1231 stop. The final
+database holds 19,640 cells.
+
+Own checks of the engine on T17, run by hand:
+
+=============================  ========  ==================================================
+check                          result    figures
+=============================  ========  ==================================================
+netlist scan, engine           PASS      52 chains of 711 to 1,084; bad cases fail
+netlist MBIST, engine          PASS      60 macros, planted fault sets only bit 39
+targets.py engine              PASS
+clocks.py engine               PASS      clk skew 50.7 ps at SS; lanes -32.1 to -0.2 ps
+                                         against the spine
+flat_timing.py (run F7)        PASS      setup +17.5 ps (SS), +42.7 ps in shift; hold
+                                         +19.4 ps (SS), +10.0 ps (FF)
+=============================  ========  ==================================================
+
+The engine's sign-off run ended::
+
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+at setup +17.5 ps (SS, scan_out[51]; registers +37.2 ps) and hold +10.0 ps
+(FF), port registers within 19.8 ps of the mean at SS, 469.0 mW, 1.44% of
+drop, 19,640 cells and 338,486 um of wire, with no note on non-default
+rules. Its record check compared with the release build's rows of
+runs/signoff.csv (T15's).
+
+``make timing-model-engine`` then built T17's hand-off views (abstract and
+scan definition pass, each early view lowering 812 tables) and compared the
+models with flat timing of T17 in new flat sessions (19 to 21 minutes a
+corner)::
+
+    SS: 2176 arcs compared; optimism from -11.2 to 1.6 ps
+    TT: 2176 arcs compared; optimism from -8.7 to 1.5 ps
+    FF: 2176 arcs compared; optimism from -6.5 to 2.3 ps
+    timing model: PASS
+      planted fault in desc_tready: found, 100.0 ps optimistic
+
+So the check passes by make on a build of the current flow, where release
+1.0's views failed it with 1,761 arcs. T17 is a trial on a kept lane, not a
+clean build, and the lane's sign-off was not rerun on its new views.
+
 Earlier build at cc674ee
 ------------------------
 

@@ -563,3 +563,25 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - 19,612 and 6 x 42,137
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_
+   * - T17
+     - engine
+     - the flow of 4812b78 on R14's kept stages (scratch folder, make signoff, 8 threads): lane views without the SDC's load, engine floorplan to final with the ECO round's rule off; engine sign-off by hand (-j 8); make timing-model-engine passes
+     - +17.5 (SS, sign-off; +16.94 final, flow)
+     - 0
+     - +10.0 FF (sign-off)
+     - 0
+     - 0 (router; sign-off's routing, deck and LVS)
+     - 19,640 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_: SIGNOFF PASS (trial)
+   * - F7
+     - engine and six lanes, flat
+     - T17 with R14 (flat_timing.py by hand)
+     - +17.5 (SS, func); +42.7 (SS, shift)
+     - 0
+     - +10.0 FF, +19.4 SS
+     - not run
+     - as T17
+     - 19,640 and 6 x 42,137
+     - 520.7 x 261.4
+     - `Release 1.0 build <release.rst>`_

@@ -29,43 +29,51 @@ engine is run T15.
 - `make views` built the hand-off views from the same build, and their
   abstract and scan-definition checks and bad cases pass.
 
-One own check is still open: the engine's Liberty views fail the
-comparison with flat timing (`make timing-model-engine`, row timing_model in
-signoff/pending). Sign-off's release bars do not read that row, since it is
-the project's own, so release 1.0 passes sign-off but is handed off with
-this item open:
+One own check failed on the release build and stays open for release 1.0:
+its engine Liberty views fail the comparison with flat timing (`make
+timing-model-engine`). Sign-off's release bars do not read that check, so
+release 1.0 passes sign-off but is handed off with this item open:
 
 - 1,761 arcs are more than 5 ps optimistic over SS, TT and FF. Late
   outputs are optimistic only on scan_out, by up to 82.9 ps (scan_out[28]),
   early outputs by up to 64.3 ps (desc_tdata[43]), and input setup by up to
-  61.6 ps on scan_en and scan_in and 10.7 ps on other inputs. write_timing_model
-  keeps one delay per arc, so every early output arc takes the late path, its
-  arcs lie about 25 ps over the same session's timing, and a lane's view
-  gives one drive for the lane output and the engine's long wire behind it.
-  doc/integration.rst gives the margins, and the chip's analysis must time
-  the engine's ports flat or add them.
+  61.6 ps on scan_en and scan_in and 10.7 ps on other inputs.
+  doc/integration.rst gives the margins, and a chip that takes the release
+  1.0 views must time the engine's ports flat or add them.
+- The causes were found after the release: the lanes' views drop the wire
+  behind a lane's output driver, write_timing_model counted the SDC's output
+  load twice (in the lanes' views too, up to 35.0 ps), it keeps only the
+  latest clock to output path, and input checks were taken at an ideal
+  transition.
 
-After the release the engine's models are written differently
-(flow/engine/timing_model.tcl): every lane copy is read from the lane's
-netlist and SPEF, the SDC's output load is left out (write_timing_model
-counted it twice), each corner also gets an early view for
-`read_liberty -min`, and input setup is taken at the transition that the
-budgets' BUFx4 gives each input. Rewritten so from the release layout and
-compared with the same flat sessions (runs V1 and V2, by hand), the models
-pass the check at SS, TT and FF: at most 1.8 ps optimistic and 9.5 ps
-pessimistic. The release's hand-off views are those of 2f9d906; the new
-models come with a build of a later commit.
+After the release commit the flow changed in three places, each recorded in
+runs/release.rst:
 
-T15's ECO round left 275 markers in the router's own check. They are
-spacings of the clock nets' double-spacing rule only: sign-off's routing
-check reads no violation (nets with a non-default rule are held to the LEF's
-spacing), and the deck and LVS pass. After the release commit the ECO round
-takes that rule off before its detailed route (flow/engine/eco.tcl,
-03cb2a4). Trial T16 of that round on T15's routed database routed clean in
-four passes and passed a whole engine sign-off run (SIGNOFF PASS, 30
-checks; setup +20.8 ps, hold +9.5 ps). A `make signoff` of the current
-commit would therefore build a different engine than the release; no clean
-make of it has been run.
+- the engine's models read every lane copy flat, leave the SDC's output
+  load out, get an early view per corner for `read_liberty -min`, and take
+  input setup at the transition that the budgets' BUFx4 gives each input
+  (flow/engine/timing_model.tcl; runs V1 and V2 on the release layout);
+- the lane's views leave the SDC's output load out (flow/lane/views.tcl);
+- the engine's ECO round takes the clock nets' non-default rule off before
+  its detailed route (flow/engine/eco.tcl). T15's round had left 275
+  markers in the router's own check, all spacings of that double-spacing
+  rule: sign-off's routing check reads no violation in T15 (nets with a
+  non-default rule are held to the LEF's spacing), and the deck and LVS
+  pass. Trial T16 of the changed round on T15's routed database routed
+  clean and passed a whole engine sign-off run.
+
+Trial T17 ran the flow of 4812b78, with all three changes, through `make
+signoff` in a scratch folder that kept the release build's lane stages:
+the lane's views were rewritten, and the engine was rebuilt from its
+floorplan. Its engine passes sign-off (SIGNOFF PASS, 30 checks; setup
++17.5 ps, hold +10.0 ps), flat timing (F7: setup +17.5 ps, +42.7 ps in
+shift, hold +10.0 ps at FF), the engine's netlist scan and MBIST
+simulations with their bad cases, targets.py and clocks.py, all run by
+hand after the engine's GDS. `make timing-model-engine` then passed on
+T17's views at SS, TT and FF (at most 2.3 ps optimistic, 11.2 ps
+pessimistic), and its must-fail copy failed. T17 is a trial: no clean
+`make signoff` of the current commit has been run, and the lane's sign-off
+was not rerun on the new lane views.
 
 ## Targets and results
 
@@ -135,21 +143,23 @@ Closed:
   scan chain definition) built from that build;
 - own checks for flat timing, clock trees, targets, the engine's abstract
   and its Liberty against flat timing (flow/check), and `make signoff`,
-  which chains them after sign-off of both levels.
+  which chains them after sign-off of both levels;
+- engine timing models that pass the comparison with flat timing on trial
+  T17 (lanes read flat, no doubled load, early views, input setup at the
+  BUFx4 transition).
 
-Open (each failing own check has its row in signoff/pending):
-- release 1.0's engine Liberty views against flat timing (timing_model,
-  above): 1,761 arcs over 5 ps, up to 82.9 ps. The models as now written
-  pass on the same layout (V2, by hand); no make of the current commit has
-  built and checked them;
-- release 1.0's lane views also carry the SDC's output load twice (up to
-  35.0 ps late on 216 of 1,900 tables at SS, found in V1). Through them, the
-  engine's timing of paths from lane outputs is pessimistic for setup and
-  optimistic for hold by that much; flat timing of the release build passes
-  hold by 9.2 ps at FF. flow/lane/views.tcl now leaves the load out (after
-  the release); the engine has not yet been built on views written so;
-- the ECO round as changed after the release (03cb2a4) has been run only as
-  trial T16 on T15's routed database (SIGNOFF PASS), not in a clean make;
+Open (signoff/pending is empty: no check of the current flow fails):
+- release 1.0's engine Liberty views against flat timing: 1,761 arcs over
+  5 ps, up to 82.9 ps (above). The flow as now committed passes the check
+  on trial T17; the release's views are not rebuilt;
+- release 1.0's lane views carry the SDC's output load twice (up to
+  35.0 ps late on 216 of 1,900 tables at SS), so the release engine's own
+  timing of paths from lane outputs through them is pessimistic for setup
+  and optimistic for hold by that much. Flat timing of the release build
+  passes hold by 9.2 ps at FF;
+- the flow as now committed (lane views, ECO round, models) has run only as
+  trial T17 on the release build's lane stages, not as a clean `make
+  signoff`, and the lane's sign-off was not rerun on its new views;
 - lane mutant 23 and engine mutant 25 stay alive, because the interface
   does not fix which code word the alarm shows in each cycle. If it did, a
   bench step on idle cycles would catch engine 25, and lane 23 would also
@@ -174,10 +184,9 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 20.0 minutes
-at commit e93c265 on a clean clone, beside two engine sign-off runs (20.5
-minutes at b555d04 beside the release build's engine route, 13.3 minutes
-at 3184a0f beside a scratch engine route on 6 threads).
+even after another has failed. On this machine it passed in 20.3 minutes
+at commit 4812b78 on a clean clone, beside the T17 engine build and a
+sign-off run (14.7 minutes at e280f9d beside one sign-off run).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
