@@ -184,9 +184,9 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 20.3 minutes
-at commit 4812b78 on a clean clone, beside the T17 engine build and a
-sign-off run (14.7 minutes at e280f9d beside one sign-off run).
+even after another has failed. On this machine it passed in 15.4 minutes
+at commit 9af3ff4 on a clean clone (20.3 minutes at 4812b78 beside the T17
+engine build and a sign-off run).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
