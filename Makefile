@@ -19,7 +19,7 @@ E := $(BUILD)/engine
         synth-engine place-engine report-engine check-floorplan ci \
         cts-lane cts-engine route-lane route-engine gds-lane gds-engine signoff clean-lane clean-engine FORCE \
         ci-tests ci-mutants-engine ci-mutants-lane ci-function-lane ci-function-engine ci-floorplan-lane ci-early-lane \
-        ci-flow-lane ci-early-engine netsim-lane netsim-engine fourstate views views-engine timing-model-engine
+        ci-flow-lane ci-early-engine netsim-lane netsim-engine fourstate views views-engine timing-model-engine signoff-checks
 
 all: place-lane place-engine check-floorplan
 
@@ -441,20 +441,34 @@ netsim-engine: $(E)/final.v $(E)/scan_chains.txt $(L)/final.v
 
 # SIGN-OFF
 # Both levels to GDS, then signoff whole on each, then the checks that it does not make.
-# The engine's sign-off (about 100 minutes) runs in the background beside the lane's
-# (about 55) and the own checks that follow it, each on SIGNOFF_JOBS cores; its output
-# goes to $(SO)/engine.log and its last lines are printed at the end. Both runs write
-# their figures to runs/signoff.csv (--record; signoff locks the file), which a later
-# 'signoff run --release' compares with. Every step runs, and the target fails at the
-# end if any of them failed.
+# The engine's check of its levels reads the lane's own run of the same GDS, so the
+# engine's sign-off starts only once the lane's has ended. The own checks need no
+# sign-off result, so they run in the background from the start, beside the lane's run
+# (about 55 minutes on SIGNOFF_JOBS cores), and their output goes to $(CHECKS)/own.log,
+# printed at the end. The engine's run then has ENGINE_SIGNOFF_JOBS cores (about 60
+# minutes at 8). Both runs write their figures to runs/signoff.csv (--record; signoff
+# locks the file), which a later 'signoff run --release' compares with. Every step
+# runs, and the target fails at the end if any of them failed.
 SO := $(BUILD)/signoff
 CHECKS := $(BUILD)/checks
+ENGINE_SIGNOFF_JOBS ?= 8
 
 signoff: $(L)/final.gds $(E)/final.gds $(L)/views/fde_lane.lef $(L)/scan_chains.txt $(E)/scan_chains.txt
-	@mkdir -p $(CHECKS) $(SO); rm -f $(CHECKS)/failed $(CHECKS)/engine.failed
-	{ signoff run signoff/engine.toml --record -j $(SIGNOFF_JOBS) --out $(SO)/engine > $(SO)/engine.log 2>&1 \
-	  || touch $(CHECKS)/engine.failed; } & echo $$! > $(CHECKS)/engine.pid
+	@mkdir -p $(CHECKS) $(SO); rm -f $(CHECKS)/failed $(CHECKS)/own.done
+	{ $(MAKE) --no-print-directory signoff-checks > $(CHECKS)/own.log 2>&1 || touch $(CHECKS)/failed; \
+	  touch $(CHECKS)/own.done; } & echo $$! > $(CHECKS)/own.pid
 	signoff run signoff/lane.toml --record -j $(SIGNOFF_JOBS) --out $(SO)/lane || touch $(CHECKS)/failed
+	signoff run signoff/engine.toml --record -j $(ENGINE_SIGNOFF_JOBS) --out $(SO)/engine || touch $(CHECKS)/failed
+	# make runs each line in a shell of its own, so the background checks are waited for
+	# by their process number; checks that did not reach their end count as failed.
+	@pid=$$(cat $(CHECKS)/own.pid); while kill -0 $$pid 2>/dev/null; do sleep 30; done
+	@echo "own checks ($(CHECKS)/own.log):"; cat $(CHECKS)/own.log || touch $(CHECKS)/failed
+	@if [ ! -e $(CHECKS)/own.done ]; then echo "own checks did not end" >&2; touch $(CHECKS)/failed; fi
+	@if [ -e $(CHECKS)/failed ]; then echo "make signoff: some step failed, see above" >&2; exit 1; fi
+
+# Each step marks the run failed and the next one still runs.
+signoff-checks: $(L)/final.odb $(E)/final.odb $(L)/final.spef $(E)/final.spef
+	@mkdir -p $(CHECKS)
 	$(MAKE) netsim-lane netsim-engine fourstate || touch $(CHECKS)/failed
 	python3 flow/check/targets.py lane --odb $(L)/final.odb --chains $(L)/scan_chains.txt || touch $(CHECKS)/failed
 	python3 flow/check/targets.py engine --odb $(E)/final.odb --chains $(E)/scan_chains.txt || touch $(CHECKS)/failed
@@ -467,13 +481,7 @@ signoff: $(L)/final.gds $(E)/final.gds $(L)/views/fde_lane.lef $(L)/scan_chains.
 	python3 flow/check/flat_timing.py --engine-netlist $(E)/final.v --lane-netlist $(L)/final.v \
 	  --engine-spef $(E)/final.spef --lane-spef $(L)/final.spef \
 	  --jobs 2 --threads 4 --out $(CHECKS)/flat || touch $(CHECKS)/failed
-	# make runs each line in a shell of its own, so the background run is waited for by
-	# its process number; a run that is not found counts as failed.
-	@pid=$$(cat $(CHECKS)/engine.pid); while kill -0 $$pid 2>/dev/null; do sleep 30; done
-	@echo "engine sign-off ($(SO)/engine.log):"; tail -5 $(SO)/engine.log || touch $(CHECKS)/failed
-	@if [ -e $(CHECKS)/engine.failed ]; then touch $(CHECKS)/failed; fi
-	@grep -q "^SIGNOFF " $(SO)/engine.log || { echo "engine sign-off gave no verdict" >&2; touch $(CHECKS)/failed; }
-	@if [ -e $(CHECKS)/failed ]; then echo "make signoff: some step failed, see above" >&2; exit 1; fi
+	@if [ -e $(CHECKS)/failed ]; then exit 1; fi
 
 # FOUR-STATE RUN
 # No control output may be unknown after reset; the queue without its count reset must fail.

@@ -193,8 +193,9 @@ Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 build/engine/handoff), `make timing-model-engine`, `make netsim-lane`,
 `make netsim-engine`, `make fourstate`, `make pictures` and `make signoff`,
 which builds both levels from a clean checkout to GDS, runs signoff whole on
-each with `--record` (the engine's in the background beside the lane's and
-the own checks) and then every own check (netlist simulations, four-state
-run, targets, clock trees, flat timing). The clock-tree and flat timing scripts read the
+each with `--record` (the engine's once the lane's has ended, since the
+engine's check of its levels reads the lane's run of the same GDS) and, in
+the background from the start, every own check (netlist simulations,
+four-state run, targets, clock trees, flat timing). The clock-tree and flat timing scripts read the
 flow's SPEFs, since sign-off's use '|' as divider and their names are not
 found in those sta sessions. `build/` may be a link to a cache folder.
