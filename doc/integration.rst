@@ -243,8 +243,9 @@ A capture is either one pulse of the scan clock (timed by shift.sdc, where
 scan_en is free) or an at-speed pair of clk pulses 943 ps apart with ring_clk
 at 8 ns (capture.sdc). Registers that receive a clk to ring_clk crossing
 capture unknown values in either. Before scan mode is cleared, clk must run
-at least 3 cycles with scan_en low, or rst_n must be asserted. The alarm is
-undefined while scan mode is set.
+at least 3 cycles with scan_en low, or rst_n must be asserted. The alarm in
+scan mode is given in the interface note's table of the alarm in the test
+modes.
 
 Outline and floorplan
 ---------------------
@@ -489,7 +490,7 @@ value    meaning
 The alarm in each test mode is given in the TAP section of the interface
 note. Entering scan or MBIST mode clears a stored error, so the safety
 manager must record the alarm before a test starts, and must ignore it while
-scan mode is set. In the release 1.0 build (T15) every port register of
+scan_en is high. In the release 1.0 build (T15) every port register of
 the clk domain, the alarm's included, is within 19.5 ps of the mean arrival
 at SS (47 ps allowed).
 

@@ -70,7 +70,10 @@ and until the engine's reset synchronizer has released the queue.
 Pyramid port
 ------------
 
-A patch is fetched as 32 row requests, rows 0 to 31 in order.
+A patch is fetched as 32 row requests, rows 0 to 31 in order. Patches are
+requested in the order in which their keypoints were accepted.
+pyr_req_valid stays high and pyr_req_addr unchanged until the request is
+accepted, except that rst_n takes pyr_req_valid low.
 pyr_req_addr is {level[2:0], row[12:0], x[12:0]}, with row = (y + r) mod
 8192 for patch row r. The store returns one row per accepted request, in
 order, one beat per cycle at most, and has no ready. Its latency, from the
@@ -160,20 +163,26 @@ Target 0 is a register, 1 the sampling table and 2 the kernel table.
 * A table read returns the holding register whichever table it names. The
   kernel table uses address bits 6:0 only.
 * A packet with another destination passes unchanged. A packet with an
-  unknown operation or target, or a broadcast read, passes unchanged and
-  does nothing.
+  unknown operation or target, a broadcast read, a fetch of a register, a
+  fetch to destination 15, and a table write or fetch at destination 0 pass
+  unchanged and do nothing. A table read at destination 0 does nothing
+  either, and its payload comes back as zeros.
 
 Table writes and fetches cross from ring_clk into clk by a toggle handshake
 with the data held. A lane accepts them only while DRAINED is set. A table
 write or fetch that arrives while DRAINED is clear is refused and sets
 REFUSED. One that arrives while the previous transfer is still crossing is
 dropped and sets REFUSED too. A transfer takes at most 3 ring_clk cycles
-plus 4 clk cycles, so packets sent back to back never meet a busy handshake.
+plus 4 clk cycles, from the ring_clk edge at which the packet's last byte
+passes the lane to the ring_clk edge at which XFER_BUSY clears (and, for a
+fetch, HOLD_VALID is set), so packets sent back to back never meet a busy
+handshake. A read before HOLD_VALID is set returns each byte from the old or
+the new word.
 
 In MBIST mode the collars own the tables, so a write or fetch that a drained
 lane accepts is held, with XFER_BUSY set, until MBIST mode ends. It then runs
-if the lane is still drained, and is refused with REFUSED if ENABLE was set
-in the meantime. The bound of 3 ring_clk plus 4 clk cycles does not apply to
+if the lane is drained when MBIST mode ends, and is refused with REFUSED
+otherwise. The bound of 3 ring_clk plus 4 clk cycles does not apply to
 a held transfer.
 
 Lane registers (target 0)
@@ -187,11 +196,11 @@ address  name            access  bits
                                  (w1c), 3: REFUSED (w1c), 4: XFER_BUSY (r)
 0x02     KP_CYCLES_MAX   r, w    largest cycles spent on one keypoint since rst_n,
                                  ring_rst_n or the last write, saturating at 255;
-                                 any write clears
+                                 any write clears. A keypoint counts when its
+                                 descriptor register is loaded, so one that
+                                 started before the clear counts whole
 0x03     LANE_ID         r       lane index in bits 2:0
 =======  ==============  ======  ===================================================
-
-Reading an unlisted address returns 0. Writing it does nothing.
 
 Engine registers (target 0 at destination 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,6 +213,10 @@ address  name            access  bits
 0x02     ENG_ID          r       0x5E
 =======  ==============  ======  ===================================================
 
+In both tables unlisted bits read 0 (CTRL 7:1, STATUS 7:5, ENG_STATUS 7:3).
+Reading ALARM_CLEAR or an unlisted address returns 0, and writing an
+unlisted address does nothing.
+
 Enable, drain and table writes
 ------------------------------
 
@@ -215,6 +228,17 @@ DRAINED is set only after ENABLE has been clear, the lane has held no slot
 and no descriptor, and the dispatcher has reported no assignment to it, for
 16 consecutive clk cycles, which covers the round trip between the lane and
 the dispatcher. Table writes are accepted only while DRAINED is set.
+
+ENABLE crosses into clk through a synchronizer and the lane's ready passes
+the column stages, so for up to N_LANES/2 + 5 clk cycles after a write of
+ENABLE = 0 acts (8 with six lanes) the dispatcher can still assign keypoints
+to the lane. They are finished before DRAINED is set.
+
+DRAINED clears within 4 clk cycles plus 3 ring_clk cycles of the write that
+sets ENABLE, so before any table packet that follows it can end. rst_n
+clears it until the lane has been quiet for 16 clk cycles after its reset,
+and ring_rst_n until 2 ring_clk cycles after the ring reset ends. Otherwise
+it stays set while ENABLE stays clear.
 
 When ENABLE is set, the lane copies kernel-table words 0 to 16 into its
 kernel registers, and then reports itself ready to the dispatcher. After
@@ -302,7 +326,8 @@ words              content
 =================  ===========================================================
 2k, 2k+1 (k<8)     kernel k: byte j of word 2k+h is weight w[k][8h+j], unsigned
 16                 byte k is kernel k's stride in bits 1:0 (1, 2 or 3); code 0
-                   is taken as stride 1, and stride 4 has no code
+                   is taken as stride 1, and stride 4 has no code; bits 6:2
+                   are ignored
 32+16b+m (m<15)    orientation coefficients of bin b for points 4m to 4m+3:
                    byte 2(p mod 4) is cx, byte 2(p mod 4)+1 is cy, both 7-bit
                    two's complement
@@ -361,7 +386,7 @@ stride 2 always takes two cycles, and stride 3 takes two cycles when
 x0 mod 8 = 7.
 
 A lane spends at most 150 cycles on a keypoint whose samples all take one
-cycle, counted from the cycle it starts the keypoint to the cycle its
+cycle, while its descriptor output has room, counted from the cycle it starts the keypoint to the cycle its
 descriptor register is loaded. KP_CYCLES_MAX reports the largest such count.
 
 Lane ports
@@ -500,6 +525,8 @@ same way.
 
 Test-mode register
 ~~~~~~~~~~~~~~~~~~
+
+Keypoints are offered only with TEST_MODE 00.
 
 =====  ==========  =================================================  ==========================
 bit    name        effect when 1                                      exercised by

@@ -186,7 +186,8 @@ Cycle budget per keypoint
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane may spend at most 150 cycles on a keypoint whose samples all take one
-cycle, counted as KP_CYCLES_MAX counts them. From the RTL the count is made
+cycle, while its descriptor output has room, counted as KP_CYCLES_MAX counts
+them. From the RTL the count is made
 up as follows.
 
 .. list-table::
@@ -1233,7 +1234,10 @@ read.
 * The engine pairs each lane's alarm with one patch-bus group (8 groups of 4
   bytes) in a top cell and reduces those cells in one tree. With six lanes
   the last four groups pair among themselves.
-* A check is taken only on a functional read. A check with nothing to read,
+* A check is taken on every functional read: every read through a macro's
+  functional port, the kernel-register copy and ring fetches included (so a
+  fetch of a word with bad parity, as after MBIST, stores an error), and
+  every use of a kernel register or patch-bus byte. A check with nothing to read,
   and every check in reset, scan mode and MBIST mode, is fed an idle code
   word from a free-running 2-bit counter (bit 0, bit 1 or their XOR, each as
   the pair {~b, b}). The patterns are assigned so that the two inputs of every
@@ -1250,7 +1254,8 @@ read.
 Throughput
 ----------
 
-A lane takes at most 150 cycles per keypoint without conflicts, which is
+A lane takes at most 150 cycles per keypoint without conflicts, while its
+descriptor output has room, which is
 1,060 / 150 = 7.07 M keypoints/s. The pyramid delivers one row per cycle, so
 the 32-row patch load caps the engine at 1,060 / 32 = 33.1 M/s. With a quarter
 of the keypoints at large scale bins taking three times as long, a lane
