@@ -11,7 +11,10 @@ module fde_kernel_regs (
   output logic [6:0]   kt_raddr,
   input  logic [63:0]  kt_rdata,
   input  logic [2:0]   stride_kernel,
+  input  logic         stride_read,    // the sequencer takes stride_code
   output logic [1:0]   stride_code,
+  output logic         stride_chk_valid,
+  output logic [2:0]   stride_chk_bits, // code and parity of the stride read
   input  logic [7:0]   weight_kernel,  // one-hot
   output logic [127:0] weights        // bytes with parity, byte n is the weight of tap n
 );
@@ -64,7 +67,7 @@ module fde_kernel_regs (
   // Each table word sits behind its own clock gate, so the flops take kt_rdata
   // without a hold multiplexer and need no reset.
   logic [15:0][63:0] weight_word;
-  logic [7:0][1:0]   stride;
+  logic [7:0][2:0]   stride;   // {parity, code}
 
   for (genvar word = 0; word < 17; word++) begin : g_word
     logic gclk;
@@ -86,15 +89,32 @@ module fde_kernel_regs (
       end
       assign weight_word[word] = stored;
     end else begin : g_stride
+      // Bits 6:2 are unused, so one flop keeps the parity of bits 7:2 for the whole byte.
       always_ff @(posedge gclk) begin
         for (int kernel = 0; kernel < 8; kernel++) begin
-          stride[kernel] <= kt_rdata[8*kernel +: 2];
+          stride[kernel] <= {^kt_rdata[8*kernel+2 +: 6], kt_rdata[8*kernel +: 2]};
         end
       end
     end
   end
 
-  assign stride_code = stride[stride_kernel];
+  // STRIDE READ
+  logic [2:0] stride_bits;
+
+  assign stride_bits = stride[stride_kernel];
+  assign stride_code = stride_bits[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stride_chk_valid <= 1'b0;
+    end else begin
+      stride_chk_valid <= stride_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stride_chk_bits <= stride_bits;
+  end
 
   // WEIGHT SELECT
   logic [7:0][127:0] kernel_bytes;

@@ -132,6 +132,8 @@ module fde_lane (
   logic [63:0]        kt_rdata;
   logic               kreg_chk_valid;
   logic [127:0]       kreg_chk_bytes;
+  logic               stride_chk_valid;
+  logic [2:0]         stride_chk_bits;
   logic               core_rel_valid;
   logic [1:0]         core_rel_slot;
   logic               desc_valid;
@@ -164,6 +166,8 @@ module fde_lane (
     .kt_rdata       (kt_rdata),
     .kreg_chk_valid (kreg_chk_valid),
     .kreg_chk_bytes (kreg_chk_bytes),
+    .stride_chk_valid (stride_chk_valid),
+    .stride_chk_bits  (stride_chk_bits),
     .rel_valid      (core_rel_valid),
     .rel_slot       (core_rel_slot),
     .desc_valid     (desc_valid),
@@ -530,6 +534,8 @@ module fde_lane (
     .kt_word    (kt_rdata),
     .kreg_valid (kreg_chk_valid),
     .kreg_word  (kreg_chk_bytes),
+    .stride_valid (stride_chk_valid),
+    .stride_word  (stride_chk_bits),
     .alarm_out  (alarm_out)
   );
 

@@ -14,22 +14,28 @@ module fde_lane_alarm
   input  logic [63:0]          kt_word,
   input  logic                 kreg_valid,
   input  logic [127:0]         kreg_word,
+  input  logic                 stride_valid,
+  input  logic [2:0]           stride_word,  // {parity, code}
   output logic [1:0]           alarm_out
 );
 
   // Checks are grouped by eight bytes: banks 0 to 7, the two halves of the sampling-table
-  // word, the kernel-table word and the two halves of the kernel-register check.
-  localparam int GROUPS = 13;
+  // word, the kernel-table word and the two halves of the kernel-register check. The stride
+  // check is one pair and makes the last group on its own.
+  localparam int BYTE_GROUPS = 13;
+  localparam int GROUPS      = BYTE_GROUPS + 1;
 
-  logic [GROUPS-1:0][7:0][7:0] group_byte;
-  logic [GROUPS-1:0]           group_take;
-  logic                        check_enable;
-  logic [3:1][1:0]             pattern;
-  logic [GROUPS-1:0][1:0]      group_root;
-  logic [GROUPS-1:0][1:0]      group_q;
-  logic [1:0]                  lane_root;
-  logic [1:0]                  lane_pattern;
-  logic [1:0]                  lane_mix;
+  logic [BYTE_GROUPS-1:0][7:0][7:0] group_byte;
+  logic [BYTE_GROUPS-1:0]           group_take;
+  logic                             stride_take;
+  logic [1:0]                       stride_pair;
+  logic                             check_enable;
+  logic [3:1][1:0]                  pattern;
+  logic [GROUPS-1:0][1:0]           group_root;
+  logic [GROUPS-1:0][1:0]           group_q;
+  logic [1:0]                       lane_root;
+  logic [1:0]                       lane_pattern;
+  logic [1:0]                       lane_mix;
 
   // CHECK QUALIFIERS
   assign check_enable = rst_n & ~force_idle;
@@ -43,6 +49,7 @@ module fde_lane_alarm
   assign group_take[9:8]   = {2{st_valid & check_enable}};
   assign group_take[10]    = kt_valid & check_enable;
   assign group_take[12:11] = {2{kreg_valid & check_enable}};
+  assign stride_take       = stride_valid & check_enable;
 
   fde_idle_code u_idle (
     .clk     (clk),
@@ -53,7 +60,7 @@ module fde_lane_alarm
   // BYTE CHECKS AND GROUP TREES
   // Group g feeds leaf g of the lane tree through one register, so its root carries the
   // delayed form of that leaf's label, and its bytes are labelled down from there.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+  for (genvar g = 0; g < BYTE_GROUPS; g++) begin : g_group
     localparam logic [1:0] GROUP_LABEL = delayed(heap_label(LANE_ROOT, GROUPS - 1 + g));
 
     logic [7:0][1:0] data_pair;
@@ -75,6 +82,14 @@ module fde_lane_alarm
       .root (group_root[g])
     );
   end
+
+  // STRIDE CHECK
+  // The stride register holds a code and its parity bit, not a byte, so the pair is formed here.
+  localparam logic [1:0] STRIDE_LABEL = delayed(heap_label(LANE_ROOT, GROUPS - 1 + BYTE_GROUPS));
+
+  assign stride_pair = {stride_word[2], ^stride_word[1:0]};
+
+  assign group_root[BYTE_GROUPS] = stride_take ? stride_pair : pattern[STRIDE_LABEL];
 
   // GROUP REGISTERS
   always_ff @(posedge clk) begin

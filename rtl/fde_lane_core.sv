@@ -20,6 +20,8 @@ module fde_lane_core (
   input  logic [63:0]        kt_rdata,
   output logic               kreg_chk_valid,
   output logic [127:0]       kreg_chk_bytes,
+  output logic               stride_chk_valid,
+  output logic [2:0]         stride_chk_bits,
   output logic               rel_valid,
   output logic [1:0]         rel_slot,
   output logic               desc_valid,
@@ -41,6 +43,7 @@ module fde_lane_core (
   logic [4:0]  angle;
   logic [2:0]  stride_kernel;
   logic [1:0]  stride_code;
+  logic        stride_read;
   logic        point_valid;
   logic        point_ready;
   logic [4:0]  point_x0;
@@ -77,6 +80,7 @@ module fde_lane_core (
     .angle         (angle),
     .stride_kernel (stride_kernel),
     .stride_code   (stride_code),
+    .stride_read   (stride_read),
     .point_valid   (point_valid),
     .point_ready   (point_ready),
     .point_x0      (point_x0),
@@ -109,20 +113,23 @@ module fde_lane_core (
   logic [7:0]  read_kernel;
 
   fde_kernel_regs u_kernel_regs (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .load_request  (kreg_load),
-    .hold_off      (active),
-    .busy          (kreg_busy),
-    .loaded        (kreg_loaded),
-    .kt_ren        (kreg_kt_ren),
-    .kt_raddr      (kreg_kt_raddr),
-    .kt_rdata      (kt_rdata),
-    .stride_kernel (stride_kernel),
-    .stride_code   (stride_code),
-    .weight_kernel (read_kernel),
-    .weights       (kreg_chk_bytes)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .load_request     (kreg_load),
+    .hold_off         (active),
+    .busy             (kreg_busy),
+    .loaded           (kreg_loaded),
+    .kt_ren           (kreg_kt_ren),
+    .kt_raddr         (kreg_kt_raddr),
+    .kt_rdata         (kt_rdata),
+    .stride_kernel    (stride_kernel),
+    .stride_read      (stride_read),
+    .stride_code      (stride_code),
+    .stride_chk_valid (stride_chk_valid),
+    .stride_chk_bits  (stride_chk_bits),
+    .weight_kernel    (read_kernel),
+    .weights          (kreg_chk_bytes)
   );
 
   // ADDRESS GENERATOR

@@ -22,6 +22,7 @@ module fde_lane_seq (
   // point issue
   output logic [2:0]   stride_kernel,
   input  logic [1:0]   stride_code,
+  output logic         stride_read,
   output logic         point_valid,
   input  logic         point_ready,
   output logic [4:0]   point_x0,
@@ -201,6 +202,7 @@ module fde_lane_seq (
   assign offset_x      = word[4:0];
   assign offset_y      = word[12:8];
   assign stride_kernel = {word[13], word[6:5]};
+  assign stride_read   = extract;
   assign quadrant      = pass ? keypoint_angle[4:3] : 2'd0;
   assign stride        = stride_code == 2'd0 ? 2'd1 : stride_code;
 

@@ -22,8 +22,10 @@ LATENCY_BOUND = 3      # lane leaf to alarm: group register, alarm_out, alarm re
 SETTLE = 3             # cycles after reset before every pipeline stage carries idle patterns
 RUN_CYCLES = {"idle": 24, "busy": 64, "mixed": 64, "force": 24}   # after reset
 
-LANE_WORDS = [("bank_word", "bank_valid", 8, 64), ("st_word", "st_valid", 1, 128),
-              ("kt_word", "kt_valid", 1, 64), ("kreg_word", "kreg_valid", 1, 128)]
+# port, valid, words, word width, width of one parity field (a byte, or a stride code and its parity)
+LANE_WORDS = [("bank_word", "bank_valid", 8, 64, 8), ("st_word", "st_valid", 1, 128, 8),
+              ("kt_word", "kt_valid", 1, 64, 8), ("kreg_word", "kreg_valid", 1, 128, 8),
+              ("stride_word", "stride_valid", 1, 3, 3)]
 
 
 def say(text):
@@ -118,6 +120,16 @@ def classify(system, lanes):
             if single and element.output not in tree and set(element.inputs.values()) & tree:
                 tree.add(element.output)
                 changed = True
+    # A leaf that reaches its cell through a register (the stride check) has its register in
+    # the tree, so the net into that register is a leaf as well.
+    changed = True
+    while changed:
+        changed = False
+        for element in system.gates + system.flops:
+            single = len(element.inputs) == 1 or isinstance(element, netsim.Flop)
+            if single and element.output in tree and not set(element.inputs.values()) <= tree:
+                tree.update(element.inputs.values())
+                changed = True
 
     readers = {}
     for element in system.gates + system.flops:
@@ -136,7 +148,7 @@ def classify(system, lanes):
     for instance_port, nets in system.ports.items():
         port = instance_port[1]
         kind = {"bank_word": "data", "st_word": "data", "kt_word": "data", "kreg_word": "data",
-                "pb_data": "data", "rst_n": "reset", "idle_sel": "select", "clk": "clock"}.get(port, "control")
+                "stride_word": "data", "pb_data": "data", "rst_n": "reset", "idle_sel": "select", "clk": "clock"}.get(port, "control")
         for net_id in nets:
             if net_id in system.inputs_set:
                 kinds[net_id].add(kind)
@@ -208,13 +220,13 @@ def masks_for(faults):
 
 # STIMULUS
 
-def good_byte(rng):
-    pixel = rng.getrandbits(7)
-    return pixel | ((1 ^ (bin(pixel).count("1") & 1)) << 7)
+def good_field(rng, width):
+    data = rng.getrandbits(width - 1)
+    return data | ((1 ^ (bin(data).count("1") & 1)) << (width - 1))
 
 
-def good_word(rng, size):
-    return sum(good_byte(rng) << (8 * i) for i in range(size // 8))
+def good_word(rng, size, width=8):
+    return sum(good_field(rng, width) << (width * i) for i in range(size // width))
 
 
 def set_bits(sim, nets, value):
@@ -237,12 +249,12 @@ class Bench:
             set_bits(sim, self.port(instance, "rst_n"), 0 if in_reset else 1)
             set_bits(sim, self.port(instance, "force_idle"), 1 if mode == "force" else 0)
             set_bits(sim, self.port(instance, "idle_sel"), self.idle_sel[lane])
-            for word, valid, count, size in LANE_WORDS:
+            for word, valid, count, size, width in LANE_WORDS:
                 valids = 0
                 words = 0
                 for index in range(count):
                     take = {"idle": 0, "busy": 1, "mixed": rng.getrandbits(1), "force": rng.getrandbits(1)}[mode]
-                    data = good_word(rng, size) if take and mode != "force" else rng.getrandbits(size)
+                    data = good_word(rng, size, width) if take and mode != "force" else rng.getrandbits(size)
                     valids |= take << index
                     words |= data << (size * index)
                 set_bits(sim, self.port(instance, valid), valids)
@@ -328,13 +340,13 @@ def coverage_misses(coverage):
 
 
 def plant_run(system, bench, lanes, seed):
-    """Bad parity planted in one byte per machine: alarm 00 until clear, then code again."""
+    """Bad parity planted in one byte or stride field per machine: alarm 00 until clear, then code again."""
     sites = []
     for lane in range(lanes):
-        for word, _, count, size in LANE_WORDS:
-            for byte in range(count * size // 8):
-                for bit in (0, 7):
-                    sites.append(("lane%d" % lane, word, 8 * byte + bit))
+        for word, _, count, size, width in LANE_WORDS:
+            for field in range(count * size // width):
+                for bit in (0, width - 1):
+                    sites.append(("lane%d" % lane, word, width * field + bit))
     for byte in range(32):
         for bit in (0, 7):
             sites.append(("tree", "pb_data", 8 * byte + bit))
@@ -491,7 +503,7 @@ def main():
                 region_name, len(undetected), REASONS[region_name]))
 
     sites, problems = plant_run(system, bench, arguments.lanes, arguments.seed)
-    say("planted non-code: %d single-byte errors, %d problems" % (sites, len(problems)))
+    say("planted non-code: %d single-field errors, %d problems" % (sites, len(problems)))
     for problem in problems[:10]:
         say("MISS " + problem)
     misses += len(problems)
