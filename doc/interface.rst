@@ -302,7 +302,9 @@ words              content
 =================  ===========================================================
 2k, 2k+1 (k<8)     kernel k: byte j of word 2k+h is weight w[k][8h+j], unsigned
 16                 byte k is kernel k's stride in bits 1:0 (1, 2 or 3); code 0
-                   is taken as stride 1, and stride 4 has no code
+                   is taken as stride 1, and stride 4 has no code. Bits 6:2
+                   are ignored but stay under the parity bit, which is
+                   checked by every sample that reads the stride
 32+16b+m (m<15)    orientation coefficients of bin b for points 4m to 4m+3:
                    byte 2(p mod 4) is cx, byte 2(p mod 4)+1 is cy, both 7-bit
                    two's complement

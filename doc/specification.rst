@@ -84,8 +84,9 @@ scan_mode, mbist_mode), and every output comes from a register.
      - fakeram7_128x64, kernels, strides and orientation coefficients
    * - kernel registers
      - fde_kernel_regs
-     - copy of kernel-table words 0 to 16 with parity, loaded when the lane is
-       enabled, so the table port serves only the coefficients in pass 1
+     - copy of kernel-table words 0 to 15 and of the stride codes in word 16,
+       with parity, loaded when the lane is enabled, so the table port serves
+       only the coefficients in pass 1
    * - sequencer
      - fde_lane_seq
      - sampling-table reads of both passes, window origin of each point
@@ -1213,6 +1214,12 @@ table is protected from the ring onwards. The patch bus is checked at the east
 end of its last column stage, and every other word is checked where it is
 read.
 
+A stride register keeps only the code in bits 1:0 of its table byte, because
+bits 6:2 are unused, and one bit with the parity of bits 7:2. The three bits
+then have odd parity exactly when the byte had, and a single upset of any of
+them is seen. The stride that the sequencer takes for a point is registered
+with its parity bit and checked in the next cycle.
+
 * Each checked byte becomes a two-rail pair through two half-parity trees over
   bits 3:0 and 7:4, so a good byte gives 01 or 10. This is the odd-parity
   checker of "Concurrent Checking and Self-Checking Checkers", section "Self
@@ -1227,9 +1234,11 @@ read.
   shows that a tree of such cells is self-testing with four code words.
 * A lane checks 13 groups of eight bytes (the eight banks, the two halves of
   the sampling-table word, the kernel-table word and the two halves of the
-  kernel-register word). Each group tree is registered, a 13-leaf tree joins
-  them, and the result is mixed with the lane's idle pattern in one more cell
-  and registered as alarm_out. Both rails stay separate flops.
+  kernel-register word) and a 14th group of one pair, the stride read, whose
+  pair is the parity bit against the XOR of the code. Each group is
+  registered, a 14-leaf tree joins them, and the result is mixed with the
+  lane's idle pattern in one more cell and registered as alarm_out. Both
+  rails stay separate flops.
 * The engine pairs each lane's alarm with one patch-bus group (8 groups of 4
   bytes) in a top cell and reduces those cells in one tree. With six lanes
   the last four groups pair among themselves.
