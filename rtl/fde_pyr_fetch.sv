@@ -10,7 +10,7 @@ module fde_pyr_fetch (
   input  logic [1:0]   fetch_slot,
   input  logic [47:0]  fetch_kp,
   // pyramid port
-  output logic         pyr_req_valid,   // registered; the top gates it with the raw reset
+  output logic         pyr_req_valid,   // registered; the top gates it with the reset synchronizer
   output logic [28:0]  pyr_req_addr,
   input  logic         pyr_req_ready,
   input  logic         pyr_rsp_valid,
@@ -31,7 +31,8 @@ module fde_pyr_fetch (
 );
 
   localparam int TAG_DEPTH = 4;
-  localparam int OUTSTANDING_MAX = 64;
+  localparam int OWED_MAX = 64;                 // rows a store may owe
+  localparam int IN_FLIGHT_MAX = OWED_MAX + 2;
 
   // DROP WINDOW AFTER RESET
   // Rows owed by the store from before a reset may still arrive, so for 64
@@ -122,30 +123,31 @@ module fde_pyr_fetch (
   logic        gen_last;
   logic        push;
   logic        tail_valid;
-  logic [6:0]  outstanding;        // pushed requests whose rows are not yet registered
-  logic [6:0]  outstanding_left;
+  logic [6:0]  in_flight;          // pushed requests whose rows are not yet registered
+  logic [6:0]  in_flight_left;
   logic        rsp_accept;
 
-  // A request counts against the bound of 64 from the cycle it is pushed,
-  // and stops counting a cycle after its row is seen at the port, so the
-  // count never falls below the rows that the store really owes.
-  assign outstanding_left = outstanding - {6'd0, rsp_accept};
-  assign gen_last         = gen_count == 5'd31;
-  assign push             = gen_active && !tail_valid && outstanding_left < 7'(OUTSTANDING_MAX);
+  // A row counts from its push, a cycle before the port offers it, until its
+  // response is registered, a cycle after the store returns it. A store at the
+  // 64-cycle bound therefore leaves 65 rows counted at each push, so the limit
+  // is two above the rows it may owe. The bound itself keeps the store at 64.
+  assign in_flight_left = in_flight - {6'd0, rsp_accept};
+  assign gen_last       = gen_count == 5'd31;
+  assign push           = gen_active && !tail_valid && in_flight_left < 7'(IN_FLIGHT_MAX);
   assign start_patch      = next_valid && drop_done && (tag_count != 3'(TAG_DEPTH))
                          && (!gen_active || (push && gen_last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gen_active  <= 1'b0;
-      outstanding <= '0;
+      in_flight   <= '0;
     end else begin
       if (start_patch) begin
         gen_active <= 1'b1;
       end else if (push && gen_last) begin
         gen_active <= 1'b0;
       end
-      outstanding <= outstanding_left + {6'd0, push};
+      in_flight   <= in_flight_left + {6'd0, push};
     end
   end
 
