@@ -15,7 +15,7 @@ module fde_desc_output #(
   input  logic [6:0]         dr_side,
   input  logic               dr_last,
   // AXI4-Stream
-  output logic               desc_tvalid,   // registered; the top gates it with the raw reset
+  output logic               desc_tvalid,   // registered; the top gates it with the reset synchronizer
   input  logic               desc_tready,
   output logic [255:0]       desc_tdata,
   output logic               desc_tlast,

@@ -121,9 +121,11 @@ module fde_engine #(
     .empty      (queue_empty)
   );
 
-  // Ready, request valid and stream valid are also cut by the raw reset, so
-  // no port takes a transfer in the cycles before the synchronizer acts.
-  assign kp_ready = queue_ready && rst_n;
+  // Ready, request valid and stream valid are closed by the synchronizer
+  // output, two cycles before the queue, the fetch and the descriptor output
+  // enter reset, so no port takes a transfer while the logic behind it is
+  // cleared. All three change only at clk edges.
+  assign kp_ready = queue_ready && rst_sync_n;
 
   // COLUMN BUSES
   // Index 0 is the west source of an eastbound bus and index N_COLUMNS the
@@ -215,7 +217,7 @@ module fde_engine #(
     .cmd_kp        (cmd_kp[0])
   );
 
-  assign pyr_req_valid = req_valid && rst_n;
+  assign pyr_req_valid = req_valid && rst_sync_n;
 
   // MBIST CONTROLLER
   logic [N_LANES-1:0][9:0] lane_fail;
@@ -427,7 +429,7 @@ module fde_engine #(
     .idle        (output_idle)
   );
 
-  assign desc_tvalid = stream_valid && rst_n;
+  assign desc_tvalid = stream_valid && rst_sync_n;
 
   // CONFIGURATION RING
   logic error_stored;
