@@ -379,7 +379,9 @@ shift scan mode, mbist MBIST mode, tap free). tap_tdo changes on the falling
 edge of tap_tck, so its budget counts from that edge. The resets are
 asynchronous and are timed only to their synchronizers and the TAP clears:
 rst_n and ring_rst_n within one clk period of the pin (943 ps) and
-tap_trst_n within 20 ns, with no hold check.
+tap_trst_n within 20 ns, with no hold check. In the scan and tap modes the
+synchronizer bypass also takes rst_n to kp_ready, pyr_req_valid and
+desc_tvalid under the same bound.
 
 Resets
 ------
@@ -393,13 +395,17 @@ ring_rst_n   16 ring_clk cycles      128 ns               the ring and every lan
 tap_trst_n   2 tap_tck cycles        80 ns                the TAP and the test-mode register
 ===========  ======================  ===================  =====================================
 
-Each reset may be asserted alone. rst_n and ring_rst_n are asserted
-asynchronously and released through synchronizers, and ring_clk must run
-while rst_n is asserted, or the crossings into the ring stay in reset until
-it does. kp_ready rises within 8 clk cycles after rst_n ends. At power-up,
-and whenever both are asserted together, rst_n must stay asserted for at
-least N_LANES + 5 ring_clk cycles after ring_rst_n is asserted and for at
-least 128 clk cycles, so that the ring reset has reached the last lane. With
+Each reset may be asserted alone. rst_n and ring_rst_n may be asserted
+asynchronously. In the clk and ring_clk domains both are taken through
+synchronizers, on assertion and on release. The keypoint, pyramid and
+descriptor ports close at a clk edge, by the third after rst_n falls (see
+the interface note), so the detector, the store and the descriptor sink need
+not be reset with the engine. ring_clk must run while rst_n is asserted, or
+the crossings into the ring stay in reset until it does. kp_ready rises
+within 8 clk cycles after rst_n ends. At power-up, and whenever both are
+asserted together, rst_n must stay asserted for at least N_LANES + 5
+ring_clk cycles after ring_rst_n is asserted and for at least 128 clk
+cycles, so that the ring reset has reached the last lane. With
 six lanes that is 11 ring_clk cycles (88 ns) and 121 ns. The lengths are the
 interface note's, and the testbench applies them (runs ``reset_clk`` and
 ``reset_xfer``), as does the four-state run (tests/fourstate).
@@ -521,9 +527,11 @@ Pyramid store
 
 The store must return every accepted row request within PYR_LATENCY_MAX = 64
 clk cycles, counted from the cycle of acceptance, in request order and at most
-one row per cycle. The response has no ready. The engine keeps at most 64 rows
-owed, so a store that answers at one row per cycle is never overrun and the
-port stays busy at any latency up to the bound.
+one row per cycle. The response has no ready. A store that meets the bound
+owes at most 64 rows, and the engine keeps the port busy at any latency up
+to the bound. Behind the port each returned row moves through the input
+register and onto the patch bus one stage per cycle, with no stall, so every
+row the store returns is taken.
 
 The bound also makes reset safe. For 64 cycles after the engine's reset ends,
 every returned row is dropped and no request is issued. A store that can take

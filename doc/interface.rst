@@ -64,8 +64,8 @@ bits         field   meaning
 47:31        id      host tag, returned unchanged in desc_tuser
 ===========  ======  ==============================================
 
-The keypoint queue holds 16 words. kp_ready is low while rst_n is asserted
-and until the engine's reset synchronizer has released the queue.
+The keypoint queue holds 16 words. kp_ready follows rst_n as given under
+Resets.
 
 Pyramid port
 ------------
@@ -77,13 +77,17 @@ order, one beat per cycle at most, and has no ready. Its latency, from the
 cycle a request is accepted to the cycle its row is returned, is at most
 PYR_LATENCY_MAX = 64 cycles.
 
-Rows owed by the store when rst_n is asserted are discarded. From the first
-cycle of reset until 64 cycles after the engine's reset has ended, every
+The rows owed never hold the port idle. With pyr_req_ready high, a request
+is accepted in every cycle in which the fetch has a row to request, at any
+latency up to the bound. The fetch counts a row from its entry into the
+two-entry request buffer until the cycle after its return, and holds that
+count to 66. A store that meets the bound owes at most 64 rows, because it
+accepts at most one request per cycle.
+
+Rows owed by the store when rst_n is asserted are discarded. From the reset
+of the fetch until 64 cycles after the engine's reset has ended, every
 pyr_rsp_valid beat is dropped and pyr_req_valid is low. A row requested
 before a reset therefore never enters a later patch.
-
-The engine keeps at most 64 requests outstanding, so a pyramid that answers
-at one beat per cycle never overruns it.
 
 Pixels are 8 bits. At the west edge the engine keeps the upper seven bits
 and adds odd parity, so every stored byte is {parity, pixel[7:1]}, with
@@ -99,7 +103,7 @@ lanes (see descriptor return below), which follows completion order between
 lanes except for lanes that finish within one grant cycle of each other;
 their order is free. The receiver matches a descriptor to its keypoint by
 the id in desc_tuser. desc_tvalid stays high, with the beat unchanged, until
-desc_tready is seen. The port never sends during reset.
+desc_tready is seen, unless rst_n is asserted (see Resets).
 
 Two-rail alarm
 --------------
@@ -252,6 +256,34 @@ that a reset cuts short is neither performed later nor counted as done. A
 write cut short by rst_n sets CUT_SHORT. The minimum lengths cover the
 synchronizers in both directions and the reset pipeline to the lanes. After
 rst_n ends, kp_ready rises within 8 cycles.
+
+The detector, the pyramid store and the descriptor sink need not be reset
+with the engine. kp_ready, pyr_req_valid and desc_tvalid are gated by the
+register of the engine's reset synchronizer, so they change only at rising
+clk edges. The first rising edge after rst_n falls is edge 1, and an output
+that is low from edge 3 is seen low at edge 3 and every edge after it while
+rst_n stays asserted.
+
+==============  ================================  ===================================
+output          low while rst_n is asserted       rises again
+==============  ================================  ===================================
+kp_ready        from edge 3                       within 8 cycles after rst_n ends
+pyr_req_valid   from edge 3                       64 cycles after the engine's reset
+                                                  ends, at the earliest
+desc_tvalid     from edge 3                       with the next descriptor
+==============  ================================  ===================================
+
+The count assumes that rst_n falls at least a setup time before edge 1.
+Otherwise the synchronizer can take the fall at edge 2, and every output is
+low from edge 4. The keypoint queue, the fetch and the descriptor output
+enter reset two edges after the gate closes, and their ready and valid
+registers stay low until they have left it, so no port takes a transfer
+while the logic behind it is in reset. At edges 1 and 2 the ports run as
+usual. A keypoint accepted there is lost with the others in flight, and a
+row requested there arrives in the drop window. A beat on offer at edge 2 is
+withdrawn without desc_tready, and a sink that is not reset with rst_n can
+receive beat 0 of a descriptor without its beat 1. The next beat it receives
+is beat 0 of a new descriptor, with desc_tlast low.
 
 rst_n may be asserted while ring_clk is stopped. Each lane then holds the clk
 end of its crossings in reset until ring_clk runs again and the ring end has

@@ -237,7 +237,8 @@ Spine
        lowest free slot, registered a cycle ahead
    * - pyramid fetch
      - fde_pyr_fetch
-     - 32 row requests per patch, at most 64 rows owed, four patch tags,
+     - 32 row requests per patch, at most 66 rows from request buffer to
+       response register (64 owed at the latency bound), four patch tags,
        parity on the upper seven bits of each pixel, patch-bus and
        start-command source, drop window after reset
    * - column stages
@@ -400,7 +401,10 @@ Each domain has its own active-low reset. rst_n and ring_rst_n are
 synchronized by two flops and used as synchronous resets, because no ASAP7
 scan flop has an asynchronous reset. tap_trst_n clears the TAP asynchronously.
 The synchronized reset is also ORed into every clock-gate enable so that flops
-behind a closed gate see the reset.
+behind a closed gate see the reset. The synchronizer's output gates kp_ready,
+pyr_req_valid and desc_tvalid, which therefore change only at clk edges and
+close two cycles before the queue, the fetch and the descriptor output enter
+reset.
 
 .. list-table::
    :header-rows: 1

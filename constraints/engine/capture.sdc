@@ -88,7 +88,9 @@ set_output_delay {*}[at_mean_arrival tap_tck] -clock_fall -min 0 [get_ports tap_
 # is bounded by one clk period (TCK's half period for tap_trst_n) and has no hold check.
 # The zero input delays only start the bounded paths. They take no reference pin: its
 # latency would count at the start of a path that -ignore_clock_latency then bounds
-# without it (rst_n also gates kp_ready, pyr_req_valid and desc_tvalid directly).
+# without it.
+# With scan mode set, the bypass also takes rst_n to the gates of kp_ready,
+# pyr_req_valid and desc_tvalid, so those three outputs follow the pin under this bound.
 set_input_delay -clock clk 0 [get_ports {rst_n ring_rst_n}]
 set_input_delay -clock tap_tck 0 [get_ports tap_trst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
