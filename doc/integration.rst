@@ -496,10 +496,11 @@ at SS (47 ps allowed).
 Test modes
 ----------
 
-The test-mode bits enter the core without synchronizers, so they are changed
-only while the engine is idle (no keypoint queued or in a lane). The TAP
-registers, the MBIST procedure and its cycle counts (6.7 us from a TAP reset
-to the status) are in the TAP section of the interface note.
+Each lane synchronizes MBIST mode, but scan mode and the spine's uses of MBIST
+mode have no synchronizer, so the test-mode bits are changed only while the
+engine is idle (no keypoint queued or in a lane). The TAP registers, the MBIST
+procedure and its cycle counts (6.7 us from a TAP reset to the status) are in
+the TAP section of the interface note.
 
 In scan mode the tester drives clk and ring_clk from one 100 MHz scan clock
 and controls scan_en. The reset synchronizers are bypassed, so rst_n and

@@ -174,7 +174,9 @@ In MBIST mode the collars own the tables, so a write or fetch that a drained
 lane accepts is held, with XFER_BUSY set, until MBIST mode ends. It then runs
 if the lane is still drained, and is refused with REFUSED if ENABLE was set
 in the meantime. The bound of 3 ring_clk plus 4 clk cycles does not apply to
-a held transfer.
+a held transfer. A transfer that has already started when MBIST mode is set
+finishes on the functional port and is counted as done, and the collars pass
+to MBIST after it.
 
 Lane registers (target 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,10 +248,12 @@ reset, so a packet cut by ring_rst_n is never acted on in part. The host
 waits 4 ring_clk cycles after ring_rst_n rises before it sends a packet.
 
 rst_n and ring_rst_n are synchronized into their own domains and used as
-synchronous resets. Each is also synchronized into the other domain, where
-it resets the far end of every handshake between the two, so a table write
-that a reset cuts short is neither performed later nor counted as done. A
-write cut short by rst_n sets CUT_SHORT. The minimum lengths cover the
+synchronous resets. Each is also synchronized into the other domain, where it
+resets the far end of every handshake between the two, so a table write that a
+reset cuts short is neither performed later nor counted as done. A write cut
+short by rst_n sets CUT_SHORT. The far end is reset in the cycle in which the
+reset reaches it, so a reset with no transfer under way sets neither CUT_SHORT
+nor REFUSED and loads no holding register. The minimum lengths cover the
 synchronizers in both directions and the reset pipeline to the lanes. After
 rst_n ends, kp_ready rises within 8 cycles.
 
@@ -367,9 +371,9 @@ descriptor register is loaded. KP_CYCLES_MAX reports the largest such count.
 Lane ports
 ----------
 
-fde_lane is hardened once and placed N times. Its inputs are registered
-inside the lane, except clocks, resets, scan and the static inputs, and its
-outputs come from registers.
+fde_lane is hardened once and placed N times. Its inputs are registered inside
+the lane, except clocks, resets, scan, the static inputs and mbist_mode, which
+passes a synchronizer, and its outputs come from registers.
 
 ==========================  =====  =========  =====================================
 port                        dir    clock      function
@@ -383,7 +387,7 @@ ring_rst_out_n              out    ring_clk   ring reset to the next node
 lane_id[2:0]                in     static     lane index, tied at the top
 idle_sel[1:0]               in     static     idle pattern of the lane's alarm
 scan_mode                   in     static     scan mode, from the TAP
-mbist_mode                  in     static     MBIST mode, from the TAP
+mbist_mode                  in     async      MBIST mode, from the TAP
 scan_en                     in     clk        scan shift enable
 scan_in[7:0]                in     clk        scan chain inputs
 scan_out[7:0]               out    clk        scan chain outputs
@@ -512,12 +516,16 @@ bit    name        effect when 1                                      exercised 
                    fed idle code words; a stored error is cleared     cleared), netlist mbist
 =====  ==========  =================================================  ==========================
 
-The value 11 is not a test mode and must not be written. The bits enter the
-core without synchronizers, so they are changed only while the engine is
-idle (no keypoint queued or in a lane), and the tester lets at least one TCK
-period pass after Update-DR before it starts a test. That delay is what the
-tap-mode constraints allow for. The reset bypass of scan mode is exercised
-by no simulation.
+The value 11 is not a test mode and must not be written. Each lane passes
+MBIST mode through a two-flop synchronizer into clk, and its collars and
+checks change over only between table transfers, at most 6 clk cycles after
+Update-DR. A table transfer may be held or running when MBIST mode changes.
+Scan mode, and MBIST mode at the MBIST controller and the spine's alarm
+register, enter the core without synchronizers. The bits are therefore changed
+only while the engine is idle (no keypoint queued or in a lane), and the
+tester lets at least one TCK period pass after Update-DR before it starts a
+test. That delay is what the tap-mode constraints allow for. The reset bypass
+of scan mode is exercised by no simulation.
 
 MBIST registers
 ~~~~~~~~~~~~~~~

@@ -426,7 +426,11 @@ What each reset does alone, and the port behaviour around it, is stated in the
 interface note. The reset handshake of each lane (fde_cross_reset) holds both
 ends of every clk to ring_clk crossing in reset until the far end has echoed
 the request, so it stretches itself past a short reset and needs both clocks
-running to finish. rst_n reaches the lanes, the column stages and the spine in
+running to finish. An end enters reset in the cycle in which the far request
+leaves its synchronizer. The far end clears its toggles one cycle after it
+raises the request, so a cleared toggle can reach the near end in the same
+cycle as the request but never earlier, and is never taken as a handshake
+step. rst_n reaches the lanes, the column stages and the spine in
 the same cycle, because the alarm labels assume that all idle counters run in
 phase.
 
@@ -461,10 +465,18 @@ they are the ports scan_mode and mbist_mode.
      - clk 0.943 ns, ring_clk 8 ns, tap_tck 40 ns
 
 The lane has the first four modes. The tap mode exists at the engine only.
-The test-mode bits are written over the TAP while the core is idle and then
-stay constant, so they enter clk and ring_clk without synchronizers. The tap
-mode times those paths with the bits free, so that every path from a TAP
-register into the core is bounded. In scan mode the reset synchronizers are
+The test-mode bits are written over the TAP while the core is idle. A table
+transfer may still be held or running then, so each lane passes MBIST mode
+through a two-flop synchronizer, and its transfer logic moves the collars
+and the lane's checks to MBIST or back only between transfers. The
+synchronized bit reaches the collars through that register, so the lane's
+case analysis on mbist_mode holds only the synchronizer's input. Scan mode,
+and MBIST mode at the MBIST controller and the spine's alarm register, enter
+clk without synchronizers. The controller reads MBIST mode only on a start,
+which the TAP gives at least one instruction scan after the mode, and the
+alarm register stores the same value either way while the engine is idle.
+The tap mode times those paths with the bits free, so that every path from a
+TAP register into the core is bounded. In scan mode the reset synchronizers are
 bypassed, so rst_n and ring_rst_n control the resets directly during capture.
 
 TDO changes on the falling edge of tap_tck. Its 20 ns output budget is counted

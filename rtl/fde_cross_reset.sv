@@ -17,16 +17,23 @@ module fde_cross_reset (
   logic ring_seen_by_core;
   logic core_ack;
   logic core_ack_in_ring;
+  logic clk_end_live;
+  logic ring_end_live;
 
   // Each request is held until the other end has echoed it, and each end stays in reset until the
   // echo has gone again. Neither end can then leave reset while the other still holds an old toggle.
+  // An end enters reset in the cycle in which it first sees the far request, because the far end
+  // clears its toggles one cycle after raising it and those can pass their synchronizers together
+  // with the request. A cleared toggle is then never taken as a handshake step.
 
   // CORE SIDE
   always_ff @(posedge clk) begin
     core_request  <= !rst_n || (core_request && !ring_ack_in_core);
     core_ack      <= ring_seen_by_core;
-    clk_end_rst_n <= rst_n && !core_request && !ring_ack_in_core && !ring_seen_by_core;
+    clk_end_live  <= rst_n && !core_request && !ring_ack_in_core && !ring_seen_by_core;
   end
+
+  assign clk_end_rst_n = clk_end_live && !ring_seen_by_core;
 
   fde_sync u_ring_request_sync (
     .clk   (clk),
@@ -46,10 +53,11 @@ module fde_cross_reset (
   always_ff @(posedge ring_clk) begin
     ring_request   <= !ring_rst_n || (ring_request && !core_ack_in_ring);
     ring_ack       <= core_seen_by_ring;
-    ring_end_rst_n <= ring_rst_n && !ring_request && !core_ack_in_ring && !core_seen_by_ring;
+    ring_end_live  <= ring_rst_n && !ring_request && !core_ack_in_ring && !core_seen_by_ring;
   end
 
-  assign ring_cut = core_seen_by_ring;
+  assign ring_end_rst_n = ring_end_live && !core_seen_by_ring;
+  assign ring_cut       = core_seen_by_ring;
 
   fde_sync u_core_request_sync (
     .clk   (ring_clk),

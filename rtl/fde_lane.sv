@@ -63,6 +63,20 @@ module fde_lane (
 
   assign ring_rst_out_n = ring_local_rst_n;
 
+  // MBIST MODE
+  // The TAP bit can change at any point of a clk cycle, so it is synchronized once here. The table
+  // transfer logic then decides when the collars change hands (collar_bist), and every collar and
+  // the checks follow that one register.
+  logic mbist_sync;
+  logic collar_bist;
+
+  fde_sync u_mbist_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (mbist_mode),
+    .q     (mbist_sync)
+  );
+
   // INPUT REGISTERS
   logic         pb_valid_q;
   logic [2:0]   pb_lane_q;
@@ -240,7 +254,7 @@ module fde_lane (
     fde_bank_collar u_collar (
       .clk         (clk),
       .rst_n       (local_rst_n),
-      .mbist_mode  (mbist_mode),
+      .mbist_mode  (collar_bist),
       .bist_valid  (bist_valid_q),
       .bist_we     (bist_we_q),
       .bist_addr   (bist_addr_q),
@@ -356,9 +370,10 @@ module fde_lane (
     .refused_set    (refused_set),
     .clk            (clk),
     .clk_end_rst_n  (clk_end_rst_n),
-    .mbist_mode     (mbist_mode),
+    .mbist_mode     (mbist_sync),
     .allow          (drained && !enable_core),
     .xfer_active    (xfer_active),
+    .collar_bist    (collar_bist),
     .st_ce          (xfer_st_ce),
     .kt_ce          (xfer_kt_ce),
     .tbl_we         (xfer_we),
@@ -400,7 +415,7 @@ module fde_lane (
   ) u_sample_collar (
     .clk         (clk),
     .rst_n       (local_rst_n),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (collar_bist),
     .bist_valid  (bist_valid_q),
     .bist_we     (bist_we_q),
     .bist_addr   (bist_addr_q),
@@ -434,7 +449,7 @@ module fde_lane (
   ) u_kernel_collar (
     .clk         (clk),
     .rst_n       (local_rst_n),
-    .mbist_mode  (mbist_mode),
+    .mbist_mode  (collar_bist),
     .bist_valid  (bist_valid_q),
     .bist_we     (bist_we_q),
     .bist_addr   (bist_addr_q),
@@ -520,7 +535,7 @@ module fde_lane (
   fde_lane_alarm u_alarm (
     .clk        (clk),
     .rst_n      (local_rst_n),
-    .force_idle (scan_mode || mbist_mode),
+    .force_idle (scan_mode || collar_bist),
     .idle_sel   (idle_sel),
     .bank_valid (bank_check),
     .bank_word  (bank_rdata),

@@ -20,9 +20,10 @@ module fde_table_xfer (
 
   input  logic         clk,
   input  logic         clk_end_rst_n,     // core end of the handshake
-  input  logic         mbist_mode,
+  input  logic         mbist_mode,        // synchronized to clk
   input  logic         allow,             // lane drained, disabled and idle
   output logic         xfer_active,
+  output logic         collar_bist,       // the collars give the macros to MBIST
   output logic         st_ce,
   output logic         kt_ce,
   output logic         tbl_we,
@@ -49,7 +50,7 @@ module fde_table_xfer (
 
   assign xfer_busy = request_toggle != ack_seen;
   assign accept    = tbl_valid && ring_end_rst_n && drained_ring && !xfer_busy;
-  assign done      = ack_in_ring != ack_seen;
+  assign done      = ring_end_rst_n && ack_in_ring != ack_seen;
 
   fde_sync u_ack_sync (
     .clk   (ring_clk),
@@ -151,6 +152,14 @@ module fde_table_xfer (
   // A transfer waits while MBIST owns the tables
   assign pending = state == IDLE && request_in_core != ack_toggle && !mbist_mode;
   assign start   = pending && allow;
+
+  // The collars change hands only in IDLE, so a transfer that has started keeps the functional port
+  // until it is acknowledged. start needs mbist_mode clear, so both take the same value.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      collar_bist <= mbist_mode;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!clk_end_rst_n) begin

@@ -113,7 +113,7 @@ reason = "TRST clears the TAP asynchronously and is released while TCK is stoppe
 [[crossing]]
 scheme = "static"
 from = ["u_tap.test_mode"]
-reason = "the test-mode register is written through the TAP before a test and held for all of it"
+reason = "the test-mode register is written through the TAP while the engine is idle; each lane takes MBIST mode through a two-flop synchronizer of its own and moves its collars only between table transfers; the raw uses left are the reset-synchronizer bypass and alarm force_idle (scan mode), the MBIST controller, which reads the bit only on a start given at least one instruction scan after the mode, and the spine's alarm register, which takes the same value for either mode while the engine is idle"
 
 [[crossing]]
 scheme = "other"

@@ -110,5 +110,10 @@ set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 
 # The test-mode register changes only in Update-DR of TEST_MODE, and the tester lets at
 # least one TCK period (40 ns) pass before it uses the new mode, so paths from the register
-# to the lanes and the spine are bounded by two clk periods instead of one.
+# are bounded by two clk periods instead of one. In the lanes MBIST mode enters a two-flop
+# synchronizer. The paths that use a bit without one are the reset-synchronizer bypass and
+# the alarm force_idle (scan mode), and the MBIST controller and the spine's alarm register
+# (MBIST mode). The controller reads the bit only on a start, at least one instruction scan
+# after the mode was written, and the alarm register takes the same value for either mode
+# while the engine is idle.
 set_max_delay 1886 -ignore_clock_latency -from [get_cells -filter "ref_name =~ DFF*" {u_tap/test_mode[*]*}] -to [get_clocks clk]

@@ -15,6 +15,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 # Functional mode: the test-mode inputs are held low by the TAP and scan_en by the tester.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports mbist_mode]
+# mbist_mode only reaches its synchronizer. The collars and checks follow a register behind
+# it, so both sides of every collar are timed in every mode.
 set_case_analysis 0 [get_ports scan_en]
 # Scan inputs are held low outside shift, so they only feed the first SI pin of each chain.
 set_case_analysis 0 [get_ports scan_in*]

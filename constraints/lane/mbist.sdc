@@ -15,6 +15,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 # MBIST at core speed: MBIST mode set by the TAP, scan held off.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 1 [get_ports mbist_mode]
+# mbist_mode only reaches its synchronizer. The collars and checks follow a register behind
+# it, so both sides of every collar are timed in every mode.
 set_case_analysis 0 [get_ports scan_en]
 # Scan inputs are held low outside shift, so they only feed the first SI pin of each chain.
 set_case_analysis 0 [get_ports scan_in*]

@@ -19,6 +19,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 # paths are both timed at the tester clock.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports mbist_mode]
+# mbist_mode only reaches its synchronizer. The collars and checks follow a register behind
+# it, so both sides of every collar are timed in every mode.
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
