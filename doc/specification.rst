@@ -436,7 +436,12 @@ running to finish. An end enters reset in the cycle in which the far request
 leaves its synchronizer. The far end clears its toggles one cycle after it
 raises the request, so a cleared toggle can reach the near end in the same
 cycle as the request but never earlier, and is never taken as a handshake
-step. rst_n reaches the lanes, the column stages and the spine in
+step. In the spine, the MBIST start's clk end is reset by the first register
+of the core reset synchronizer and has three stages, so the start toggle that
+rst_n clears at once in the TAP arrives after that reset. The alarm clear's
+clk end follows the toggle through its own reset instead of clearing its
+copy, so a ring end left uncleared while ring_clk is stopped gives no clear
+after the release. rst_n reaches the lanes, the column stages and the spine in
 the same cycle, because the alarm labels assume that all idle counters run in
 phase.
 

@@ -227,6 +227,7 @@ module fde_engine #(
   ) u_mbist (
     .clk          (clk),
     .rst_n        (rst_test_n),
+    .rst_start_n  (rst_sync_n),
     .mbist_mode   (mbist_mode),
     .start_toggle (start_toggle),
     .ack_toggle   (ack_toggle),

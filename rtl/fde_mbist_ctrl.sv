@@ -4,6 +4,7 @@ module fde_mbist_ctrl #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    rst_start_n,    // core reset two cycles ahead of rst_n
   input  logic                    mbist_mode,
   // handshake with the TAP
   input  logic                    start_toggle,   // tap_tck domain
@@ -37,12 +38,27 @@ module fde_mbist_ctrl #(
   logic [5:0] drain_count;
 
   // START REQUEST
+  // rst_n clears the TAP's toggle at once but reaches this end only through the reset
+  // synchronizer. The start side therefore takes the earlier reset and a third stage, so a
+  // toggle cleared by rst_n always arrives after that reset and is never seen as a start.
+  logic start_synced;
+
   fde_sync u_start_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_start_n),
     .d     (start_toggle),
-    .q     (start_level)
+    .q     (start_synced)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_start_n) begin
+      start_level <= 1'b0;
+      start_seen  <= 1'b0;
+    end else begin
+      start_level <= start_synced;
+      start_seen  <= start_level;
+    end
+  end
 
   assign start = start_level ^ start_seen;
 
@@ -65,7 +81,6 @@ module fde_mbist_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
-      start_seen  <= 1'b0;
       ack_toggle  <= 1'b0;
       done        <= 1'b0;
       ran         <= 1'b0;
@@ -74,7 +89,6 @@ module fde_mbist_ctrl #(
       address     <= '0;
       drain_count <= '0;
     end else begin
-      start_seen <= start_level;
       case (state)
         IDLE: begin
           if (start) begin

@@ -22,21 +22,20 @@ module fde_toggle_sync (
   end
 
   // DESTINATION END
+  // The destination follows the toggle through its own reset instead of clearing its copy.
+  // A source that was not reset with it, as with its clock stopped, then leaves no stale
+  // step that would be taken as a pulse after the release.
   fde_sync u_sync (
     .clk   (dst_clk),
-    .rst_n (dst_rst_n),
+    .rst_n (1'b1),
     .d     (src_toggle),
     .q     (dst_level)
   );
 
   always_ff @(posedge dst_clk) begin
-    if (!dst_rst_n) begin
-      dst_seen <= 1'b0;
-    end else begin
-      dst_seen <= dst_level;
-    end
+    dst_seen <= dst_level;
   end
 
-  assign dst_pulse = dst_level ^ dst_seen;
+  assign dst_pulse = dst_rst_n && (dst_level ^ dst_seen);
 
 endmodule
