@@ -96,7 +96,8 @@
       "+test=reset_xfer +verilator+rand+reset+2",
       "+test=mbist",
       "+test=strides",
-      "+test=tap"
+      "+test=tap",
+      "+test=pyramid"
     ]
   },
   "spec": "doc/specification.rst",

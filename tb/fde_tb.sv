@@ -289,18 +289,41 @@ module fde_tb;
     pyr_req_ready <= $urandom_range(99) < pyramid_ready_percent;
   end
 
+  // PYRAMID PORT MONITOR
+  // Counts the cycles without an accepted request between the first and the last of the
+  // rows watched.
+  int rows_watched;
+  int rows_accepted;
+  int rows_idle;
+
+  always @(posedge clk) begin : pyramid_port_monitor
+    if (rows_accepted > 0 && rows_accepted < rows_watched && !(pyr_req_valid && pyr_req_ready)) begin
+      rows_idle++;
+    end
+    if (rows_accepted < rows_watched && pyr_req_valid && pyr_req_ready) begin
+      rows_accepted++;
+    end
+  end
+
   // RESET WINDOW CHECKS
+  // The values read here are those before the edge, so the check at edge 4 of rst_n sees
+  // what edge 3 left.
   int since_release;
+  int reset_edges;
   bit ready_seen;
 
   always @(posedge clk) begin : reset_checks
     if (!rst_n) begin
       since_release = 0;
       ready_seen = 1'b0;
-      if (checks_on && kp_ready) fail("kp_ready high while rst_n is asserted");
-      if (checks_on && desc_tvalid) fail("desc_tvalid high while rst_n is asserted");
-      if (checks_on && pyr_req_valid) fail("pyr_req_valid high while rst_n is asserted");
+      if (reset_edges < 1000) begin
+        reset_edges++;
+      end
+      if (checks_on && reset_edges > 3 && kp_ready) fail("kp_ready high after the third clk edge of rst_n");
+      if (checks_on && reset_edges > 3 && desc_tvalid) fail("desc_tvalid high after the third clk edge of rst_n");
+      if (checks_on && reset_edges > 3 && pyr_req_valid) fail("pyr_req_valid high after the third clk edge of rst_n");
     end else begin
+      reset_edges = 0;
       if (since_release < 1000) begin
         since_release++;
       end
@@ -314,16 +337,32 @@ module fde_tb;
     end
   end
 
+  // CLK-TIMED OUTPUTS
+  bit  edge_check;
+  real clk_rise_ns;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
+  always @(kp_ready or pyr_req_valid or desc_tvalid) begin : output_edges
+    if (checks_on && edge_check && $realtime != clk_rise_ns) begin
+      fail($sformatf("kp_ready %b, pyr_req_valid %b, desc_tvalid %b changed %0.3f ns after a rising clk edge, rst_n %b",
+                     kp_ready, pyr_req_valid, desc_tvalid, $realtime - clk_rise_ns, rst_n));
+    end
+  end
+
   // KEYPOINT DRIVER
   always @(posedge clk) begin : keypoint_driver
     bit accepted;
     accepted = kp_valid && kp_ready;
     if (accepted) begin
-      if (checks_on && !rst_n) begin
-        fail("keypoint accepted while rst_n is asserted");
-      end
       keypoint_accepted(kp_data);
       void'(keypoint_pending.pop_front());
+      if (!rst_n && tag_state[int'(kp_data[47:31])] == ACCEPTED) begin
+        tag_state[int'(kp_data[47:31])] = LOST;
+        outstanding--;
+      end
     end
     if (kp_valid && !accepted) begin
       kp_valid <= 1'b1;
@@ -1003,15 +1042,17 @@ module fde_tb;
   endfunction
 
   // RESETS
-  // A keypoint is put on offer during the reset, so kp_valid is high in the first cycle after it.
+  // A keypoint is put on offer during the reset, once kp_ready has closed at the third
+  // edge, so kp_valid is high in the first cycle after it.
   task automatic pulse_rst(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
     mark_in_flight_lost();
+    repeat (3) @(negedge clk);
     if (keypoint_pending.size() == 0) begin
       send_keypoint(0);
     end
-    repeat (cycles) @(negedge clk);
+    repeat (cycles - 3) @(negedge clk);
     rst_n = 1'b1;
   endtask
 
@@ -1175,8 +1216,13 @@ module fde_tb;
   endtask
 
   task automatic tap_set_test_mode(input logic [1:0] mode);
-    logic [127:0] captured;
     tap_instruction(IR_TEST_MODE);
+    tap_update_test_mode(mode);
+  endtask
+
+  // TEST_MODE must already be the instruction
+  task automatic tap_update_test_mode(input logic [1:0] mode);
+    logic [127:0] captured;
     if (mode != 2'b00) begin
       test_mode_set = 1'b1;
     end
@@ -1572,6 +1618,47 @@ module fde_tb;
     wait_drained(0, N_LANES - 1);
   endtask
 
+  // RUN: PYRAMID
+  localparam int PYRAMID_TRIAL_LATENCY [7] = '{1, 2, 24, 62, 63, 64, 0};
+
+  // With every lane idle, its four slots take 4N patches at once, so the first 32 x 4N rows
+  // must go out in as many cycles at any latency up to the bound. The other 12 keypoints
+  // keep the queue full until then.
+  task automatic pyramid_latency_trial(input int latency);
+    int  rows;
+    string name;
+    name = latency > 0 ? $sformatf("%0d", latency) : "random 1 to 64";
+    rows = 32 * 4 * N_LANES;
+    pyramid_latency = latency;
+    rows_idle = 0;
+    rows_accepted = 0;
+    rows_watched = rows;
+    for (int i = 0; i < 4 * N_LANES + 12; i++) begin
+      send_keypoint(i % set_count);
+    end
+    wait_descriptors();
+    if (rows_accepted < rows) begin
+      fail($sformatf("pyramid latency %s: %0d of %0d rows requested", name, rows_accepted, rows));
+    end else if (rows_idle > 0) begin
+      fail($sformatf("pyramid latency %s: %0d cycles without a request in the first %0d rows", name, rows_idle, rows));
+    end
+    $display("pyramid latency %s: %0d rows, %0d idle cycles", name, rows_accepted, rows_idle);
+    rows_watched = 0;
+  endtask
+
+  task automatic run_pyramid();
+    read_set("workload");
+    power_up(1'b0);
+    wait_drained(0, N_LANES - 1);
+    load_tables(DEST_ALL);
+    set_enable(DEST_ALL, 1'b1);
+    repeat (64) @(posedge clk);
+    foreach (PYRAMID_TRIAL_LATENCY[k]) begin
+      pyramid_latency_trial(PYRAMID_TRIAL_LATENCY[k]);
+    end
+    check_every_keypoint_returned();
+  endtask
+
   // RUN: STRIDES
   // A lane spends at least a keypoint's sample cycles on it and at most 30 more, so the
   // largest KP_CYCLES_MAX lies within 30 cycles above the costliest keypoint.
@@ -1854,6 +1941,45 @@ module fde_tb;
     if (value[0]) fail($sformatf("ENG_STATUS %b after leaving test mode %b", value, mode));
   endtask
 
+  // Kernel k is the one that point 0 of keypoint 0's pass-1 pattern uses. Bit 7 of its stride
+  // byte is inverted, which leaves the stride itself unchanged. The copy made at ENABLE stores
+  // an error, which is then cleared, and the error must come back once the keypoint's
+  // samples read the stride.
+  task automatic stride_parity();
+    logic [127:0] pattern_word;
+    logic [63:0]  good;
+    logic [63:0]  bad;
+    int           bin;
+    int           kernel;
+    bin = int'(set_keypoint[0][30:29]);
+    pattern_word = set_sample_table[{2'(bin), 6'd0}];
+    kernel = int'({pattern_word[13], pattern_word[6:5]});
+    good = set_kernel_table[16];
+    bad = good ^ (64'h80 << (8 * kernel));
+    $display("stride byte %0d with bad parity, keypoint of bin %0d", kernel, bin);
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_write(DEST_ALL, TARGET_KERNEL, 16, 128'(bad));
+    wait_transfers_done(0, N_LANES - 1);
+    set_enable(DEST_ALL, 1'b1);
+    alarm_expect_error($sformatf("ENABLE with bad parity in stride byte %0d", kernel));
+    alarm_clear();
+    send_keypoint(0);
+    alarm_expect_error($sformatf("a keypoint of bin %0d that reads stride %0d, whose byte has bad parity", bin, kernel));
+    wait_descriptors();
+
+    // good word back
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_write(DEST_ALL, TARGET_KERNEL, 16, 128'(good));
+    wait_transfers_done(0, N_LANES - 1);
+    alarm_clear();
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors();
+    check_every_keypoint_returned();
+  endtask
+
   task automatic run_parity();
     logic [127:0] good;
     logic [127:0] bad;
@@ -1922,6 +2048,9 @@ module fde_tb;
     send_set();
     wait_descriptors();
     check_every_keypoint_returned();
+
+    step("stride byte with bad parity");
+    stride_parity();
   endtask
 
   // RUN: RESET_CLK
@@ -1948,6 +2077,37 @@ module fde_tb;
     $display("rst_n with %0d keypoints in flight, %0d unsent, %0d pyramid rows owed",
              outstanding, keypoint_pending.size(), pyramid_addr.size());
     pulse_rst(RST_CYCLES);
+    wait_descriptors();
+  endtask
+
+  // rst_n falls before_ns ahead of a rising clk edge while a descriptor beat is stalled, a
+  // pyramid request waits and kp_ready is high
+  task automatic reset_between_edges(input real before_ns);
+    int waited;
+    desc_ready_percent = 0;
+    send_keypoint(0);
+    waited = 0;
+    while (!desc_tvalid && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    pyramid_ready_percent = 0;
+    send_keypoint(1);
+    while (!(desc_tvalid && pyr_req_valid && kp_ready) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(desc_tvalid && pyr_req_valid && kp_ready)) begin
+      fail("no stalled descriptor beat, waiting pyramid request and kp_ready at once");
+    end
+    @(posedge clk);
+    #(clk_period_ns - before_ns);
+    rst_n = 1'b0;
+    mark_in_flight_lost();
+    repeat (RST_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    pyramid_ready_percent = 100;
+    desc_ready_percent = 100;
     wait_descriptors();
   endtask
 
@@ -1990,6 +2150,16 @@ module fde_tb;
     first_loaded_lane(-1, 0);
     first_loaded_lane(1, 1);
     set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors();
+    check_every_keypoint_returned();
+
+    // 30 ps and 450 ps ahead of an edge, and 20 ps after one
+    step("rst_n between clk edges");
+    edge_check = 1'b1;
+    reset_between_edges(0.03);
+    reset_between_edges(0.45);
+    reset_between_edges(clk_period_ns - 0.02);
     send_set();
     wait_descriptors();
     check_every_keypoint_returned();
@@ -2106,6 +2276,62 @@ module fde_tb;
     end
   endtask
 
+  // Every transfer has finished long before rst_n, so no lane may report one cut short. The
+  // reset ahead of the transfers starts each trial from the same handshake state, and rst_n
+  // falls phase_ns after a ring_clk edge, since the two ends see it at different times.
+  task automatic idle_reset_trial(input int destination, input bit fetch_first, input int writes,
+                                  input real phase_ns);
+    logic [7:0] status;
+    int         first;
+    int         last;
+    string      name;
+    name = $sformatf("%s%0d %s write%s", fetch_first ? "a fetch and " : "", writes,
+                     destination == DEST_ALL ? "broadcast" : "unicast", writes > 1 ? "s" : "");
+    first = destination == DEST_ALL ? 0 : destination - 1;
+    last = destination == DEST_ALL ? N_LANES - 1 : destination - 1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RST_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RST_CYCLES + 16) @(posedge clk);
+    wait_drained(first, last);
+
+    // transfers, then 50 ring_clk cycles
+    if (fetch_first) begin
+      table_fetch(lane_dest(first), TARGET_SAMPLE, TRIAL_ADDRESS);
+    end
+    for (int w = 0; w < writes; w++) begin
+      table_write(destination, TARGET_SAMPLE, TRIAL_ADDRESS, parity_word(200 + w));
+      shadow_update(destination, TARGET_SAMPLE, TRIAL_ADDRESS, parity_word(200 + w));
+    end
+    ring_wait_idle();
+    repeat (50) @(posedge ring_clk);
+    ring_write_reg(destination, REG_STATUS, 8'h04);
+    for (int lane = first; lane <= last; lane++) begin
+      lane_status(lane, status);
+      if ((status & 8'hFD) != 8'h01) begin
+        fail($sformatf("after %s: lane %0d STATUS %h before rst_n, expected 01 or 03", name, lane, status));
+      end
+    end
+
+    // reset with ring_clk running
+    @(posedge ring_clk);
+    #(phase_ns);
+    rst_n = 1'b0;
+    repeat (RST_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RST_CYCLES + 16) @(posedge clk);
+    for (int lane = first; lane <= last; lane++) begin
+      lane_status(lane, status);
+      if (status[CUT_SHORT] || status[REFUSED] || status[XFER_BUSY]) begin
+        fail($sformatf("rst_n %.2f ns after a ring_clk edge, after %s had finished: lane %0d STATUS %h",
+                       phase_ns, name, lane, status));
+        clear_status(lane);
+      end
+    end
+    $display("rst_n after %s: lane %0d STATUS %h", name, last, status);
+  endtask
+
   task automatic run_reset_xfer();
     int serial;
     read_set("basic");
@@ -2115,11 +2341,22 @@ module fde_tb;
 
     // a table write cut by either reset at every clk offset of its crossing
     serial = 1;
-    step("rst_n across a table write");
     table_write(lane_dest(TRIAL_LANE), TARGET_SAMPLE, TRIAL_ADDRESS, parity_word(0));
     shadow_update(lane_dest(TRIAL_LANE), TARGET_SAMPLE, TRIAL_ADDRESS, parity_word(0));
     wait_transfers_done(TRIAL_LANE, TRIAL_LANE);
     table_check_word(TRIAL_LANE, TARGET_SAMPLE, TRIAL_ADDRESS);
+
+    step("rst_n after finished table transfers");
+    for (int phase = 0; phase < 8; phase++) begin
+      idle_reset_trial(lane_dest(TRIAL_LANE), 1'b0, 1, phase * ring_period_ns / 8.0);
+    end
+    idle_reset_trial(DEST_ALL, 1'b0, 1, 0.3 * ring_period_ns);
+    idle_reset_trial(DEST_ALL, 1'b0, 3, 0.6 * ring_period_ns);
+    idle_reset_trial(lane_dest(TRIAL_LANE), 1'b1, 2, 0.1 * ring_period_ns);
+    idle_reset_trial(lane_dest(TRIAL_LANE), 1'b1, 1, 0.8 * ring_period_ns);
+    table_check_word(TRIAL_LANE, TARGET_SAMPLE, TRIAL_ADDRESS);
+
+    step("rst_n across a table write");
     for (int offset = -6; offset < 8; offset++) begin
       transfer_trial(1'b0, offset, serial++);
     end
@@ -2245,6 +2482,95 @@ module fde_tb;
     fde_fault_pkg::remove();
   endtask
 
+  // A write accepted in MBIST mode is held, and runs once when the mode ends. A second pass
+  // through MBIST mode must not run it again over a later write.
+  localparam int MBIST_TRIAL_ADDRESS = 8'h35;
+
+  task automatic mbist_held_write();
+    logic [7:0]   status;
+    logic [127:0] word;
+    tap_set_test_mode(2'b10);
+    word = parity_word(300);
+    table_write(lane_dest(0), TARGET_SAMPLE, MBIST_TRIAL_ADDRESS, word);
+    ring_wait_idle();
+    repeat (40) @(posedge ring_clk);
+    lane_status(0, status);
+    if (!status[XFER_BUSY] || status[REFUSED] || status[CUT_SHORT]) begin
+      fail($sformatf("lane 0 STATUS %b: a table write in MBIST mode is not held", status));
+    end
+    tap_update_test_mode(2'b00);
+    repeat (40) @(posedge ring_clk);
+    lane_status(0, status);
+    if (status[XFER_BUSY] || status[REFUSED] || status[CUT_SHORT]) begin
+      fail($sformatf("lane 0 STATUS %b after MBIST mode ended with a table write held", status));
+    end
+    shadow_update(lane_dest(0), TARGET_SAMPLE, MBIST_TRIAL_ADDRESS, word);
+    table_check_word(0, TARGET_SAMPLE, MBIST_TRIAL_ADDRESS);
+
+    word = parity_word(301);
+    table_write(lane_dest(0), TARGET_SAMPLE, MBIST_TRIAL_ADDRESS, word);
+    shadow_update(lane_dest(0), TARGET_SAMPLE, MBIST_TRIAL_ADDRESS, word);
+    wait_transfers_done(0, 0);
+    tap_update_test_mode(2'b10);
+    repeat (40) @(posedge ring_clk);
+    tap_update_test_mode(2'b00);
+    repeat (40) @(posedge ring_clk);
+    table_check_word(0, TARGET_SAMPLE, MBIST_TRIAL_ADDRESS);
+  endtask
+
+  // The trial starts on a falling ring_clk edge less than 100 ps after a rising clk edge, so
+  // clk has nearly the same phase in every trial. The write's first byte goes out
+  // MBIST_TRIAL_RING_CYCLES ring_clk cycles later, and the Update-DR edge that sets MBIST
+  // mode comes lead_ns plus 5.5 TCK cycles after the start.
+  localparam int MBIST_TRIAL_RING_CYCLES = 110;
+  localparam int MBIST_TRIALS = 24;
+  localparam real MBIST_TRIAL_LEAD_NS = 0.0;
+  localparam real MBIST_TRIAL_STEP_NS = 0.37;
+
+  task automatic mbist_entry_trial(input real lead_ns, input int serial);
+    logic [7:0]   status;
+    logic [127:0] previous;
+    logic [127:0] written;
+    logic [127:0] value;
+    real          start_ns;
+    previous = shadow_sample[0][MBIST_TRIAL_ADDRESS];
+    written = parity_word(serial);
+    do @(negedge ring_clk); while ($realtime - clk_rise_ns > 0.1);
+    start_ns = $realtime;
+    fork
+      begin
+        #(lead_ns);
+        tap_update_test_mode(2'b10);
+      end
+      begin
+        repeat (MBIST_TRIAL_RING_CYCLES) @(negedge ring_clk);
+        table_write(lane_dest(0), TARGET_SAMPLE, MBIST_TRIAL_ADDRESS, written);
+      end
+    join
+    ring_wait_idle();
+    repeat (8) @(posedge ring_clk);
+    tap_update_test_mode(2'b00);
+    repeat (40) @(posedge ring_clk);
+    lane_status(0, status);
+    table_read_word(0, TARGET_SAMPLE, MBIST_TRIAL_ADDRESS, value);
+    if (status[XFER_BUSY] || status[CUT_SHORT]) begin
+      fail($sformatf("MBIST mode set at Update-DR lead %0.2f ns: STATUS %b after the mode ended",
+                     lead_ns, status));
+    end else if (status[REFUSED] && value != previous) begin
+      fail($sformatf("MBIST mode set at Update-DR lead %0.2f ns: write refused, word reads %h, was %h",
+                     lead_ns, value, previous));
+    end else if (!status[REFUSED] && value != written) begin
+      fail($sformatf("MBIST mode set at Update-DR lead %0.2f ns: write done, word reads %h, sent %h",
+                     lead_ns, value, written));
+    end
+    shadow_sample[0][MBIST_TRIAL_ADDRESS] = value;
+    $display("MBIST mode set at Update-DR lead %0.2f ns: %s, STATUS %b", lead_ns,
+             value == written ? "written" : "unchanged", status[4:0]);
+    if (status[REFUSED] || status[CUT_SHORT]) begin
+      clear_status(0);
+    end
+  endtask
+
   task automatic run_mbist();
     logic [127:0] word;
     logic [10*N_LANES-1:0] one_fail;
@@ -2334,6 +2660,15 @@ module fde_tb;
     tap_shift_dr(MBIST_BITS, '0, word);
     if (word[MBIST_BITS-1:0] != '0) fail($sformatf("MBIST_STATUS %h after rst_n in mid-run and a wait", word[MBIST_BITS-1:0]));
     tap_set_test_mode(2'b00);
+
+    step("table write held in MBIST mode");
+    wait_drained(0, 0);
+    mbist_held_write();
+
+    step("MBIST mode set across a table write");
+    for (int trial = 0; trial < MBIST_TRIALS; trial++) begin
+      mbist_entry_trial(MBIST_TRIAL_LEAD_NS + MBIST_TRIAL_STEP_NS * trial, 400 + trial);
+    end
   endtask
 
   // RUN: TAP
@@ -2487,7 +2822,13 @@ module fde_tb;
     last_beat_ns = 0.0;
     pyramid_last_due = 0;
     since_release = 1000;
+    reset_edges = 0;
+    rows_watched = 0;
+    rows_accepted = 0;
+    rows_idle = 0;
     ready_seen = 1'b0;
+    edge_check = 1'b0;
+    clk_rise_ns = 0.0;
     beat0_held = 1'b0;
     stalled = 1'b0;
     alarm_still = 0;
@@ -2525,6 +2866,7 @@ module fde_tb;
       "reset_xfer":   run_reset_xfer();
       "mbist":        run_mbist();
       "strides":      run_strides();
+      "pyramid":      run_pyramid();
       "tap":          run_tap();
       default:        fail({"unknown test ", test});
     endcase
