@@ -9,6 +9,30 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
 ![Routed engine T15 of the release 1.0 build, six lanes (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue)](doc/images/engine_final.png)
 
+## Repairs since release 1.0
+
+The RTL, constraints and sign-off configuration at commit 07bc095 repair
+six faults found after release 1.0. Each repair has a bench check that
+fails on the RTL of b1bd286 and passes now (engine bench, 17 of 17 items):
+
+| repair | where | bench check |
+|---|---|---|
+| the pyramid port stayed busy only up to latency 62; the row count now allows the two rows in the request buffer and the response register, so a request goes out every cycle up to latency 64 | fde_pyr_fetch | run pyramid (b1bd286: 11 idle cycles in 768 rows at latency 63) |
+| rst_n alone set CUT_SHORT after finished transfers; each end of a lane's crossings is now in reset from the cycle the far reset request arrives | fde_cross_reset, fde_table_xfer | reset_xfer (b1bd286: STATUS 07) |
+| the MBIST-mode bit reached the transfer logic and collars raw; each lane now synchronizes it, and its collars change hands only between transfers | fde_lane, fde_table_xfer | mbist (b1bd286: a write reported done and lost) |
+| kp_ready, pyr_req_valid and desc_tvalid were gated by the rst_n pin; they now change only at clk edges and are low from the third edge after rst_n falls | fde_engine | reset_clk (b1bd286: a change 0.913 ns after an edge) |
+| the stride registers had no parity; they keep a folded parity bit, and every stride read is checked as a 14th group of the lane's checker tree | fde_kernel_regs, fde_lane_alarm | parity (b1bd286: no alarm) |
+| `make signoff` started the engine's sign-off beside the lane's, so a clean build failed the engine's levels check; it now starts after the lane's run | Makefile | the make itself |
+
+The same reset order was mended in the MBIST start (its clk end now takes
+the first core reset register and a third synchronizer stage) and in the
+alarm clear (its clk end follows the toggle through its reset). Neither
+fault reaches a port in the bench, so these two mends have no bench check.
+
+The repaired design has not been laid out yet. Every layout figure below,
+and release 1.0 itself, are from the RTL of 1e3d972. A clean `make
+signoff` of the repairs is the next build (status below).
+
 ## Release 1.0
 
 Release 1.0 is commit **2f9d906**. It was built by one `make signoff` of a
@@ -117,8 +141,9 @@ Closed:
 - specification, interface (with the TAP and MBIST register map), design
   review and integration notes (with the release 1.0 build's insertion
   delays, power and drop);
-- reference model, vectors, RTL at full size, frozen at 1e3d972;
-- testbench (11 runs) with coverage above 99% of lines at both levels, and
+- reference model, vectors, RTL at full size (release 1.0 at 1e3d972, the
+  repairs above at 07bc095);
+- testbench (12 runs) with coverage above 99% of lines at both levels, and
   checks of the TAP codes and the MBIST status register (the interface note
   says which test exercises each code and bit, and which are not);
 - two-rail checker test, four-state Icarus run (tests/fourstate);
@@ -149,6 +174,15 @@ Closed:
   BUFx4 transition).
 
 Open (signoff/pending is empty: no check of the current flow fails):
+- the repaired RTL of 07bc095 is not laid out or signed off. Its clean
+  `make signoff` (about 6.5 to 7 hours) was started at that commit and had
+  not ended when this README was written; the lane's and the engine's
+  crossing entries for the new synchronizers, the lane's Liberty view with
+  its new mbist_mode arc and the timing of the changed paths are judged
+  only by that build;
+- the mends of the MBIST start, the alarm clear and the KP_CYCLES_MAX copy
+  change no port in the bench, so they have no check of their own; the
+  reset_xfer check leaves out the case of 385 broadcast writes;
 - release 1.0's engine Liberty views against flat timing: 1,761 arcs over
   5 ps, up to 82.9 ps (above). The flow as now committed passes the check
   on trial T17; the release's views are not rebuilt;
@@ -184,9 +218,9 @@ design, bench and coverage checks of both levels; the lane through global
 placement, then its gate, floorplan check and early constraint run; an early
 run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
-even after another has failed. On this machine it passed in 15.4 minutes
-at commit 9af3ff4 on a clean clone (20.3 minutes at 4812b78 beside the T17
-engine build and a sign-off run).
+even after another has failed. On this machine it passed in 13.4 minutes
+at commit 07bc095 on a clean clone (mutants: engine 30 of 30 with 18 of 20
+in control logic, lane 27 of 30 with 19 of 20).
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
