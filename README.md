@@ -175,8 +175,9 @@ Closed:
 
 Open (signoff/pending is empty: no check of the current flow fails):
 - the repaired RTL of 07bc095 is not laid out or signed off. Its clean
-  `make signoff` (about 6.5 to 7 hours) was started at that commit and had
-  not ended when this README was written; the lane's and the engine's
+  `make signoff` (about 6.5 to 7 hours, 8 threads) was started from a clean
+  checkout of 6c7ae50, which differs from 07bc095 only in this README, and
+  had not ended when this README was written; the lane's and the engine's
   crossing entries for the new synchronizers, the lane's Liberty view with
   its new mbist_mode arc and the timing of the changed paths are judged
   only by that build;
