@@ -90,8 +90,8 @@ output_ns = [0.0, 0.425]       # functional flop outputs, unused outside shift
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_alarm.error_stored", "status_empty", "status_idle", "u_ring_master.u_clear_sync.src_toggle", "u_mbist.ack_toggle", "u_mbist.done", "u_tap.start_toggle"]
-gated_by = ["rst_alarm_early_n", "rst_sync_n"]
-reason = "engine status bits, the alarm clear toggle and the MBIST start, acknowledge and done handshake, each from one register into a two-flop synchronizer (fde_sync, fde_toggle_sync); the core reset register rst_alarm_early_n clears the clk-side stages, and the first reset register rst_sync_n those of the MBIST start, which then has a third stage so that a toggle cleared by rst_n arrives after that reset"
+gated_by = ["rst_alarm_early_n", "u_reset_sync.sync"]
+reason = "engine status bits, the alarm clear toggle and the MBIST start, acknowledge and done handshake, each from one register into a two-flop synchronizer (fde_sync, fde_toggle_sync); the core reset register rst_alarm_early_n clears the clk-side stages, and the first register of the core reset synchronizer (u_reset_sync.sync) those of the MBIST start, which then has a third stage so that a toggle cleared by rst_n arrives after that reset"
 
 [[crossing]]
 scheme = "reset"

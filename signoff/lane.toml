@@ -91,13 +91,8 @@ load_ff = 4.0
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cross_reset.core_ack", "u_cross_reset.core_request", "u_cross_reset.ring_ack", "u_cross_reset.ring_request", "u_ctrl.enable", "u_ctrl.quiet_count", "u_ctrl.send_toggle", "u_ctrl.send_ack_ring", "u_ctrl.clear_toggle", "u_table_xfer.request_toggle", "u_table_xfer.ack_toggle"]
-gated_by = ["u_cross_reset.clk_end_live", "u_cross_reset.ring_end_live", "u_cross_reset.ring_seen_by_core", "u_cross_reset.core_seen_by_ring"]
+gated_by = ["u_cross_reset.clk_end_live", "u_cross_reset.ring_end_live", "u_cross_reset.u_ring_request_sync.q", "u_cross_reset.u_core_request_sync.q"]
 reason = "reset handshake, enable, drained status and transfer toggles, each from one register into a two-flop synchronizer (fde_sync); the clk and ring ends of the reset handshake clear the synchronizers of their domains, each from its own register and, in the cycle the far request arrives, from that request's synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_mode"]
-reason = "MBIST mode from the TAP into a two-flop synchronizer (fde_sync); the transfer logic moves the collars and checks from its output only between table transfers"
 
 [[crossing]]
 scheme = "qualified"
