@@ -11,7 +11,7 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
 ## Repairs since release 1.0
 
-The RTL, constraints and sign-off configuration at commit 07bc095 repair
+The RTL and constraints at commit 07bc095 repair
 six faults found after release 1.0. Each repair has a bench check that
 fails on the RTL of b1bd286 and passes now (engine bench, 17 of 17 items):
 
@@ -174,13 +174,15 @@ Closed:
   BUFx4 transition).
 
 Open (signoff/pending is empty: no check of the current flow fails):
-- the repaired RTL of 07bc095 is not laid out or signed off. Its clean
-  `make signoff` (about 6.5 to 7 hours, 8 threads) was started from a clean
-  checkout of 6c7ae50, which differs from 07bc095 only in this README, and
-  had not ended when this README was written; the lane's and the engine's
-  crossing entries for the new synchronizers, the lane's Liberty view with
-  its new mbist_mode arc and the timing of the changed paths are judged
-  only by that build;
+- the repaired RTL is not laid out or signed off. Its clean `make
+  signoff` (about 6.5 to 7 hours, 8 threads) was started from a clean
+  checkout of the commit that brought this sentence, and had not ended when
+  this README was written. The lane's crossing entries were tried on that
+  build's placed lane (crossings 14 of 14); the engine's entry for the MBIST
+  start, the lane's Liberty view with its new mbist_mode arc and the timing
+  of the changed paths are judged only by the whole build. The lane's
+  mbist_mode synchronizer is not judged by the crossing check, because the
+  lane's case analysis holds that port in every mode;
 - the mends of the MBIST start, the alarm clear and the KP_CYCLES_MAX copy
   change no port in the bench, so they have no check of their own; the
   reset_xfer check leaves out the case of 385 broadcast writes;
