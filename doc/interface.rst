@@ -243,7 +243,7 @@ to the lane. They are finished before DRAINED is set.
 DRAINED clears within 4 clk cycles plus 3 ring_clk cycles of the write that
 sets ENABLE, so before any table packet that follows it can end. rst_n
 clears it until the lane has been quiet for 16 clk cycles after its reset,
-and ring_rst_n until 2 ring_clk cycles after the ring reset ends. Otherwise
+and ring_rst_n until 2 ring_clk cycles after the lane's ring reset ends. Otherwise
 it stays set while ENABLE stays clear.
 
 When ENABLE is set, the lane copies kernel-table words 0 to 16 into its
