@@ -176,8 +176,10 @@ Closed:
 Open (signoff/pending is empty: no check of the current flow fails):
 - the repaired RTL is not laid out or signed off. Its clean `make
   signoff` (about 6.5 to 7 hours, 8 threads) was started from a clean
-  checkout of the commit that brought this sentence, and had not ended when
-  this README was written. The lane's crossing entries were tried on that
+  checkout of 0add3f3. When this README was written its lane had been
+  routed with no violation (setup -16.3 ps and hold +10.2 ps in the flow's
+  own report, before the ECO round that repairs the last setup paths) and
+  was in its ECO round; the make had not ended. The lane's crossing entries were tried on that
   build's placed lane (crossings 14 of 14); the engine's entry for the MBIST
   start, the lane's Liberty view with its new mbist_mode arc and the timing
   of the changed paths are judged only by the whole build. The lane's
@@ -223,7 +225,8 @@ run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
 even after another has failed. On this machine it passed in 13.4 minutes
 at commit 07bc095 on a clean clone (mutants: engine 30 of 30 with 18 of 20
-in control logic, lane 27 of 30 with 19 of 20).
+in control logic, lane 27 of 30 with 19 of 20), and in 15.6 minutes at
+310bf41 beside the repairs' lane build.
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
