@@ -70,11 +70,11 @@ eco_end $out/reports/eco_changes.txt
 # extraction in this session would drop the router's patches from the database that the
 # stage saves.
 # The clock nets' non-default rule is taken off first, as in the engine's round
-# (flow/engine/eco.tcl). In the repairs' build at 0add3f3 the round's first route stopped on
-# DRT-1231, and the route after it held 468 violations from its 6th pass to its 64th, most
-# between the clock-gate outputs of u_sample_regs and u_kernel_regs and the rails on M1 and
-# M2, which the first route, keeping the rule, had left clean; two leftover tries of about
-# an hour each did not change the count.
+# (flow/engine/eco.tcl). In the repairs' build at 0add3f3 the round's route after a
+# DRT-1231 stop held 468 violations, most between the clock-gate outputs of u_sample_regs
+# and u_kernel_regs and the rails on M1 and M2, which the first route, keeping the rule,
+# had left clean; with the rule off the same route held 192, none on a clock net.
+# eco_route (flow/lib/eco.tcl) says what was done about those.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
