@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/eco.tcl
+source flow/lib/eco_route.tcl
 
 set out $::env(BUILD)/engine
 set_thread_count $::env(THREADS)
@@ -54,7 +55,7 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-eco_route $out/reports/eco_drc.rpt 3
+eco_route_round $out/reports/eco_drc.rpt 3
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 check_placement -verbose
 global_connect

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/eco.tcl
+source flow/lib/eco_route.tcl
 source flow/lib/scan_out.tcl
 
 set out $::env(BUILD)/lane
@@ -74,13 +75,13 @@ eco_end $out/reports/eco_changes.txt
 # DRT-1231 stop held 468 violations, most between the clock-gate outputs of u_sample_regs
 # and u_kernel_regs and the rails on M1 and M2, which the first route, keeping the rule,
 # had left clean; with the rule off the same route held 192, none on a clock net.
-# eco_route (flow/lib/eco.tcl) says what was done about those.
+# eco_route_round (flow/lib/eco_route.tcl) says what was done about those.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
-eco_route $out/reports/eco_drc.rpt 3
+eco_route_round $out/reports/eco_drc.rpt 3
 proc eco_extract {} {
   global out
   write_db $out/eco_round.odb
@@ -109,7 +110,7 @@ if {$hold_ps < 10} {
   repair_hold -hold_margin 15 -setup_margin 0
   eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 4
   eco_end $out/reports/eco_changes2.txt
-  eco_route $out/reports/eco_drc2.rpt 3
+  eco_route_round $out/reports/eco_drc2.rpt 3
 }
 
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

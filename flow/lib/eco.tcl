@@ -144,49 +144,11 @@ proc eco_end {report} {
 }
 
 # DETAILED ROUTE OF THE ROUND
-# First an incremental route of the nets that the round destroyed, at most 12 passes (the
-# rounds that routed clean took 4 to 7). Where it stops on a pin without access point
-# (DRT-1231) or leaves violations, the wires of every signal net but the clock nets are
-# destroyed and the block is routed again from its global-route guides, as the routed
-# stage does. The repairs' build at 0add3f3 showed why the incremental route cannot
-# always finish: after a DRT-1231 stop its route held 468 violations from the 6th pass to
-# the 64th, and with the clock nets' rule off 192, every one between a net that the round
-# had touched and one it had not, such as the new net of port lane_id[1]'s buffer laid
-# on the same M5 track as an old net for 24 um; two leftover tries of about an hour each
-# did not change the count. The clock nets keep their wires, since their rule is off by
-# then and the router reads them back clean (engine trial T16).
+# Where the router stops on a pin without access point (DRT-1231), the wires of every net
+# on the cells within 1 um of that pin are destroyed too and the route starts again.
 proc eco_route {report tries} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -droute_end_iter 12 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    lassign [drc_markers $report] count
-    if {$count == 0} {
-      puts "route: incremental route clean"
-      return
-    }
-    puts "route: incremental route left $count violations"
-  } elseif {[string match "*DRT-1231*" $message]} {
-    puts "route: incremental route stopped on DRT-1231"
-  } else {
-    error $message
-  }
-  eco_route_full $report $tries
-}
-
-proc eco_route_full {report tries} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "route: $destroyed signal wires destroyed for a full route"
   for {set try 1} {$try <= $tries} {incr try} {
     # The error that the command returns is only "DRT-1231"; the pin is in the router's
     # log line, which is captured while it still goes to the log.
@@ -217,7 +179,6 @@ proc eco_route_full {report tries} {
     if {![llength $insts]} {
       error "eco: DRT-1231 names no cell of the design: $message"
     }
-    # Only clock wires are left; those within 1 um of the pin's cell go too.
     eco_index_insts
     set destroyed 0
     foreach inst $insts {
@@ -235,13 +196,23 @@ proc eco_route_full {report tries} {
         }
       }
     }
-    puts "eco: full route try $try stopped on DRT-1231 at [llength $insts] cells, $destroyed more wires destroyed"
+    puts "eco: try $try stopped on DRT-1231 at [llength $insts] cells, $destroyed more wires destroyed"
     global_route -start_incremental
     global_route -end_incremental -critical_nets_percentage 0
   }
   error "eco: detailed route still stops on DRT-1231 after $tries tries"
 }
 
+# VIOLATIONS THAT THE ROUTER LEAVES
+# The router's search can settle on a few violations that it moves around without clearing:
+# engine trial T7 held 2 to 3 M3 violations (a spacing and two shorts) from its 14th pass to
+# its 48th, where T6, without the port buffers, reached 0 in 8 passes. Each try reads the
+# router's report, destroys the wires of the signal nets that a marker names and of every
+# net on the cells within 1 um of a marker, routes them again from a new global route and
+# runs the router once more, so that the search starts from other routes there.
+
+# Markers of a detailed route report: {count {x0 y0 x1 y1 ...} nets}, boxes in um. A report
+# that is missing, or that holds text but no marker, is an error, never a count of 0.
 proc drc_markers {report} {
   if {![file exists $report]} {
     error "drc_markers: no router report $report"
