@@ -9,8 +9,8 @@
 # First an incremental route of the nets that the round destroyed, at most 12 passes (the
 # rounds that routed clean took 4 to 7). Where it stops on a pin without access point
 # (DRT-1231) or leaves violations, the wires of every signal net but the clock nets are
-# destroyed and the block is routed again from its global-route guides, as the routed
-# stage does. The repairs' build at 0add3f3 showed why the incremental route cannot
+# destroyed, and the block is routed again, globally and then in detail, as in the
+# global-route and routed stages. The repairs' build at 0add3f3 showed why the incremental route cannot
 # always finish: after a DRT-1231 stop its route held 468 violations from the 6th pass to
 # the 64th, and with the clock nets' rule off 192, every one between a net that the round
 # had touched and one it had not, such as a new port buffer's net laid on the same M5
@@ -49,6 +49,10 @@ proc eco_route_full {report tries} {
     }
   }
   puts "route: $destroyed signal wires destroyed for a full route"
+  # New guides for every net. With the guides of the incremental global route, a full
+  # detailed route of the repairs' lane ended at the same 192 violations between the same
+  # nets as the incremental one, so the guides, not the old wires, held them.
+  global_route -critical_nets_percentage 0 -verbose
   for {set try 1} {$try <= $tries} {incr try} {
     # The error that the command returns is only "DRT-1231"; the pin is in the router's
     # log line, which is captured while it still goes to the log.
