@@ -137,7 +137,7 @@ $(L)/routed.odb: $(L)/routed.sum
 	$(call openroad,lane,route,routed)
 
 # ECO round on the routed lane: the last hold and slew misses, which the final stage takes.
-$(L)/eco.sum: $(L)/routed.odb $(LANE_SETUP) flow/lane/eco.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/scan_out.tcl flow/lib/extract.tcl FORCE ; $(sum)
+$(L)/eco.sum: $(L)/routed.odb $(LANE_SETUP) flow/lane/eco.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route_session.tcl flow/lib/scan_out.tcl flow/lib/extract.tcl FORCE ; $(sum)
 $(L)/eco.odb: $(L)/eco.sum
 	$(call openroad,lane,eco,eco)
 $(L)/eco.spef: $(L)/eco.odb
@@ -233,7 +233,7 @@ $(E)/routed.odb: $(E)/routed.sum
 	$(call openroad,engine,route,routed)
 
 # ECO round on the routed engine: the last hold and slew misses, which the final stage takes.
-$(E)/eco.sum: $(E)/routed.odb $(ENGINE_ROUTE) flow/engine/eco.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE ; $(sum)
+$(E)/eco.sum: $(E)/routed.odb $(ENGINE_ROUTE) flow/engine/eco.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route_session.tcl FORCE ; $(sum)
 $(E)/eco.odb: $(E)/eco.sum
 	$(call openroad,engine,eco,eco)
 $(E)/eco.spef: $(E)/eco.odb

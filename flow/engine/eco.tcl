@@ -6,6 +6,12 @@ source flow/lib/eco_route.tcl
 set out $::env(BUILD)/engine
 set_thread_count $::env(THREADS)
 
+# PHASES
+# round1 repairs the routed engine and has its detailed route run in sessions of its own
+# (flow/lib/eco_route.tcl); finish fills, saves the stage and extracts, in a new session.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "round1"}]
+set input [expr {$phase eq "round1" ? "$out/routed.odb" : $::env(ECO_INPUT)}]
+
 # ECO ROUND ON THE ROUTED ENGINE
 # Hold and slew misses that show only on the routed wires, mended with the flow's own
 # extraction (routed.spef), so that a clean build repeats this round without a sign-off
@@ -14,7 +20,7 @@ set_thread_count $::env(THREADS)
 # the mode pins free showed at -28.2 ps too, after +9.7 ps at global route) and three pins
 # at 0.448 ns slew at SS.
 source flow/engine/views.tcl
-read_db $out/routed.odb
+read_db $input
 set ::clock_tree_built 1
 read_sdc_without constraints/engine/func.sdc set_case_analysis
 constrain_scan_ports
@@ -24,6 +30,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment $signal_layers 0.15
+
+if {$phase eq "round1"} {
 read_spef -corner slow $out/routed.spef
 read_spef -corner fast $out/routed.spef
 
@@ -55,11 +63,17 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-eco_route_round $out/reports/eco_drc.rpt 3
+eco_route_round $out/reports/eco_drc.rpt 3 $out/eco_round.odb $out/logs/eco_route1 $signal_layers M4-M7 0.15
+eco_next_phase flow/engine/eco.tcl finish $out/eco_round.odb
+exit
+}
+
+# FINISH
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 check_placement -verbose
 global_connect
 save_stage eco
+file delete $out/eco_round.odb
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X

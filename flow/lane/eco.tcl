@@ -7,6 +7,14 @@ source flow/lib/scan_out.tcl
 set out $::env(BUILD)/lane
 set_thread_count $::env(THREADS)
 
+# PHASES
+# The round runs in sessions: round1 (the repair on the routed lane), round2 (the second
+# hold round on round1's routes) and finish (fill, the stage's database and extraction),
+# each on the database that the one before it wrote, with the detailed routes in sessions
+# of their own between them (flow/lib/eco_route.tcl).
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "round1"}]
+set input [expr {$phase eq "round1" ? "$out/routed.odb" : $::env(ECO_INPUT)}]
+
 # TIMING VIEWS
 # Setup at SS and hold at FF, both with the routed lane's own extraction, so that a clean
 # build repeats this round without a sign-off run before it.
@@ -17,7 +25,7 @@ foreach lib [concat [kit_cell_libs SS] [kit_macro_libs]] {
 foreach lib [concat [kit_cell_libs FF] [kit_macro_libs]] {
   read_liberty -corner fast $lib
 }
-read_db $out/routed.odb
+read_db $input
 set ::clock_tree_built 1
 # FUNCTIONAL MODE AND SCAN PORTS
 # As in the flow: mode pins free, scan port hold from the shift budget. Hold between clk
@@ -33,6 +41,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL*}
 set signal_layers M2-M6
 set_routing_layers -signal $signal_layers -clock M4-M6
 set_global_routing_layer_adjustment $signal_layers 0.25
+
+# ROUND 1
+if {$phase eq "round1"} {
 read_spef -corner slow $out/routed.spef
 read_spef -corner fast $out/routed.spef
 
@@ -66,34 +77,34 @@ eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3
 
 eco_end $out/reports/eco_changes.txt
 
-# REROUTE AND EXTRACTION
-# The round's database is extracted in a session of its own (flow/lib/extract.tcl), since an
-# extraction in this session would drop the router's patches from the database that the
-# stage saves.
+# REROUTE
 # The clock nets' non-default rule is taken off first, as in the engine's round
 # (flow/engine/eco.tcl). In the repairs' build at 0add3f3 the round's route after a
 # DRT-1231 stop held 468 violations, most between the clock-gate outputs of u_sample_regs
 # and u_kernel_regs and the rails on M1 and M2, which the first route, keeping the rule,
-# had left clean; with the rule off the same route held 192, none on a clock net.
-# eco_route_round (flow/lib/eco_route.tcl) says what was done about those.
+# had left clean; with the rule off the same route held 192, none on a clock net, which
+# flow/lib/eco_route.tcl explains.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
-eco_route_round $out/reports/eco_drc.rpt 3
-proc eco_extract {} {
-  global out
-  write_db $out/eco_round.odb
-  if {[catch {exec env EXTRACT_ODB=$out/eco_round.odb EXTRACT_SPEF=$out/eco_round.spef \
-                openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/lib/extract.tcl \
-                > $out/logs/eco_extract.log 2>@1} message]} {
-    error "eco: the round's extraction failed ($message), see $out/logs/eco_extract.log"
-  }
-  read_spef -corner slow $out/eco_round.spef
-  read_spef -corner fast $out/eco_round.spef
+eco_route_round $out/reports/eco_drc.rpt 3 $out/eco_round.odb $out/logs/eco_route1 $signal_layers M4-M6 0.25
+eco_next_phase flow/lane/eco.tcl round2 $out/eco_round.odb
+exit
 }
-eco_extract
+
+# ROUND 2
+# The round's database is extracted in a session of its own (flow/lib/extract.tcl), since an
+# extraction in a session that saves the database would drop the router's patches from it.
+if {$phase eq "round2"} {
+if {[catch {exec env EXTRACT_ODB=$input EXTRACT_SPEF=$out/eco_round.spef \
+              openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/lib/extract.tcl \
+              > $out/logs/eco_extract.log 2>@1} message]} {
+  error "eco: the round's extraction failed ($message), see $out/logs/eco_extract.log"
+}
+read_spef -corner slow $out/eco_round.spef
+read_spef -corner fast $out/eco_round.spef
 
 # SECOND HOLD ROUND
 # The round repairs blind on the nets that it changes (EST-0027): R12 read +3.5 ps at FF
@@ -106,18 +117,28 @@ eco_extract
 set hold_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: hold after the first round %.2f ps" $hold_ps]
 if {$hold_ps < 10} {
+  # A new session has no global routes of the untouched nets, so the round's incremental
+  # route would see an empty grid: the whole lane is routed globally first. Nets that keep
+  # their wires are not routed again in detail.
+  global_route -critical_nets_percentage 0
   eco_begin
   repair_hold -hold_margin 15 -setup_margin 0
   eco_hold_ports 15 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 4
   eco_end $out/reports/eco_changes2.txt
-  eco_route_round $out/reports/eco_drc2.rpt 3
+  eco_route_round $out/reports/eco_drc2.rpt 3 $out/eco_round2.odb $out/logs/eco_route2 $signal_layers M4-M6 0.25
+  eco_next_phase flow/lane/eco.tcl finish $out/eco_round2.odb
+} else {
+  eco_next_phase flow/lane/eco.tcl finish $input
+}
+exit
 }
 
+# FINISH
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 check_placement -verbose
 global_connect
 save_stage eco
-file delete $out/eco_round.odb
+file delete $out/eco_round.odb $out/eco_round2.odb
 
 # EXTRACTION
 # After the database is saved, as in the routed stage.

@@ -1,109 +1,51 @@
-# DETAILED ROUTE OF AN ECO ROUND
-# Sourced after flow/lib/eco.tcl, whose procedures it uses (drc_markers, route_leftovers,
-# eco_index_insts, eco_insts_in). The ECO rounds of both levels call eco_route_round.
-# The older eco_route in flow/lib/eco.tcl, which routed again in place after a DRT-1231
-# stop, is no longer called; it stays in that file, unchanged, so that the lane's
-# global-route stage, which reads the file, keeps its content sum in a build folder that
-# has run it.
+# DETAILED ROUTE OF AN ECO ROUND, IN SESSIONS OF ITS OWN
+# Sourced after flow/lib/eco.tcl. The ECO rounds of both levels call eco_route_round and go
+# on in a new session of their own script (eco_next_phase). The older eco_route in
+# flow/lib/eco.tcl, which routed again in the same session after a DRT-1231 stop, is no
+# longer called; it stays in that file, unchanged, so that the lane's global-route stage,
+# which reads the file, keeps its content sum in a build folder that has run it.
 #
-# First an incremental route of the nets that the round destroyed, at most 12 passes (the
-# rounds that routed clean took 4 to 7). Where it stops on a pin without access point
-# (DRT-1231) or leaves violations, the wires of every signal net but the clock nets are
-# destroyed, and the block is routed again, globally and then in detail, as in the
-# global-route and routed stages. The repairs' build at 0add3f3 showed why the incremental route cannot
-# always finish: after a DRT-1231 stop its route held 468 violations from the 6th pass to
-# the 64th, and with the clock nets' rule off 192, every one between a net that the round
-# had touched and one it had not, such as a new port buffer's net laid on the same M5
-# track as an old net over 20 um; two leftover tries of about an hour each
-# did not change the count. The clock nets keep their wires, since their rule is off by
-# then and the router reads them back clean (engine trial T16).
-proc eco_route_round {report tries} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -droute_end_iter 12 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    lassign [drc_markers $report] count
-    if {$count == 0} {
-      puts "route: incremental route clean"
+# Why a session of its own: in the repairs' build at 0add3f3 the lane round's first
+# detailed route stopped on DRT-1231 (a scan flop's SE pin without access point) at 20% of
+# its first pass, and the router's own count stood at 192 violations from that moment.
+# Every later route in that session ended at the same 192 between the same nets, with new
+# guides and with every signal wire but the clock nets' destroyed; two leftover tries did
+# not change them. A router session keeps what a stopped pass left, so each try after a
+# stop now starts from the saved database in a new session.
+
+# Writes the session's database, routes it in sessions of flow/lib/eco_route_session.tcl
+# until one ends without a DRT-1231 stop, at most TRIES, and leaves the result in
+# ROUTED_ODB. Each session's log is LOG_STEM_N.log.
+proc eco_route_round {report tries routed_odb log_stem signal_layers clock_layers adjustment} {
+  set unrouted [file rootname $routed_odb]_unrouted.odb
+  write_db $unrouted
+  for {set try 1} {$try <= $tries} {incr try} {
+    set log ${log_stem}_$try.log
+    set failed [catch {exec env ROUTE_IN=$unrouted ROUTE_OUT=$routed_odb ROUTE_REPORT=$report \
+                          ROUTE_SIGNAL=$signal_layers ROUTE_CLOCK=$clock_layers ROUTE_ADJUST=$adjustment \
+                          openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+                          flow/lib/eco_route_session.tcl > $log 2>@1} message options]
+    if {!$failed} {
+      catch {exec grep -E {^route: [0-9]+ violations left} $log} last
+      puts "eco: route session $try ended: $last"
+      file delete $unrouted
       return
     }
-    puts "route: incremental route left $count violations"
-  } elseif {[string match "*DRT-1231*" $message]} {
-    puts "route: incremental route stopped on DRT-1231"
-  } else {
-    error $message
+    set status [dict get $options -errorcode]
+    if {[lindex $status 0] eq "CHILDSTATUS" && [lindex $status 2] == 2} {
+      catch {exec grep -E {^eco: stopped on DRT-1231} $log} last
+      puts "eco: route session $try: $last"
+      continue
+    }
+    error "eco: route session $try failed ($message), see $log"
   }
-  eco_route_full $report $tries
+  error "eco: detailed route still stops on DRT-1231 after $tries sessions"
 }
 
-proc eco_route_full {report tries} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "route: $destroyed signal wires destroyed for a full route"
-  # New guides for every net. With the guides of the incremental global route, a full
-  # detailed route of the repairs' lane ended at the same 192 violations between the same
-  # nets as the incremental one, so the guides, not the old wires, held them.
-  global_route -critical_nets_percentage 0 -verbose
-  for {set try 1} {$try <= $tries} {incr try} {
-    # The error that the command returns is only "DRT-1231"; the pin is in the router's
-    # log line, which is captured while it still goes to the log.
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      route_leftovers $report 2 32
-      return
-    }
-    if {![string match "*DRT-1231*" $message]} {
-      error $message
-    }
-    set pins {}
-    foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      lappend pins $pin
-    }
-    set insts {}
-    foreach pin $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-      }
-      if {$inst ne "NULL"} {
-        lappend insts $inst
-      }
-    }
-    if {![llength $insts]} {
-      error "eco: DRT-1231 names no cell of the design: $message"
-    }
-    # Only clock wires are left; those within 1 um of the pin's cell go too.
-    eco_index_insts
-    set destroyed 0
-    foreach inst $insts {
-      set box [$inst getBBox]
-      foreach other [eco_insts_in [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-                       [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]] {
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-          }
-        }
-      }
-    }
-    puts "eco: full route try $try stopped on DRT-1231 at [llength $insts] cells, $destroyed more wires destroyed"
-    global_route -start_incremental
-    global_route -end_incremental -critical_nets_percentage 0
-  }
-  error "eco: detailed route still stops on DRT-1231 after $tries tries"
+# Goes on with SCRIPT in a new session whose ECO_PHASE is PHASE and ECO_INPUT is INPUT; its
+# output goes where this session's goes.
+proc eco_next_phase {script phase input} {
+  puts "eco: phase $phase on [file tail $input]"
+  exec env ECO_PHASE=$phase ECO_INPUT=$input \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) $script >@stdout 2>@stderr
 }
