@@ -57,3 +57,71 @@ the lane's new synchronizer is not judged by the check. With those two
 changes the check passed (14 of 14 items). The make of the repairs was then
 started again from that commit. The engine's entry for the MBIST start
 (u_reset_sync.sync under gated_by) was not tried before the whole build.
+
+Layout of the repairs
+---------------------
+
+The repairs' build is one ``make signoff`` in a folder of its own that started
+empty, from a clean clone of 0add3f3 (8 threads), and was carried on in the
+same folder at later commits whose changes touch only the ECO rounds
+(2086520, d064076, 342b382, ce002e5 and fb97734, 12 threads from the second
+of them). make's content sums kept every lane stage up to the detailed route
+from the first start; the ECO round and everything after it ran on the flow
+of fb97734. A start at d064076 changed flow/lib/eco.tcl, which the lane's
+global-route stage reads, and was stopped within two minutes, before that
+stage had written its database; the file went back to its content at 0add3f3
+(342b382), and the stage's sum file was written again from the same inputs,
+with its old time, so that make kept grt.odb and routed.odb as built.
+
+Lane R15, stages kept from the start at 0add3f3 (the flow's own reports):
+
+- global route: setup +18.25 ps, hold +15.02 ps (the stage's log was
+  overwritten by the stopped start; figures from the record of the first
+  start);
+- detailed route: 0 violations in 8 passes (21,028, 4,819, 4,060, 180, 10,
+  2, 2, 0; 69.7 minutes on 8 threads); setup -16.3 ps, hold +10.2 ps over
+  every mode, 42,202 cells.
+
+The ECO round puts in 221 cells: 4 nets split for far slow loads, 19 port
+buffers, 2 slew buffers, 2 cells resized for setup (pb_row_q[1] at
+-16.3 ps, repaired to +22.5 ps on the round's estimate) and 194 hold buffers
+(190 endpoints, the worst desc_bits[378]'s SI at -52.7 ps in shift,
+repaired to +15.0 ps on the estimate).
+
+Its detailed route needed four tries:
+
+- 0add3f3: the first route stopped on DRT-1231 (no access point on
+  u_core/u_compare/desc_bits[22]'s SE pin, a cell that the round had not
+  changed) at 20% of its first pass, and the route that followed in the same
+  session held 468 violations from its 6th pass to its 64th; two leftover
+  tries (about an hour each) did not change the count. The build's first
+  start ended there at the session's stop.
+- 2086520, the clock nets' non-default rule taken off before the route, as
+  in the engine's round: the same stop, then 192 violations, none on a clock
+  net, each between a net that the round had touched and one that it had
+  not (shorts of up to 24 um on one M5 track, end-of-line and spacing
+  rules).
+- 342b382 and ce002e5, every signal wire but the clock nets' destroyed and
+  the lane routed again in detail, on the incremental guides and then on a
+  new global route (no overflow): 192 violations again, between the same
+  nets, from the 5th pass on.
+- In each of these runs the router's own count stood at 192 from the moment
+  of the DRT-1231 stop, in its first pass, before any later route had run
+  (468 at 0add3f3, with the rule on). A router session
+  keeps what a stopped pass left, so from fb97734 each detailed route of an
+  ECO round runs in a session of its own (flow/lib/eco_route.tcl,
+  flow/lib/eco_route_session.tcl): a DRT-1231 stop writes the database with
+  the wires around the named pin's cell destroyed, and the next try starts
+  in a new session. On fb97734 the first session stopped on the same pin, and
+  the second routed the round to 0 violations in 6 passes (971, 95, 40, 1,
+  1, 0; 8.5 minutes on 12 threads).
+
+On the round's own extraction the lane reads setup +22.25 ps and hold
++14.78 ps over every mode, so the second hold round was not needed; 42,421
+cells. The final stage, GDS and the three Liberty views (one corner a
+session) followed.
+
+The crossing check was run by hand on the engine's placed database of the
+same build (a scratch copy of signoff/engine.toml pointing at placed.odb,
+``--only crossings``): 16 of 16 items passed, the MBIST start's entry with
+u_reset_sync.sync under gated_by among them.

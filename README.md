@@ -29,9 +29,24 @@ the first core reset register and a third synchronizer stage) and in the
 alarm clear (its clk end follows the toggle through its reset). Neither
 fault reaches a port in the bench, so these two mends have no bench check.
 
-The repaired design has not been laid out yet. Every layout figure below,
-and release 1.0 itself, are from the RTL of 1e3d972. A clean `make
-signoff` of the repairs is the next build (status below).
+The repairs' layout is being built by one `make signoff` of a clean
+checkout of 0add3f3, carried on in the same folder at the commits that
+changed the ECO rounds (to fb97734; runs/repairs.rst says what ran where).
+Its lane, R15, is routed and through its ECO round with 0 violations in the
+router's check, setup +22.25 ps and hold +14.78 ps over every mode on the
+flow's own extraction (42,421 cells); the crossing check passes on the
+engine's placed database (16 of 16). The engine was in its clock-tree stage when
+this README was written. Neither level has been
+signed off on the repaired RTL yet, so every layout figure below, and
+release 1.0 itself, are still from the RTL of 1e3d972.
+
+The ECO rounds of both levels now run each detailed route in a session of
+its own (flow/lib/eco_route.tcl): after a stop on DRT-1231 (a pin without
+access point) the router session kept what the stopped pass had left, and
+the repaired lane's round held 192 violations whatever was routed again in
+that session. flow/lib/eco.tcl still holds the old `eco_route`, which
+nothing calls; it is left unchanged so that the lane's global-route stage,
+which reads that file, kept its content sum in this build.
 
 ## Release 1.0
 
@@ -174,17 +189,15 @@ Closed:
   BUFx4 transition).
 
 Open (signoff/pending is empty: no check of the current flow fails):
-- the repaired RTL is not laid out or signed off. Its clean `make
-  signoff` (about 6.5 to 7 hours, 8 threads) was started from a clean
-  checkout of 0add3f3. When this README was written its lane had been
-  routed with no violation (setup -16.3 ps and hold +10.2 ps in the flow's
-  own report, before the ECO round that repairs the last setup paths) and
-  was in its ECO round; the make had not ended. The lane's crossing entries were tried on that
-  build's placed lane (crossings 14 of 14); the engine's entry for the MBIST
-  start, the lane's Liberty view with its new mbist_mode arc and the timing
-  of the changed paths are judged only by the whole build. The lane's
-  mbist_mode synchronizer is not judged by the crossing check, because the
-  lane's case analysis holds that port in every mode;
+- the repaired RTL is not signed off. Its `make signoff` (above) had, when
+  this README was written, routed the lane through its ECO round and was
+  building the engine (clock tree); the engine's route and ECO round, then
+  the sign-off runs of both levels (about 2 hours) and the own checks, were
+  still to run. The lane's Liberty view with its
+  new mbist_mode arc and the timing of the changed paths are judged only by
+  the sign-off runs. The lane's mbist_mode synchronizer is not judged by the
+  crossing check, because the lane's case analysis holds that port in every
+  mode;
 - the mends of the MBIST start, the alarm clear and the KP_CYCLES_MAX copy
   change no port in the bench, so they have no check of their own; the
   reset_xfer check leaves out the case of 385 broadcast writes;
