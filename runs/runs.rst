@@ -585,3 +585,14 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - 19,640 and 6 x 42,137
      - 520.7 x 261.4
      - `Release 1.0 build <release.rst>`_
+   * - R15
+     - lane
+     - repairs' build (make signoff of a clean checkout of 0add3f3, carried on to fb97734; 8 threads to the detailed route, 12 after): synthesis to views
+     - +22.25 (ECO round, flow); sign-off not run when recorded
+     - 0
+     - +14.78 (ECO round, flow, every mode)
+     - 0 (grt)
+     - 0 (router, after the ECO round's second route session)
+     - 42,421
+     - 164.5 x 109.1 (the views' LEF)
+     - `Repairs <repairs.rst>`_

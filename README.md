@@ -35,8 +35,9 @@ changed the ECO rounds (to fb97734; runs/repairs.rst says what ran where).
 Its lane, R15, is routed and through its ECO round with 0 violations in the
 router's check, setup +22.25 ps and hold +14.78 ps over every mode on the
 flow's own extraction (42,421 cells); the crossing check passes on the
-engine's placed database (16 of 16). The engine was in its clock-tree stage when
-this README was written. Neither level has been
+engine's placed database (16 of 16). The engine was in its detailed route when
+this README was written (global route: setup +10.6 ps, hold +9.4 ps over
+every mode, 19,605 cells). Neither level has been
 signed off on the repaired RTL yet, so every layout figure below, and
 release 1.0 itself, are still from the RTL of 1e3d972.
 
@@ -191,7 +192,7 @@ Closed:
 Open (signoff/pending is empty: no check of the current flow fails):
 - the repaired RTL is not signed off. Its `make signoff` (above) had, when
   this README was written, routed the lane through its ECO round and was
-  building the engine (clock tree); the engine's route and ECO round, then
+  building the engine (detailed route); the engine's route and ECO round, then
   the sign-off runs of both levels (about 2 hours) and the own checks, were
   still to run. The lane's Liberty view with its
   new mbist_mode arc and the timing of the changed paths are judged only by
@@ -238,8 +239,9 @@ run on the engine's synthesized netlist; the model and two-rail checker tests;
 and the four-state run with its must-fail case. Every part runs to its end,
 even after another has failed. On this machine it passed in 13.4 minutes
 at commit 07bc095 on a clean clone (mutants: engine 30 of 30 with 18 of 20
-in control logic, lane 27 of 30 with 19 of 20), and in 15.6 minutes at
-310bf41 beside the repairs' lane build.
+in control logic, lane 27 of 30 with 19 of 20), in 15.6 minutes at
+310bf41 beside the repairs' lane build, and in 13.9 minutes at dcfbca0
+beside the repairs' engine build.
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
