@@ -125,3 +125,26 @@ The crossing check was run by hand on the engine's placed database of the
 same build (a scratch copy of signoff/engine.toml pointing at placed.odb,
 ``--only crossings``): 16 of 16 items passed, the MBIST start's entry with
 u_reset_sync.sync under gated_by among them.
+
+Engine T18, on R15's views in the same build (12 threads):
+
+- global route: setup +10.6 ps, hold +9.4 ps over every mode, 19,605
+  cells;
+- detailed route: 0 violations in 7 passes (11,809, 2,106, 1,531, 79, 4, 4,
+  0; 44.3 minutes); setup +3.3 ps, hold -4.5 ps over every mode on the
+  flow's extraction;
+- ECO round: 88 hold buffers for 92 endpoints and one cell resized (89
+  cells new or changed, 181 nets touched). Its first two route sessions
+  stopped on DRT-1231 (the SE pins of g_column[2].u_stage's
+  pb_data_out[200], then of u_queue's g_entry[12].word[11] and
+  pb_data_out[54]; 41 and then 212 more wires destroyed), and the third
+  routed the round to 0 violations in 6 passes (1,350, 115, 56, 6, 6, 0;
+  14.5 minutes). On its extraction: setup +20.26 ps, hold +9.49 ps over
+  every mode, 19,693 cells; the final stage reads the same;
+- die 520.9 x 261.4 um.
+
+doc/images/engine_final.png is now T18's, drawn from its final DEF by
+flow/lib/picture.py by hand (as ``make pictures`` does) while the sign-off
+runs went on; the pictures of earlier runs that the older records name were
+replaced by it. The make then started the sign-off runs (the lane's first,
+with the own checks beside it).

@@ -596,3 +596,14 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - 42,421
      - 164.5 x 109.1 (the views' LEF)
      - `Repairs <repairs.rst>`_
+   * - T18
+     - engine
+     - repairs' build on R15's views (make, 12 threads): floorplan to final and GDS
+     - +20.26 (ECO round and final, flow); sign-off not run when recorded
+     - 0
+     - +9.49 (ECO round and final, flow, every mode)
+     - 0 (grt)
+     - 0 (router, after the ECO round's third route session)
+     - 19,693 and 6 lanes
+     - 520.9 x 261.4
+     - `Repairs <repairs.rst>`_

@@ -7,7 +7,7 @@ rotated points and compares 512 fixed pairs into a 512-bit descriptor, sent
 on an AXI4-Stream port. It is built in ASAP7 for 1.06 GHz as one hardened
 lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
-![Routed engine T15 of the release 1.0 build, six lanes (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue)](doc/images/engine_final.png)
+![Routed engine T18 of the repairs' build, six lanes of R15 (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue); drawn by flow/lib/picture.py, as make pictures does](doc/images/engine_final.png)
 
 ## Repairs since release 1.0
 
@@ -35,9 +35,12 @@ changed the ECO rounds (to fb97734; runs/repairs.rst says what ran where).
 Its lane, R15, is routed and through its ECO round with 0 violations in the
 router's check, setup +22.25 ps and hold +14.78 ps over every mode on the
 flow's own extraction (42,421 cells); the crossing check passes on the
-engine's placed database (16 of 16). The engine was in its detailed route when
-this README was written (global route: setup +10.6 ps, hold +9.4 ps over
-every mode, 19,605 cells). Neither level has been
+engine's placed database (16 of 16). Its engine, T18, is
+routed and through its ECO round with 0 violations in the router's check,
+setup +20.26 ps and hold +9.49 ps over every mode on the flow's extraction
+(19,693 cells). When this README was written the make was running the
+lane's sign-off, with the own checks beside it; the engine's sign-off
+follows the lane's. Neither level has been
 signed off on the repaired RTL yet, so every layout figure below, and
 release 1.0 itself, are still from the RTL of 1e3d972.
 
@@ -189,13 +192,11 @@ Closed:
   T17 (lanes read flat, no doubled load, early views, input setup at the
   BUFx4 transition).
 
-Open (signoff/pending is empty: no check of the current flow fails):
+Open (signoff/pending is empty, as locked):
 - the repaired RTL is not signed off. Its `make signoff` (above) had, when
-  this README was written, routed the lane through its ECO round and was
-  building the engine (detailed route); the engine's route and ECO round, then
-  the sign-off runs of both levels (about 2 hours) and the own checks, were
-  still to run. The lane's Liberty view with its
-  new mbist_mode arc and the timing of the changed paths are judged only by
+  this README was written, built both levels to GDS and was running
+  the lane's sign-off and the own checks; the engine's sign-off (about an
+  hour) was still to run. The lane's Liberty view with its new mbist_mode arc and the timing of the changed paths are judged only by
   the sign-off runs. The lane's mbist_mode synchronizer is not judged by the
   crossing check, because the lane's case analysis holds that port in every
   mode;
