@@ -148,3 +148,29 @@ flow/lib/picture.py by hand (as ``make pictures`` does) while the sign-off
 runs went on; the pictures of earlier runs that the older records name were
 replaced by it. The make then started the sign-off runs (the lane's first,
 with the own checks beside it).
+
+Sign-off and own checks of the repairs' build, as far as they had run when
+this record was written (20:15, the make still running):
+
+- lane sign-off (``signoff run signoff/lane.toml --record -j 4``): every
+  group reported so far passed (lock, size, structure, design, equiv, lvs,
+  crossings 14 of 14, grid, placement, parasitics, electrical, slack 72 of
+  72, corners, power, routing, macros, bench, ir, coverage, clocks,
+  constrained, exceptions, sdc, drc, rtl); the verdict had not been printed.
+  The engine's sign-off had not started.
+- netlist simulations: scan lane (8 chains, 713 to 714) and engine (52
+  chains, 713 to 1,084), MBIST lane and engine pass, with their bad cases;
+  the four-state runs pass and the must-fail case fails; targets.py passes
+  at both levels; clocks.py passes on the lane.
+- clocks.py fails on the engine: clk skew among the spine's 4,159 rising-edge
+  registers is 67.1 ps at SS against the specification's 60 ps (release
+  T15: 51.2 ps). The lanes stand -20.4 to -0.7 ps against the spine, within
+  47 ps, and the latest insertion is 654.1 ps against 700.
+- flat timing fails: setup -71.9 ps (TNS -153.5 ps) at SS in func, capture,
+  mbist and tap at scan_out[6], while shift passes (+47.4 ps) and hold passes
+  at every corner (+8.3 ps at FF). The engine's own route and ECO round,
+  which read the lanes through R15's views, saw +20.26 ps. Why the lane view
+  and the flat netlist differ by about 90 ps on that path was not examined.
+
+Issue-level result: neither level had a SIGNOFF PASS on record, and two own
+checks fail, so the repairs are not signed off.

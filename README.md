@@ -38,9 +38,13 @@ flow's own extraction (42,421 cells); the crossing check passes on the
 engine's placed database (16 of 16). Its engine, T18, is
 routed and through its ECO round with 0 violations in the router's check,
 setup +20.26 ps and hold +9.49 ps over every mode on the flow's extraction
-(19,693 cells). When this README was written the make was running the
-lane's sign-off, with the own checks beside it; the engine's sign-off
-follows the lane's. Neither level has been
+(19,693 cells). When this README was written the make was in the
+lane's sign-off, every group reported so far passing; the engine's sign-off
+had not started. Two own checks of the same build fail: the engine's clk
+skew among spine registers is 67.1 ps at SS against the specification's
+60 ps (clocks.py), and flat timing reads setup -71.9 ps at SS at
+scan_out[6] in the functional modes (the engine's flow, on the lanes'
+views, read +20.26 ps). Neither level has been
 signed off on the repaired RTL yet, so every layout figure below, and
 release 1.0 itself, are still from the RTL of 1e3d972.
 
@@ -194,9 +198,13 @@ Closed:
 
 Open (signoff/pending is empty, as locked):
 - the repaired RTL is not signed off. Its `make signoff` (above) had, when
-  this README was written, built both levels to GDS and was running
-  the lane's sign-off and the own checks; the engine's sign-off (about an
-  hour) was still to run. The lane's Liberty view with its new mbist_mode arc and the timing of the changed paths are judged only by
+  this README was written, built both levels to GDS and was in the lane's
+  sign-off; the engine's sign-off (about an hour) was still to run. Its
+  clocks.py fails on the engine (clk skew 67.1 ps against 60 ps at SS) and
+  its flat timing fails (setup -71.9 ps at scan_out[6], SS, functional
+  modes), so `make signoff` will end failed whatever the verdicts; both
+  need a change of the engine's clock tree or of the path to scan_out and
+  a new engine layout. The lane's Liberty view with its new mbist_mode arc and the timing of the changed paths are judged only by
   the sign-off runs. The lane's mbist_mode synchronizer is not judged by the
   crossing check, because the lane's case analysis holds that port in every
   mode;
