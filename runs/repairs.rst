@@ -156,8 +156,11 @@ this record was written (20:15, the make still running):
   group reported so far passed (lock, size, structure, design, equiv, lvs,
   crossings 14 of 14, grid, placement, parasitics, electrical, slack 72 of
   72, corners, power, routing, macros, bench, ir, coverage, clocks,
-  constrained, exceptions, sdc, drc, rtl); the verdict had not been printed.
-  The engine's sign-off had not started.
+  constrained, exceptions, sdc, drc, rtl, gatesim 24 of 24, mutants, goals)
+  and the run ended ``SIGNOFF PASS lane: 28 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record``, writing 15 figures to
+  runs/signoff.csv in the build's checkout (not committed here). The
+  engine's sign-off had started.
 - netlist simulations: scan lane (8 chains, 713 to 714) and engine (52
   chains, 713 to 1,084), MBIST lane and engine pass, with their bad cases;
   the four-state runs pass and the must-fail case fails; targets.py passes
@@ -172,5 +175,5 @@ this record was written (20:15, the make still running):
   which read the lanes through R15's views, saw +20.26 ps. Why the lane view
   and the flat netlist differ by about 90 ps on that path was not examined.
 
-Issue-level result: neither level had a SIGNOFF PASS on record, and two own
-checks fail, so the repairs are not signed off.
+Result when recorded: lane R15 SIGNOFF PASS; the engine's verdict not yet
+known; two own checks fail, so the repairs are not signed off.

@@ -38,14 +38,14 @@ flow's own extraction (42,421 cells); the crossing check passes on the
 engine's placed database (16 of 16). Its engine, T18, is
 routed and through its ECO round with 0 violations in the router's check,
 setup +20.26 ps and hold +9.49 ps over every mode on the flow's extraction
-(19,693 cells). When this README was written the make was in the
-lane's sign-off, every group reported so far passing; the engine's sign-off
-had not started. Two own checks of the same build fail: the engine's clk
+(19,693 cells). In the same make the lane's sign-off ended SIGNOFF PASS (28 checks,
+--record); the engine's sign-off was running when this README was
+written. Two own checks of the same build fail: the engine's clk
 skew among spine registers is 67.1 ps at SS against the specification's
 60 ps (clocks.py), and flat timing reads setup -71.9 ps at SS at
 scan_out[6] in the functional modes (the engine's flow, on the lanes'
-views, read +20.26 ps). Neither level has been
-signed off on the repaired RTL yet, so every layout figure below, and
+views, read +20.26 ps). The engine has not been signed off on the repaired RTL yet, so every
+layout figure below, and
 release 1.0 itself, are still from the RTL of 1e3d972.
 
 The ECO rounds of both levels now run each detailed route in a session of
@@ -198,8 +198,8 @@ Closed:
 
 Open (signoff/pending is empty, as locked):
 - the repaired RTL is not signed off. Its `make signoff` (above) had, when
-  this README was written, built both levels to GDS and was in the lane's
-  sign-off; the engine's sign-off (about an hour) was still to run. Its
+  this README was written, built both levels to GDS, and the lane's sign-off had ended SIGNOFF
+  PASS (28 checks); the engine's sign-off (about an hour) was running. Its
   clocks.py fails on the engine (clk skew 67.1 ps against 60 ps at SS) and
   its flat timing fails (setup -71.9 ps at scan_out[6], SS, functional
   modes), so `make signoff` will end failed whatever the verdicts; both
