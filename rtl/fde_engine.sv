@@ -454,7 +454,6 @@ module fde_engine #(
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .clk             (clk),
-    .rst_n           (rst_n),
     .core_rst_n      (rst_test_n),
     .scan_mode       (scan_mode),
     .ring_din_valid  (ring_din_valid),

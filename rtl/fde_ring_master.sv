@@ -3,7 +3,6 @@ module fde_ring_master (
   input  logic       ring_clk,
   input  logic       ring_rst_n,        // port, asynchronous
   input  logic       clk,
-  input  logic       rst_n,             // core reset port, asynchronous
   input  logic       core_rst_n,        // synchronized core reset of the spine
   input  logic       scan_mode,
   // ring
@@ -26,7 +25,6 @@ module fde_ring_master (
 
   // RESETS
   logic ring_local_rst_n;
-  logic core_rst_ring_n;
   logic ring_rst_core_n;
 
   fde_reset_sync u_ring_reset (
@@ -34,13 +32,6 @@ module fde_ring_master (
     .rst_n_async (ring_rst_n),
     .scan_mode   (scan_mode),
     .rst_n       (ring_local_rst_n)
-  );
-
-  fde_reset_sync u_core_reset_in_ring (
-    .clk         (ring_clk),
-    .rst_n_async (rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (core_rst_ring_n)
   );
 
   fde_reset_sync u_ring_reset_in_core (
@@ -107,11 +98,13 @@ module fde_ring_master (
   end
 
   // ALARM CLEAR CROSSING
-  // Either reset clears both ends of the handshake, so that a reset of one
-  // domain alone cannot make the other see a clear that was never written.
+  // Only the ring reset clears the ring end. The clk end, reset by either
+  // reset, follows the toggle through its reset and drops every step that
+  // arrives during it. The ring end's toggle therefore steps only on a written
+  // clear or inside ring_rst_n, never after rst_n, even with ring_clk stopped.
   fde_toggle_sync u_clear_sync (
     .src_clk   (ring_clk),
-    .src_rst_n (ring_local_rst_n && core_rst_ring_n),
+    .src_rst_n (ring_local_rst_n),
     .src_pulse (reg_we && reg_addr == ALARM_CLEAR && reg_wdata[0]),
     .dst_clk   (clk),
     .dst_rst_n (core_rst_n && ring_rst_core_n),

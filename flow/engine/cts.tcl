@@ -38,6 +38,48 @@ foreach net [lsearch -all -inline $tap_nets tap_tck_register_tap*] {
 # long-wire repair is left off, since it would put repeaters on the trunk's own wires.
 clock_tree_synthesis -clk_nets [join $tap_nets " "] -sink_clustering_enable \
   -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+
+# STRAY SINKS
+# The tree builder can leave a register on a net that also drives the next level's
+# buffers, one buffer short of its leaf level: repaired T18's
+# g_column[0].u_stage/bist_addr_out[0] sat on clknet_2_0_0 of register tap 1 and took clk
+# at 547 ps at SS, where the other 4,158 spine registers took it at 567 to 614 ps, so the
+# spine's skew read 67.1 ps against the 60 ps bar. Each such register gets a buffer of
+# the tree's cell at its clock pin, the leaf level that it lacks.
+proc stray_sinks {buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strays {}
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set buffers 0
+    set registers {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter direction==input] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        incr buffers
+      } elseif {[$master isSequential] && [string match *DF* [$master getName]]} {
+        lappend registers [list $pin $iterm]
+      }
+    }
+    if {$buffers && [llength $registers]} { lappend strays {*}$registers }
+  }
+  set count 0
+  foreach entry $strays {
+    lassign $entry pin iterm
+    set box [$iterm getBBox]
+    set net [get_nets -of_objects $pin]
+    incr count
+    insert_buffer -buffer_cell $buffer -net $net -load_pins [list $pin] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name "clk_stray_$count" -net_name "clk_stray_${count}_net"
+    puts "stray sinks: [get_full_name $pin] on [get_full_name $net] gets clk_stray_$count"
+  }
+  puts "stray sinks: $count registers given a leaf buffer"
+}
+estimate_parasitics -placement
+stray_sinks BUFx12_ASAP7_75t_L
 detailed_placement
 
 set ::clock_tree_built 1

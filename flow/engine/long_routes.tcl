@@ -136,16 +136,27 @@ proc split_long_routes {guide_file limit_ps min_um long_limit_ps long_um cell} {
     # A lane output at the limit gets a buffer at its pin for all of its loads: the lanes
     # drive some ports through long wires of their own (lane R10's bist_fail[1], an INVx1
     # 51 um inside, 14.6 fF on the pin), so any engine wire beyond the pin is too much.
+    # A lane output with a load long_um or more from its pin gets one too, whatever its
+    # slew: repaired T18's scan_out[6] ran 168 um of M4 and M5 from lane 0's pin to its port
+    # buffer, which the engine's timing on R15's view read at 259 ps of slew and +20 ps of
+    # setup slack, and flat timing at -71.9 ps, 181 ps later (the lane's wire4326, a
+    # BUFx16f, driving its own route to the pin and the engine's).
     set driver [lindex $drivers 0]
+    set loads [concat [get_pins -quiet -of_objects $sta_net -filter direction==input] \
+                      [get_ports -quiet -of_objects $sta_net -filter direction==output]]
     if {![catch {sta::sta_to_db_pin $driver} db_driver] && $db_driver ne "NULL" && $db_driver ne "" && [[[$db_driver getInst] getMaster] getType] eq "BLOCK"} {
       set slew [get_property $driver slew_max]
-      if {$slew ne "" && $slew >= $limit_ps} {
-        dict set at_macro [$net getName] [list $sta_net $driver $slew]
+      set far 0
+      lassign [lr_pin_xy $driver] dx dy
+      foreach pin $loads {
+        lassign [lr_pin_xy $pin] lx ly
+        set far [expr {max($far, abs($dx - $lx) + abs($dy - $ly))}]
+      }
+      if {($slew ne "" && $slew >= $limit_ps) || $far >= $long_dbu} {
+        dict set at_macro [$net getName] [list $sta_net $driver [expr {$slew eq "" ? 0 : $slew}] $far]
         continue
       }
     }
-    set loads [concat [get_pins -quiet -of_objects $sta_net -filter direction==input] \
-                      [get_ports -quiet -of_objects $sta_net -filter direction==output]]
     set slow ""
     set slow_slew 0
     foreach pin $loads {
@@ -162,13 +173,13 @@ proc split_long_routes {guide_file limit_ps min_um long_limit_ps long_um cell} {
   }
   set split 0
   dict for {name info} $at_macro {
-    lassign $info sta_net driver slew
+    lassign $info sta_net driver slew far
     lassign [lr_pin_xy $driver] x y
     insert_buffer -net $sta_net -buffer_cell $cell \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name lane_out_ -net_name lane_out_net_
-    puts [format "long routes: %s, %.0f ps at lane output %s, a buffer at its pin (%.2f, %.2f) um" \
-            $name $slew [get_full_name $driver] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "long routes: %s, %.0f ps at lane output %s, farthest load %.1f um, a buffer at its pin (%.2f, %.2f) um" \
+            $name $slew [get_full_name $driver] [expr {double($far) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr split
   }
   if {![dict size $worst]} {
