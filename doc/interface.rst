@@ -276,9 +276,10 @@ reset, so a packet cut by ring_rst_n is never acted on in part. The host
 waits 4 ring_clk cycles after ring_rst_n rises before it sends a packet.
 
 rst_n and ring_rst_n are synchronized into their own domains and used as
-synchronous resets. Each is also synchronized into the other domain, where it
-resets the far end of every handshake between the two, so a table write that a
-reset cuts short is neither performed later nor counted as done. A write cut
+synchronous resets. In each lane, each is also synchronized into the other
+domain, where it resets the far end of every handshake between the two, so a
+table write that a reset cuts short is neither performed later nor counted as
+done. A write cut
 short by rst_n sets CUT_SHORT. The far end is reset in the cycle in which the
 reset reaches it, so a reset with no transfer under way sets neither CUT_SHORT
 nor REFUSED and loads no holding register. The minimum lengths cover the
@@ -318,6 +319,11 @@ end of its crossings in reset until ring_clk runs again and the ring end has
 been reset too, so a transfer that was crossing, or held in MBIST mode, ends
 cut short: a write sets CUT_SHORT, and neither a write nor a fetch runs
 later. The testbench's ring run checks this for a write held in MBIST mode.
+The alarm clear is not cut that way: its ring end is cleared by ring_rst_n
+only, and its clk end drops a clear that arrives during either reset, so an
+error stored after rst_n ends stays stored until a clear is written, however
+ring_clk ran during the reset (the testbench's parity run starts ring_clk 1,
+2 and 3 ns before the release).
 
 At power-up, and whenever both resets are asserted together, rst_n must stay
 asserted until ring_rst_n has reached the last lane: for at least

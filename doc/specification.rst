@@ -439,9 +439,11 @@ cycle as the request but never earlier, and is never taken as a handshake
 step. In the spine, the MBIST start's clk end is reset by the first register
 of the core reset synchronizer and has three stages, so the start toggle that
 rst_n clears at once in the TAP arrives after that reset. The alarm clear's
-clk end follows the toggle through its own reset instead of clearing its
-copy, so a ring end left uncleared while ring_clk is stopped gives no clear
-after the release. rst_n reaches the lanes, the column stages and the spine in
+ring end is cleared by ring_rst_n alone. Its clk end is held by rst_n and by
+ring_rst_n taken into clk, and follows the toggle through that reset instead
+of clearing its copy, so a step that ring_rst_n makes arrives during the clk
+end's reset and is dropped, and rst_n, with ring_clk running or stopped,
+leaves the ring end's toggle as it was. rst_n reaches the lanes, the column stages and the spine in
 the same cycle, because the alarm labels assume that all idle counters run in
 phase.
 

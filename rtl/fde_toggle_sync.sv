@@ -1,7 +1,7 @@
 // Pulse crossing between two clock domains by a toggle handshake.
 module fde_toggle_sync (
   input  logic src_clk,
-  input  logic src_rst_n,   // source reset, already combined with the far reset
+  input  logic src_rst_n,   // source reset
   input  logic src_pulse,
   input  logic dst_clk,
   input  logic dst_rst_n,   // destination reset, already combined with the far reset

@@ -1980,6 +1980,66 @@ module fde_tb;
     check_every_keypoint_returned();
   endtask
 
+  // Kernel-table word 0 with bad parity makes every reload of the kernel registers store an
+  // error. After a written clear, rst_n is held with ring_clk stopped, and ring_clk starts
+  // again before_ns ahead of the release. The error that the reload stores after the release
+  // stays stored, since no clear was written.
+  task automatic stopped_ring_reset();
+    logic [63:0] good;
+    real         saved_period;
+    good = set_kernel_table[0];
+    saved_period = ring_period_ns;
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_write(DEST_ALL, TARGET_KERNEL, 0, 128'(good ^ 64'h80));
+    wait_transfers_done(0, N_LANES - 1);
+    // word 0 is the first that the reload reads, so the error can be stored before the
+    // ENABLE write has left the ring
+    alarm_mode = 0;
+    set_enable(DEST_ALL, 1'b1);
+    alarm_expect_error("ENABLE with bad parity in kernel word 0");
+    ring_period_ns = 8.0;
+    repeat (4) @(posedge ring_clk);
+    for (int before_ns = 1; before_ns <= 3; before_ns++) begin
+      alarm_mode = 0;
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (RST_CYCLES) @(negedge clk);
+      rst_n = 1'b1;
+      alarm_expect_error("the kernel reload after rst_n with every clock running");
+      alarm_clear();
+      alarm_mode = 0;
+      @(negedge ring_clk);
+      ring_stopped = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (80) @(negedge clk);
+      ring_stopped = 1'b0;
+      @(posedge ring_clk);
+      #(real'(before_ns));
+      rst_n = 1'b1;
+      alarm_expect_error($sformatf("the kernel reload after rst_n, ring_clk started %0d ns before its release",
+                                   before_ns));
+      repeat (400) @(posedge clk);
+      if (alarm != 2'b00) begin
+        fail($sformatf("alarm %b 400 cycles after rst_n with ring_clk started %0d ns before its release",
+                       alarm, before_ns));
+      end
+    end
+
+    // good word back
+    ring_period_ns = saved_period;
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_write(DEST_ALL, TARGET_KERNEL, 0, 128'(good));
+    wait_transfers_done(0, N_LANES - 1);
+    alarm_clear();
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors();
+    check_every_keypoint_returned();
+  endtask
+
   task automatic run_parity();
     logic [127:0] good;
     logic [127:0] bad;
@@ -2051,6 +2111,9 @@ module fde_tb;
 
     step("stride byte with bad parity");
     stride_parity();
+
+    step("error stored after rst_n with ring_clk stopped");
+    stopped_ring_reset();
   endtask
 
   // RUN: RESET_CLK
