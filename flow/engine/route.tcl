@@ -21,6 +21,30 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 # so that detailed routing can judge it.
 set_global_routing_layer_adjustment $signal_layers 0.15
 
+# REPAIR PASS ON GLOBAL ROUTES
+# The repairs reroute the nets they change incrementally. The global router's 3D maze
+# route can stop there on an empty heap (GRT-0183, a known fault of the router): the
+# repaired RTL's first placement stopped so in the first repair_design, on u_tap/net5428,
+# where T18's placement of the RTL before it had passed. The pass is then done again on
+# placement estimates, and the full global route after it starts afresh.
+proc repair_pass {} {
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_hold -hold_margin 10
+  repair_design -slew_margin 15 -cap_margin 10
+}
+
+proc repair_on_routes {} {
+  if {[catch {repair_pass} message]} {
+    if {![string match *GRT-0183* $message]} {
+      error $message
+    }
+    puts "grt: the repair pass stopped on $message; it is done again on placement estimates"
+    estimate_parasitics -placement
+    repair_pass
+  }
+}
+
 switch $stage {
   grt {
     # TREE-STAGE HOLD BUFFERS
@@ -62,10 +86,7 @@ switch $stage {
     # The engine is routed globally again in full after the repair (about 20 s), not
     # incrementally: with the port buffers of T7, the incremental route's end stopped on
     # GRT-0228 (an edge usage of 65535 against 3,300 at gcell 563, 1).
-    repair_design -slew_margin 15 -cap_margin 10
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_hold -hold_margin 10
-    repair_design -slew_margin 15 -cap_margin 10
+    repair_on_routes
     detailed_placement
     check_placement -verbose
     route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 3
@@ -79,10 +100,7 @@ switch $stage {
     puts "grt: after the first pass"
     report_worst_slack -max
     report_worst_slack -min
-    repair_design -slew_margin 15 -cap_margin 10
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_hold -hold_margin 10
-    repair_design -slew_margin 15 -cap_margin 10
+    repair_on_routes
     detailed_placement
     check_placement -verbose
     route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 2
