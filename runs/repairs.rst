@@ -177,3 +177,57 @@ this record was written (20:15, the make still running):
 
 Result when recorded: lane R15 SIGNOFF PASS; the engine's verdict not yet
 known; two own checks fail, so the repairs are not signed off.
+
+The engine sign-off of that make was stopped with the session, after its
+power group, so T18 has no verdict. T18 is superseded by T19 below.
+
+The alarm clear, and engine T19
+-------------------------------
+
+The alarm clear's ring end was reset by ``ring_local_rst_n &&
+core_rst_ring_n``, the second being rst_n through two ring_clk flops. At
+f8a5511 the ring end is reset by ring_rst_n alone and the rst_n synchronizer
+in ring_clk is gone. The other handshakes between resets of two domains were
+read for the same order: the lanes' crossings (fde_cross_reset) hold their
+clk end in reset until the ring end has been reset, and the MBIST start's TAP
+end is cleared by rst_n asynchronously, not through a synchronizer, so
+neither leaves such a window.
+
+The parity run's new step (8019060) was run with ``signoff run
+signoff/engine.toml --only design,bench -j 2`` on the RTL of 994df9f and on
+the repaired RTL, with the same bench:
+
+- 994df9f: ``fail run/test=parity``; the error stored by the kernel reload
+  after the release went back to a code word 1 or 2 cycles later with ring_clk
+  started 1, 2 and 3 ns before the release (six failures in the run);
+- repaired RTL: the bench passes, 17 of 17 items.
+
+A first version of the step set ENABLE with the alarm still judged as a code
+word, and failed on both RTLs: kernel word 0 is the first that the reload
+reads, so the error is stored before the ENABLE write has left the ring. The
+step now stops judging the alarm before that write.
+
+T18's two own-check failures were read on its final database:
+
+- clk skew: one register, g_column[0].u_stage/bist_addr_out[0], sat on a
+  level-2 net of register tap 1's tree (clknet_2_0_0) beside eleven leaf
+  buffers, and took clk at 547.3 ps at SS; the other 4,158 spine registers
+  took it at 566.6 to 614.4 ps, 47.8 ps apart. flow/engine/cts.tcl now gives
+  each register on a tree net that also drives buffers a BUFx12 of its own
+  (tried on T18's cts.odb: that one register found).
+- flat timing at scan_out[6]: the path leaves lane 0 (the north-west lane)
+  by its scan_out[6] pin and runs 168 um of M4 and M5 (2.7 kOhm on one
+  segment) to the port buffer on the south edge, with no buffer on the way.
+  The engine's long-route pass had left it alone: on R15's view its slew at
+  global route was below the 150 ps bar of long routes. Lane outputs with a
+  load 100 um or more from the pin now get a BUFx4f at the pin whatever
+  their slew (flow/engine/long_routes.tcl).
+
+Engine T19 is the make of 2a10a71 in the same build folder (12 threads):
+the lane's synthesis was run again on the changed RTL files and wrote the
+same netlist, so every lane stage and R15's views were kept; the engine was
+built again from its synthesis. The first start, at f8a5511, stopped in the
+global-route stage's first repair_design on GRT-0183 (heap underflow in the
+global router's 3D maze route, net u_tap/net5428). The tree stage of that
+start found no register on a mixed tree net. From 2a10a71 a repair pass that
+stops on GRT-0183 is done again on placement estimates (flow/engine/route.tcl).

@@ -11,9 +11,10 @@ lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
 ## Repairs since release 1.0
 
-The RTL and constraints at commit 07bc095 repair
-six faults found after release 1.0. Each repair has a bench check that
-fails on the RTL of b1bd286 and passes now (engine bench, 17 of 17 items):
+The RTL and constraints at commit 8019060 repair
+seven faults found after release 1.0. Each repair has a bench check that
+fails on the RTL before it (b1bd286 for the first six, 994df9f for the
+alarm clear) and passes now (engine bench, 17 of 17 items):
 
 | repair | where | bench check |
 |---|---|---|
@@ -22,31 +23,27 @@ fails on the RTL of b1bd286 and passes now (engine bench, 17 of 17 items):
 | the MBIST-mode bit reached the transfer logic and collars raw; each lane now synchronizes it, and its collars change hands only between transfers | fde_lane, fde_table_xfer | mbist (b1bd286: a write reported done and lost) |
 | kp_ready, pyr_req_valid and desc_tvalid were gated by the rst_n pin; they now change only at clk edges and are low from the third edge after rst_n falls | fde_engine | reset_clk (b1bd286: a change 0.913 ns after an edge) |
 | the stride registers had no parity; they keep a folded parity bit, and every stride read is checked as a 14th group of the lane's checker tree | fde_kernel_regs, fde_lane_alarm | parity (b1bd286: no alarm) |
+| an error stored just after rst_n was lost when ring_clk had stopped during the reset: the alarm clear's ring end took rst_n through ring_clk and cleared its toggle after the clk end had left reset; only ring_rst_n now clears the ring end | fde_ring_master | parity (994df9f: the error lost with ring_clk started 1, 2 and 3 ns before the release) |
 | `make signoff` started the engine's sign-off beside the lane's, so a clean build failed the engine's levels check; it now starts after the lane's run | Makefile | the make itself |
 
 The same reset order was mended in the MBIST start (its clk end now takes
-the first core reset register and a third synchronizer stage) and in the
-alarm clear (its clk end follows the toggle through its reset). Neither
-fault reaches a port in the bench, so these two mends have no bench check.
+the first core reset register and a third synchronizer stage). That fault
+reaches no port in the bench, so the mend has no bench check.
 
-The repairs' layout is being built by one `make signoff` of a clean
-checkout of 0add3f3, carried on in the same folder at the commits that
-changed the ECO rounds (to fb97734; runs/repairs.rst says what ran where).
+The repairs' layout is being built in one build folder, carried on at
+the commits that changed the flow (runs/repairs.rst says what ran where).
 Its lane, R15, is routed and through its ECO round with 0 violations in the
 router's check, setup +22.25 ps and hold +14.78 ps over every mode on the
-flow's own extraction (42,421 cells); the crossing check passes on the
-engine's placed database (16 of 16). Its engine, T18, is
-routed and through its ECO round with 0 violations in the router's check,
-setup +20.26 ps and hold +9.49 ps over every mode on the flow's extraction
-(19,693 cells). In the same make the lane's sign-off ended SIGNOFF PASS (28 checks,
---record); the engine's sign-off was running when this README was
-written. Two own checks of the same build fail: the engine's clk
-skew among spine registers is 67.1 ps at SS against the specification's
-60 ps (clocks.py), and flat timing reads setup -71.9 ps at SS at
-scan_out[6] in the functional modes (the engine's flow, on the lanes'
-views, read +20.26 ps). The engine has not been signed off on the repaired RTL yet, so every
-layout figure below, and
-release 1.0 itself, are still from the RTL of 1e3d972.
+flow's own extraction (42,421 cells), and a `make signoff` of fb97734 gave it
+SIGNOFF PASS (28 checks). Its first engine, T18, failed two own checks
+(clocks.py: clk skew 67.1 ps among spine registers at SS against 60 ps;
+flat timing: setup -71.9 ps at scan_out[6]) and had no sign-off verdict.
+The alarm clear repair and the flow changes for those two failures (a leaf
+buffer for a register that the tree builder leaves on a non-leaf net; a
+buffer at the pin of every lane output with a load 100 um or more away) are
+being laid out as engine T19 on R15's views. The engine has not been signed
+off on the repaired RTL yet, so every layout figure below, and release 1.0
+itself, are still from the RTL of 1e3d972.
 
 The ECO rounds of both levels now run each detailed route in a session of
 its own (flow/lib/eco_route.tcl): after a stop on DRT-1231 (a pin without
@@ -197,19 +194,13 @@ Closed:
   BUFx4 transition).
 
 Open (signoff/pending is empty, as locked):
-- the repaired RTL is not signed off. Its `make signoff` (above) had, when
-  this README was written, built both levels to GDS, and the lane's sign-off had ended SIGNOFF
-  PASS (28 checks); the engine's sign-off (about an hour) was running. Its
-  clocks.py fails on the engine (clk skew 67.1 ps against 60 ps at SS) and
-  its flat timing fails (setup -71.9 ps at scan_out[6], SS, functional
-  modes), so `make signoff` will end failed whatever the verdicts; both
-  need a change of the engine's clock tree or of the path to scan_out and
-  a new engine layout. The lane's Liberty view with its new mbist_mode arc and the timing of the changed paths are judged only by
+- the repaired RTL is not signed off: engine T19 (above) is being laid
+  out, and no `make signoff` of the current commit has run. The lane's Liberty view with its new mbist_mode arc and the timing of the changed paths are judged only by
   the sign-off runs. The lane's mbist_mode synchronizer is not judged by the
   crossing check, because the lane's case analysis holds that port in every
   mode;
-- the mends of the MBIST start, the alarm clear and the KP_CYCLES_MAX copy
-  change no port in the bench, so they have no check of their own; the
+- the mends of the MBIST start and the KP_CYCLES_MAX copy change no port
+  in the bench, so they have no check of their own; the
   reset_xfer check leaves out the case of 385 broadcast writes;
 - release 1.0's engine Liberty views against flat timing: 1,761 arcs over
   5 ps, up to 82.9 ps (above). The flow as now committed passes the check
