@@ -25,8 +25,11 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 # The repairs reroute the nets they change incrementally. The global router's 3D maze
 # route can stop there on an empty heap (GRT-0183, a known fault of the router): the
 # repaired RTL's first placement stopped so in the first repair_design, on u_tap/net5428,
-# where T18's placement of the RTL before it had passed. The pass is then done again on
-# placement estimates, and the full global route after it starts afresh.
+# where T18's placement of the RTL before it had passed. The router's data are not usable
+# after that stop (a pass on placement estimates in the same session then stopped on
+# GRT-0171 with routes missing on hundreds of pins), so the design is routed again in full,
+# which builds those data afresh, and the pass is repeated on the new routes. A second
+# stop fails the stage.
 proc repair_pass {} {
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -34,13 +37,15 @@ proc repair_pass {} {
   repair_design -slew_margin 15 -cap_margin 10
 }
 
-proc repair_on_routes {} {
+proc repair_on_routes {congestion_report} {
   if {[catch {repair_pass} message]} {
     if {![string match *GRT-0183* $message]} {
       error $message
     }
-    puts "grt: the repair pass stopped on $message; it is done again on placement estimates"
-    estimate_parasitics -placement
+    puts "grt: the repair pass stopped on $message; global route in full and the pass again"
+    detailed_placement
+    global_route {*}$::grt_options -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
     repair_pass
   }
 }
@@ -86,7 +91,7 @@ switch $stage {
     # The engine is routed globally again in full after the repair (about 20 s), not
     # incrementally: with the port buffers of T7, the incremental route's end stopped on
     # GRT-0228 (an edge usage of 65535 against 3,300 at gcell 563, 1).
-    repair_on_routes
+    repair_on_routes $out/reports/congestion_repaired.rpt
     detailed_placement
     check_placement -verbose
     route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 3
@@ -100,7 +105,7 @@ switch $stage {
     puts "grt: after the first pass"
     report_worst_slack -max
     report_worst_slack -min
-    repair_on_routes
+    repair_on_routes $out/reports/congestion_repaired.rpt
     detailed_placement
     check_placement -verbose
     route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 2
