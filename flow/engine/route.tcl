@@ -7,7 +7,13 @@ set out $::env(BUILD)/engine
 set stage $::env(STAGE)
 set_thread_count $::env(THREADS)
 source flow/engine/views.tcl
-read_db $out/[dict get {grt cts routed grt final eco} $stage].odb
+# A global-route stage resumed after a GRT-0183 stop (below) reads the database saved there.
+set resume [expr {[info exists ::env(GRT_RESUME)] ? $::env(GRT_RESUME) : 0}]
+if {$resume} {
+  read_db $out/grt_resume.odb
+} else {
+  read_db $out/[dict get {grt cts routed grt final eco} $stage].odb
+}
 set ::clock_tree_built 1
 read_sdc_without constraints/engine/func.sdc set_case_analysis
 constrain_scan_ports
@@ -26,10 +32,11 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 # route can stop there on an empty heap (GRT-0183, a known fault of the router): the
 # repaired RTL's first placement stopped so in the first repair_design, on u_tap/net5428,
 # where T18's placement of the RTL before it had passed. The router's data are not usable
-# after that stop (a pass on placement estimates in the same session then stopped on
-# GRT-0171 with routes missing on hundreds of pins), so the design is routed again in full,
-# which builds those data afresh, and the pass is repeated on the new routes. A second
-# stop fails the stage.
+# after that stop in the same session: a pass on placement estimates there, and a full
+# global route, stopped on GRT-0171 with routes missing on hundreds of pins. The database
+# is therefore saved and the stage goes on in a new session, which repeats the pass on
+# placement estimates (it has no global routes to reroute) and then does the rest of the
+# stage as usual. A second stop in the resumed session fails the stage.
 proc repair_pass {} {
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -37,53 +44,67 @@ proc repair_pass {} {
   repair_design -slew_margin 15 -cap_margin 10
 }
 
-proc repair_on_routes {congestion_report} {
+proc repair_on_routes {pass} {
+  global out
+  if {$::resume == $pass} {
+    puts "grt: pass $pass on placement estimates in a new session"
+    estimate_parasitics -placement
+    repair_pass
+    return
+  }
   if {[catch {repair_pass} message]} {
-    if {![string match *GRT-0183* $message]} {
+    if {![string match *GRT-0183* $message] || $::resume} {
       error $message
     }
-    puts "grt: the repair pass stopped on $message; global route in full and the pass again"
-    detailed_placement
-    global_route {*}$::grt_options -congestion_report_file $congestion_report
-    estimate_parasitics -global_routing
-    repair_pass
+    puts "grt: repair pass $pass stopped on $message; the stage goes on in a new session"
+    write_db $out/grt_resume.odb
+    exec env GRT_RESUME=$pass STAGE=grt \
+      openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/engine/route.tcl >@stdout 2>@stderr
+    file delete $out/grt_resume.odb
+    exit 0
   }
 }
 
 switch $stage {
   grt {
-    # TREE-STAGE HOLD BUFFERS
-    # The spine had no room for the 3,261 hold buffers of the tree stage, which sit on
-    # the port buses (minimum input delay 0). Legalization spread their chains over
-    # hundreds of micrometres, with 800 ps slews. They are removed, and hold is repaired
-    # once on routed wires, with the kit's delay cells, so fewer cells are needed.
-    set hold_buffers {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend hold_buffers [$inst getName]
-      }
-    }
-    if {[llength $hold_buffers]} {
-      remove_buffers {*}$hold_buffers
-    }
-    puts "grt: removed [llength $hold_buffers] hold buffers"
-    detailed_placement
-
-    # GLOBAL ROUTE
-    # Resistance-aware and timing-driven for the worst 10% of nets, which the router moves
-    # to the upper, less resistive layers. With the plain router, run T10's placement
-    # (lane pins held to the slew limit) read -50.2 ps of setup on its global routes after
-    # both repair passes, on the reset paths from rst_n (south centre) to desc_tvalid (east
-    # edge), pyr_req_valid and kp_ready (west edge), through wires on M2 and M3 with 170 to
-    # 223 ps of slew between the BUFx16f repeaters; the same database routed this way read
-    # +16.9 ps (desc_tvalid 568 ps to 425 ps), in 83 s a route on 4 threads.
     set ::grt_options {-critical_nets_percentage 10 -resistance_aware -allow_congestion}
-    pin_access
-    global_route {*}$::grt_options -congestion_report_file $out/reports/congestion.rpt -verbose
-    estimate_parasitics -global_routing
-    puts "grt: before repair"
-    report_worst_slack -max
-    report_worst_slack -min
+    if {$resume} {
+      pin_access
+    }
+    if {!$resume} {
+      # TREE-STAGE HOLD BUFFERS
+      # The spine had no room for the 3,261 hold buffers of the tree stage, which sit on
+      # the port buses (minimum input delay 0). Legalization spread their chains over
+      # hundreds of micrometres, with 800 ps slews. They are removed, and hold is repaired
+      # once on routed wires, with the kit's delay cells, so fewer cells are needed.
+      set hold_buffers {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend hold_buffers [$inst getName]
+        }
+      }
+      if {[llength $hold_buffers]} {
+        remove_buffers {*}$hold_buffers
+      }
+      puts "grt: removed [llength $hold_buffers] hold buffers"
+      detailed_placement
+
+      # GLOBAL ROUTE
+      # Resistance-aware and timing-driven for the worst 10% of nets (::grt_options above),
+      # which the router moves to the upper, less resistive layers. With the plain router,
+      # run T10's placement (lane pins held to the slew limit) read -50.2 ps of setup on its
+      # global routes after both repair passes, on the reset paths from rst_n (south centre)
+      # to desc_tvalid (east edge), pyr_req_valid and kp_ready (west edge), through wires on
+      # M2 and M3 with 170 to 223 ps of slew between the BUFx16f repeaters; the same
+      # database routed this way read +16.9 ps (desc_tvalid 568 ps to 425 ps), in 83 s a
+      # route on 4 threads.
+      pin_access
+      global_route {*}$::grt_options -congestion_report_file $out/reports/congestion.rpt -verbose
+      estimate_parasitics -global_routing
+      puts "grt: before repair"
+      report_worst_slack -max
+      report_worst_slack -min
+    }
 
     # REPAIR ON ROUTED WIRES
     # Slew is repaired again after hold, whose cells load nets that the first pass saw
@@ -91,21 +112,23 @@ switch $stage {
     # The engine is routed globally again in full after the repair (about 20 s), not
     # incrementally: with the port buffers of T7, the incremental route's end stopped on
     # GRT-0228 (an edge usage of 65535 against 3,300 at gcell 563, 1).
-    repair_on_routes $out/reports/congestion_repaired.rpt
-    detailed_placement
-    check_placement -verbose
-    route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 3
+    if {$resume <= 1} {
+      repair_on_routes 1
+      detailed_placement
+      check_placement -verbose
+      route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 3
 
-    # SECOND PASS ON THE NEW ROUTES
-    # The repairs above judge the nets that they change by estimates, and the new routes
-    # differ: T7's first pass ended at -34.4 ps of setup and 0.49 ns of slew on the wire
-    # buffers of u_ring_master/u_node after the full route. A second pass on the new
-    # routes, with the same margins, and a last full route.
-    estimate_parasitics -global_routing
-    puts "grt: after the first pass"
-    report_worst_slack -max
-    report_worst_slack -min
-    repair_on_routes $out/reports/congestion_repaired.rpt
+      # SECOND PASS ON THE NEW ROUTES
+      # The repairs above judge the nets that they change by estimates, and the new routes
+      # differ: T7's first pass ended at -34.4 ps of setup and 0.49 ns of slew on the wire
+      # buffers of u_ring_master/u_node after the full route. A second pass on the new
+      # routes, with the same margins, and a last full route.
+      estimate_parasitics -global_routing
+      puts "grt: after the first pass"
+      report_worst_slack -max
+      report_worst_slack -min
+    }
+    repair_on_routes 2
     detailed_placement
     check_placement -verbose
     route_and_split $out/reports/congestion_repaired.rpt $out/grt.guide 2
