@@ -169,8 +169,14 @@ proc split_long_routes {guide_file limit_ps min_um long_limit_ps long_um cell} {
     lassign [lr_pin_xy [lindex $drivers 0]] dx dy
     lassign [lr_pin_xy $slow] lx ly
     if {abs($dx - $lx) + abs($dy - $ly) < $min_dbu / 2} continue
-    dict set worst [$net getName] [list $sta_net [lindex $drivers 0] $slow $slow_slew $dx $dy $lx $ly]
+    dict set worst [$net getName] [list $sta_net [lindex $drivers 0] $slow $slow_slew $dx $dy $lx $ly \
+                                     [get_property $slow slack_max]]
   }
+  # Every figure is read above. The buffers go in on placement estimates, so that no
+  # insertion reroutes incrementally: the global router's 3D maze route stopped there on
+  # GRT-0183 (heap underflow; eco_port_net_0688 at lane 1's scan_out[4]) in the repaired
+  # RTL's first engine, and the caller routes in full after the insertions anyway.
+  estimate_parasitics -placement
   set split 0
   dict for {name info} $at_macro {
     lassign $info sta_net driver slew far
@@ -190,7 +196,7 @@ proc split_long_routes {guide_file limit_ps min_um long_limit_ps long_um cell} {
   set guides [lr_read_guides $guide_file $worst]
   set boxes [lr_macro_boxes [expr {int(0.2 * $dbu)}]]
   dict for {name info} $worst {
-    lassign $info sta_net driver slow slew dx dy lx ly
+    lassign $info sta_net driver slow slew dx dy lx ly slack
     if {![dict exists $guides $name]} {
       puts "long routes: $name has no guide"
       continue
@@ -215,7 +221,6 @@ proc split_long_routes {guide_file limit_ps min_um long_limit_ps long_um cell} {
     set from_lane [expr {![catch {sta::sta_to_db_pin $driver} db_driver] && $db_driver ne "NULL" \
                            && $db_driver ne "" && [[[$db_driver getInst] getMaster] getType] eq "BLOCK"}]
     if {$slew < $limit_ps && !$from_lane} {
-      set slack [get_property $slow slack_max]
       if {$slack eq "" || $slack < 100} continue
     }
     # The gcell nearest the middle of the path that lies outside the macros and their halo,

@@ -34,9 +34,9 @@ set_global_routing_layer_adjustment $signal_layers 0.15
 # where T18's placement of the RTL before it had passed. The router's data are not usable
 # after that stop in the same session: a pass on placement estimates there, and a full
 # global route, stopped on GRT-0171 with routes missing on hundreds of pins. The database
-# is therefore saved and the stage goes on in a new session, which repeats the pass on
-# placement estimates (it has no global routes to reroute) and then does the rest of the
-# stage as usual. A second stop in the resumed session fails the stage.
+# is therefore saved and the stage goes on in a new session, which does that pass and the
+# ones after it on placement estimates, so that nothing reroutes incrementally there; its
+# full global routes judge the long routes as usual.
 proc repair_pass {} {
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -46,7 +46,7 @@ proc repair_pass {} {
 
 proc repair_on_routes {pass} {
   global out
-  if {$::resume == $pass} {
+  if {$::resume && $pass >= $::resume} {
     puts "grt: pass $pass on placement estimates in a new session"
     estimate_parasitics -placement
     repair_pass
