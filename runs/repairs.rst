@@ -228,6 +228,36 @@ the lane's synthesis was run again on the changed RTL files and wrote the
 same netlist, so every lane stage and R15's views were kept; the engine was
 built again from its synthesis. The first start, at f8a5511, stopped in the
 global-route stage's first repair_design on GRT-0183 (heap underflow in the
-global router's 3D maze route, net u_tap/net5428). The tree stage of that
-start found no register on a mixed tree net. From 2a10a71 a repair pass that
-stops on GRT-0183 is done again on placement estimates (flow/engine/route.tcl).
+global router's 3D maze route, net u_tap/net5428), at setup -49.12 ps and
+hold -63.19 ps on the first global routes before repair. The tree stage of
+that start found no register on a mixed tree net. Three more starts of the
+stage followed, each from the same clock-tree database:
+
+- 2a10a71: the pass repeated on placement estimates in the same session
+  stopped on GRT-0171 (invalid index), with EST-0026 (route missing) on
+  hundreds of pins;
+- ad6e960: a full global route in that session, then the pass on the new
+  routes, stopped the same way: the router's data stay broken in the
+  session of a GRT-0183 stop;
+- dbf809d: the stop saves the database and the stage goes on in a new
+  session, which did the pass on placement estimates, and then stopped on
+  GRT-0183 again when split_long_routes inserted a buffer on
+  eco_port_net_0688 (lane 1's scan_out[4]) and the estimator rerouted it
+  incrementally.
+
+From 543d108 the long-route buffers go in on placement estimates (their
+slack and slew are read before), and the resumed session does every repair
+pass from the stopped one on placement estimates, so nothing reroutes
+incrementally there. That start passed the stop and the resumed session
+buffered 119 and then 56 long routes (the lane outputs with a far load among
+them: scan_out pins of lanes 0 and 1, 145 um from their port buffers, and
+lane 0's dr_req, 101.5 um from its load).
+
+Lane R15 was signed off again by hand on the RTL and bench of 8019060
+(``signoff run signoff/lane.toml -j 3``, without ``--record``, beside the
+engine's stages): 28 groups passed, among them bench 16 of 16, coverage,
+gatesim 24 of 24 and mutants (survivors 18, 20, 23 and 94, as before). The
+record group failed, as it does on any run without ``--record`` whose
+layout differs from the committed runs/signoff.csv (release 1.0's R14):
+excepted_endpoints 6,825 against 6,805 recorded. The make's sign-off writes
+that file with ``--record``.

@@ -41,9 +41,17 @@ flat timing: setup -71.9 ps at scan_out[6]) and had no sign-off verdict.
 The alarm clear repair and the flow changes for those two failures (a leaf
 buffer for a register that the tree builder leaves on a non-leaf net; a
 buffer at the pin of every lane output with a load 100 um or more away) are
-being laid out as engine T19 on R15's views. The engine has not been signed
-off on the repaired RTL yet, so every layout figure below, and release 1.0
-itself, are still from the RTL of 1e3d972.
+being laid out as engine T19 on R15's views, from 543d108 on. Its
+global-route stage stopped on GRT-0183 (a fault of the global router's 3D
+maze route while a repair reroutes incrementally); the stage now saves the
+database and goes on in a new session whose repairs run on placement
+estimates (flow/engine/route.tcl), and it ended at setup -25.02 ps (one
+endpoint) and hold +5.61 ps on its global routes, to be repaired by the
+routed ECO round. A by-hand sign-off of R15 on the RTL and bench of 8019060
+passed every group except record, which a run without `--record` fails
+against release 1.0's figures (runs/repairs.rst). The engine has not been
+signed off on the repaired RTL yet, so every layout figure below, and
+release 1.0 itself, are still from the RTL of 1e3d972.
 
 The ECO rounds of both levels now run each detailed route in a session of
 its own (flow/lib/eco_route.tcl): after a stop on DRT-1231 (a pin without
