@@ -1941,6 +1941,20 @@ module fde_tb;
     if (value[0]) fail($sformatf("ENG_STATUS %b after leaving test mode %b", value, mode));
   endtask
 
+  // The good kernel-table word back in every lane, the stored error cleared, and a set of
+  // keypoints that must all come back.
+  task automatic restore_kernel_word(input int address, input logic [63:0] good);
+    set_enable(DEST_ALL, 1'b0);
+    wait_drained(0, N_LANES - 1);
+    table_write(DEST_ALL, TARGET_KERNEL, address, 128'(good));
+    wait_transfers_done(0, N_LANES - 1);
+    alarm_clear();
+    set_enable(DEST_ALL, 1'b1);
+    send_set();
+    wait_descriptors();
+    check_every_keypoint_returned();
+  endtask
+
   // Kernel k is the one that point 0 of keypoint 0's pass-1 pattern uses. Bit 7 of its stride
   // byte is inverted, which leaves the stride itself unchanged. The copy made at ENABLE stores
   // an error, which is then cleared, and the error must come back once the keypoint's
@@ -1968,16 +1982,7 @@ module fde_tb;
     alarm_expect_error($sformatf("a keypoint of bin %0d that reads stride %0d, whose byte has bad parity", bin, kernel));
     wait_descriptors();
 
-    // good word back
-    set_enable(DEST_ALL, 1'b0);
-    wait_drained(0, N_LANES - 1);
-    table_write(DEST_ALL, TARGET_KERNEL, 16, 128'(good));
-    wait_transfers_done(0, N_LANES - 1);
-    alarm_clear();
-    set_enable(DEST_ALL, 1'b1);
-    send_set();
-    wait_descriptors();
-    check_every_keypoint_returned();
+    restore_kernel_word(16, good);
   endtask
 
   // Kernel-table word 0 with bad parity makes every reload of the kernel registers store an
@@ -2027,17 +2032,8 @@ module fde_tb;
       end
     end
 
-    // good word back
     ring_period_ns = saved_period;
-    set_enable(DEST_ALL, 1'b0);
-    wait_drained(0, N_LANES - 1);
-    table_write(DEST_ALL, TARGET_KERNEL, 0, 128'(good));
-    wait_transfers_done(0, N_LANES - 1);
-    alarm_clear();
-    set_enable(DEST_ALL, 1'b1);
-    send_set();
-    wait_descriptors();
-    check_every_keypoint_returned();
+    restore_kernel_word(0, good);
   endtask
 
   task automatic run_parity();
