@@ -251,7 +251,13 @@ pass from the stopped one on placement estimates, so nothing reroutes
 incrementally there. That start passed the stop and the resumed session
 buffered 119 and then 56 long routes (the lane outputs with a far load among
 them: scan_out pins of lanes 0 and 1, 145 um from their port buffers, and
-lane 0's dr_req, 101.5 um from its load).
+lane 0's dr_req, 101.5 um from its load). On its global routes the first
+pass, done on placement estimates, left setup at -119.17 ps (hold +5.63 ps);
+the second pass, again on placement estimates, and two more rounds of
+long-route buffers (5 and 2 nets) ended the stage at setup -25.02 ps on one
+endpoint and hold +5.61 ps, 19,945 cells (T18: +10.6 and +9.4 ps, 19,605
+cells). The routed ECO round repairs setup with a 10 ps margin, so the
+detailed route was let start.
 
 Lane R15 was signed off again by hand on the RTL and bench of 8019060
 (``signoff run signoff/lane.toml -j 3``, without ``--record``, beside the
