@@ -267,3 +267,8 @@ record group failed, as it does on any run without ``--record`` whose
 layout differs from the committed runs/signoff.csv (release 1.0's R14):
 excepted_endpoints 6,825 against 6,805 recorded. The make's sign-off writes
 that file with ``--record``.
+
+T19's detailed route: 0 violations in 7 passes (11,160, 2,010, 1,484, 42,
+11, 4, 0; 44.5 minutes on 12 threads); on the flow's extraction setup
+-4.06 ps on one endpoint and hold +0.08 ps over every mode (T18: +3.3 and
+-4.5 ps). The ECO round followed.
