@@ -272,3 +272,21 @@ T19's detailed route: 0 violations in 7 passes (11,160, 2,010, 1,484, 42,
 11, 4, 0; 44.5 minutes on 12 threads); on the flow's extraction setup
 -4.06 ps on one endpoint and hold +0.08 ps over every mode (T18: +3.3 and
 -4.5 ps). The ECO round followed.
+
+T19's ECO round: on its own extraction before repair, setup -26.74 ps and
+hold -19.87 ps over every mode; two nets split for slew (pb_data[324] and
+pb_data[482], three loads each at 288 ps or more), six cells swapped to
+another threshold voltage for setup and 46 hold buffers (56 cells new or
+changed, 112 nets touched). Its first route session stopped on DRT-1231 (58
+more wires destroyed), and the second routed the round to 0 violations. On
+the round's extraction after repair: setup +15.81 ps, hold +10.01 ps over
+every mode, 19,995 cells; the final stage reads the same, and the GDS was
+written at 04:41. doc/images/engine_final.png is now T19's, drawn by
+flow/lib/picture.py from its final DEF by hand (as ``make pictures`` does).
+
+``make THREADS=12 signoff`` of 80a6ed5 was then started in the same folder
+(log make_signoff7.log; it rebuilt nothing and went on to the lane's
+sign-off with the own checks beside it), and clocks.py on the engine and
+flat timing were started by hand on T19 (same commands as the make's, out
+folders of their own) so that their results come before the make reaches
+them.

@@ -7,7 +7,7 @@ rotated points and compares 512 fixed pairs into a 512-bit descriptor, sent
 on an AXI4-Stream port. It is built in ASAP7 for 1.06 GHz as one hardened
 lane partition (fde_lane, placed six times) around a spine (fde_engine).
 
-![Routed engine T18 of the repairs' build, six lanes of R15 (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue); drawn by flow/lib/picture.py, as make pictures does](doc/images/engine_final.png)
+![Routed engine T19 of the repairs' build, six lanes of R15 (lane outlines and M7 straps in green, spine wiring on M4 in orange, M3 and M5 in blue); drawn by flow/lib/picture.py, as make pictures does](doc/images/engine_final.png)
 
 ## Repairs since release 1.0
 
@@ -41,13 +41,16 @@ flat timing: setup -71.9 ps at scan_out[6]) and had no sign-off verdict.
 The alarm clear repair and the flow changes for those two failures (a leaf
 buffer for a register that the tree builder leaves on a non-leaf net; a
 buffer at the pin of every lane output with a load 100 um or more away) are
-being laid out as engine T19 on R15's views, from 543d108 on. Its
+laid out as engine T19 on R15's views, with the flow of 543d108. Its
 global-route stage stopped on GRT-0183 (a fault of the global router's 3D
 maze route while a repair reroutes incrementally); the stage now saves the
 database and goes on in a new session whose repairs run on placement
 estimates (flow/engine/route.tcl), and it ended at setup -25.02 ps (one
-endpoint) and hold +5.61 ps on its global routes, to be repaired by the
-routed ECO round. A by-hand sign-off of R15 on the RTL and bench of 8019060
+endpoint) and hold +5.61 ps on its global routes. T19 routed with 0
+violations and its ECO round with 0 violations, at setup +15.81 ps and hold
++10.01 ps over every mode on the flow's extraction (19,995 cells; the
+picture above). Its `make signoff` (80a6ed5) was started after the GDS and
+had no verdict when this README was written. A by-hand sign-off of R15 on the RTL and bench of 8019060
 passed every group except record, which a run without `--record` fails
 against release 1.0's figures (runs/repairs.rst). The engine has not been
 signed off on the repaired RTL yet, so every layout figure below, and
@@ -202,8 +205,8 @@ Closed:
   BUFx4 transition).
 
 Open (signoff/pending is empty, as locked):
-- the repaired RTL is not signed off: engine T19 (above) is being laid
-  out, and no `make signoff` of the current commit has run. The lane's Liberty view with its new mbist_mode arc and the timing of the changed paths are judged only by
+- the repaired RTL is not signed off: T19's `make signoff` (above) had
+  not ended when this README was written. The lane's Liberty view with its new mbist_mode arc and the timing of the changed paths are judged only by
   the sign-off runs. The lane's mbist_mode synchronizer is not judged by the
   crossing check, because the lane's case analysis holds that port in every
   mode;
