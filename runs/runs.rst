@@ -607,3 +607,14 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - 19,693 and 6 lanes
      - 520.9 x 261.4
      - `Repairs <repairs.rst>`_
+   * - T19
+     - engine
+     - alarm-clear repair and T18's own-check mends on R15's views (make of 543d108 in the same folder, 12 threads): synthesis to final and GDS, the global-route stage resumed in a new session after GRT-0183
+     - +15.81 (ECO round and final, flow); sign-off running when recorded
+     - 0
+     - +10.01 (ECO round and final, flow, every mode)
+     - 0 (grt)
+     - 0 (router, after the ECO round's second route session)
+     - 19,995 and 6 lanes
+     - 520.9 x 261.4
+     - `Repairs <repairs.rst>`_
