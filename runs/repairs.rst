@@ -290,3 +290,8 @@ sign-off with the own checks beside it), and clocks.py on the engine and
 flat timing were started by hand on T19 (same commands as the make's, out
 folders of their own) so that their results come before the make reaches
 them.
+
+clocks.py on T19 (by hand, ``--jobs 2 --threads 2``): PASS. clk skew among
+the spine's 4,159 rising-edge registers 49.5 ps at SS and 23.2 ps at FF
+(bar 60 ps), latest insertion 615.6 ps at SS (bar 700), the lanes -22.2 to
++0.9 ps against the spine at SS and -3.8 to +21.3 ps at FF (bar 47 ps).
