@@ -295,3 +295,15 @@ clocks.py on T19 (by hand, ``--jobs 2 --threads 2``): PASS. clk skew among
 the spine's 4,159 rising-edge registers 49.5 ps at SS and 23.2 ps at FF
 (bar 60 ps), latest insertion 615.6 ps at SS (bar 700), the lanes -22.2 to
 +0.9 ps against the spine at SS and -3.8 to +21.3 ps at FF (bar 47 ps).
+
+Flat timing on T19 (flow/check/flat_timing.py by hand, ``--jobs 2
+--threads 4``, the flow's extraction of both levels, six lane copies):
+PASS. Setup +14.2 ps at SS in func, capture, mbist and tap (scan_out[49]),
++30.8 ps in shift (desc_tvalid); hold +25.1 ps at SS and +10.0 ps at FF;
+the lockup latches hold by 43.8 ps (lanes) and 54.8 ps (spine) at SS. T18's
+miss at scan_out[6] (-71.9 ps) is gone: that port reads +184.4 ps at FF
+and is not the worst at SS.
+
+Result when recorded (05:05): T19 passes clocks.py and flat timing; the
+make's lane sign-off had passed every group reported so far (through power,
+902 s); the engine's sign-off and the make's own checks had not ended.

@@ -49,8 +49,9 @@ estimates (flow/engine/route.tcl), and it ended at setup -25.02 ps (one
 endpoint) and hold +5.61 ps on its global routes. T19 routed with 0
 violations and its ECO round with 0 violations, at setup +15.81 ps and hold
 +10.01 ps over every mode on the flow's extraction (19,995 cells; the
-picture above). clocks.py, run by hand on T19, passes (clk skew 49.5 ps
-among spine registers at SS against 60 ps). Its `make signoff` (80a6ed5)
+picture above). clocks.py and flat timing, run by hand on T19, pass (clk
+skew 49.5 ps among spine registers at SS against 60 ps; flat setup +14.2 ps
+at SS, +30.8 ps in shift, hold +10.0 ps at FF). Its `make signoff` (80a6ed5)
 was started after the GDS and had no verdict when this README was
 written. A by-hand sign-off of R15 on the RTL and bench of 8019060
 passed every group except record, which a run without `--record` fails
