@@ -256,7 +256,7 @@ at commit 07bc095 on a clean clone (mutants: engine 30 of 30 with 18 of 20
 in control logic, lane 27 of 30 with 19 of 20), in 15.6 minutes at
 310bf41 beside the repairs' lane build, in 13.9 minutes at dcfbca0
 beside the repairs' engine build, and in 18.9 minutes at 80a6ed5 beside
-T19's make signoff.
+T19's ECO round and final stage.
 
 Other targets: `make gds-lane`, `make gds-engine`, `make eco-lane`,
 `make views` (hand-off views of both levels into build/lane/handoff and
