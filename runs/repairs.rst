@@ -307,3 +307,81 @@ and is not the worst at SS.
 Result when recorded (05:05): T19 passes clocks.py and flat timing; the
 make's lane sign-off had passed every group reported so far (through power,
 902 s); the engine's sign-off and the make's own checks had not ended.
+
+Clean ``make signoff`` of the repairs' build
+--------------------------------------------
+
+The make of 80a6ed5 (make_signoff7.log) was cut by the stop of its session
+after the lane's power group; it gave no verdict. ``make THREADS=12
+signoff`` was run again at 5bc5cda (which differs from 80a6ed5 only in
+README.md, runs/ and doc/images/engine_final.png) in a fresh clone of main,
+with build/ linked to the same build folder (log make_signoff8.log,
+06:33 to 08:05). Every layout stage was kept by its content sum, so the
+make went straight to sign-off: the lane's run, then the engine's, with
+the own checks beside them. It ended without an error and left no
+build/checks/failed.
+
+Sign-off, with ``--record`` (runs/signoff.csv is that output):
+
+::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Excerpts of build/signoff/lane/report.json (R15):
+
+::
+
+   setup/func/SS        0.020118 ns, pb_lane[1] to pb_lane_q[1]$_DFF_P_/D
+   hold/func/FF         0.012906 ns, pb_data[183] to pb_data_q[183]$_DFF_P_/D
+   port_skew/func/SS/clk 0.017443 ns (at most 0.04715); FF 0.0183 ns
+   slew/func/SS         0.2866 ns at worst (at most 0.32)
+   clock slew (TT)      41.688 ps (at most 60)
+   power                77.29 mW, test=workload, func, TT
+   ir drop/VDD          0.37086 % (at most 0.5); drop/VSS 0.37486 %
+   drc deck             258 rules on 38 of 187 windows, no judged marker
+   routing              0 of 43046 nets open, 0 violations, 0 shorts
+   bench                16 of 16; gatesim 24 of 24
+   coverage             lines 99.867 %, branches 99.662 %
+   mutants              27 of 30 (survivors 18, 20, 23), control 19 of 20 (94)
+   die                  164.538 x 109.08 um; 42,421 cells; 55.1 % utilisation
+
+Excerpts of build/signoff/engine/report.json (T19 on six R15 lanes):
+
+::
+
+   output_setup/func/SS 0.014151 ns, u_fetch/rsp_pixels[45]$_DFF_P_/QN to scan_out[49]
+   setup/func/SS        0.023281 ns, pyr_rsp_data[141] to u_fetch/rsp_pixels[123]$_DFF_P_/D
+   output_setup/shift/SS 0.030774 ns, rst_n to desc_tvalid
+   hold/func/FF         0.010013 ns, u_fetch/pb_data[48]$_DFF_P_/QN to u_fetch/pb_data[52]$_DFF_P_/SI
+   port_skew/func/SS/clk 0.029658 ns (at most 0.04715); FF 0.010189 ns
+   port_skew/func/SS/tap_tck 0.096747 ns (at most 2)
+   slew/func/SS         0.275 ns at worst (at most 0.32)
+   power                469.27 mW, test=workload, func, TT (lanes at 77.29 mW each)
+   ir drop/VDD          1.4361 % (at most 1.9); drop/VSS 1.4373 %
+   drc deck             258 rules on 287 of 1431 windows, no judged marker
+   bench                17 of 17; gatesim 24 of 24
+   coverage             lines 99.917 %, branches 99.809 %
+   mutants              30 of 30, control 18 of 20 (survivors 101, 106)
+   die                  520.884 x 261.36 um (aspect 1.993); 19,995 cells
+   clock arrival (mean) clk 554.9 / 417.2 / 338.6 ps, ring_clk 437.4 / 333.5 /
+                        273.0 ps, tap_tck 227.5 / 176.1 / 146.6 ps (SS / TT / FF)
+
+Own checks in the same make (build/checks/own.log), every one passing:
+
+::
+
+   scan lane: PASS, 8 chains, lengths 713..714
+   mbist lane: PASS, 10 macros pass, planted fault sets only bit 5
+   scan engine: PASS, 52 chains, lengths 713..1084
+   mbist engine: PASS, 60 macros pass, planted fault sets only bit 39
+   (the bad cases: swap, latch and mbist of both levels fail as they must)
+   fourstate: PASS, 6 control outputs known from cycle 7 (rst_n alone) and 56 (all resets)
+   fourstate: the queue without its count reset fails on kp_ready, as it must
+   targets lane: PASS (SLVT 0.7 % of cells, chains 713 to 714, utilization at floorplan 52.0 %)
+   targets engine: PASS (SLVT 0.9 %, chains 1083 to 1084, aspect 1.993, channels 7.45 to 7.49 um, M7 33.0 % in 84 bands)
+   clocks lane: PASS (clk skew 56.9 ps at SS among 5,243 registers, no bar)
+   clocks engine: PASS (clk skew 49.5 ps at SS, 23.2 ps at FF, bar 60; lanes -22.2 to +0.9 ps at SS, -3.8 to +21.3 ps at FF, bar 47)
+   flat timing: PASS (setup +14.2 ps at SS, scan_out[49]; +30.8 ps in shift; hold +25.1 ps at SS, +10.0 ps at FF)
+
+These equal the by-hand runs of clocks.py and flat timing on T19 above.

@@ -8,7 +8,7 @@ global-route parasitics, hold at FF), and the clock-tree and route runs
 below them (propagated clocks, functional mode, hold at FF). R5 is the first
 routed run; its slack is sign-off's, from extracted parasitics, as are
 those of S3 and T5. F1 is flow/check/flat_timing.py with the flow's SPEFs.
-runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-off runs of the release 1.0 build at 2f9d906 (lane R14, whose figures are R13's, and engine T15).
+runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-off runs of ``make THREADS=12 signoff`` at 5bc5cda (lane R15, engine T19; runs/repairs.rst). Release 1.0's rows (lane R14, engine T15, at 2f9d906) are in that commit's copy of the file.
 
 .. list-table::
    :header-rows: 1
@@ -588,9 +588,9 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
    * - R15
      - lane
      - repairs' build (make signoff of a clean checkout of 0add3f3, carried on to fb97734; 8 threads to the detailed route, 12 after): synthesis to views
-     - +22.25 (ECO round, flow); sign-off not run when recorded
+     - +22.25 (ECO round, flow); +20.1 (sign-off in the make at 5bc5cda, SS)
      - 0
-     - +14.78 (ECO round, flow, every mode)
+     - +14.78 (ECO round, flow, every mode); +12.9 (sign-off in the make at 5bc5cda, FF)
      - 0 (grt)
      - 0 (router, after the ECO round's second route session)
      - 42,421
@@ -610,9 +610,9 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
    * - T19
      - engine
      - alarm-clear repair and T18's own-check mends on R15's views (make of 543d108 in the same folder, 12 threads): synthesis to final and GDS, the global-route stage resumed in a new session after GRT-0183
-     - +15.81 (ECO round and final, flow); sign-off running when recorded
+     - +15.81 (ECO round and final, flow); +14.2 (sign-off in the make at 5bc5cda, SS)
      - 0
-     - +10.01 (ECO round and final, flow, every mode)
+     - +10.01 (ECO round and final, flow, every mode); +10.0 (sign-off in the make at 5bc5cda, FF)
      - 0 (grt)
      - 0 (router, after the ECO round's second route session)
      - 19,995 and 6 lanes
