@@ -2,7 +2,7 @@ Mythen-FDE integration notes
 ============================
 
 fde_engine is delivered as one hard macro with its six lanes merged in. Its
-die is 520.67 x 261.36 um. The ports, formats, register maps and reset
+die is 520.88 x 261.36 um. The ports, formats, register maps and reset
 behaviour are in the interface note, and the structure and budgets behind
 them in the specification. These notes collect what the chip team needs to
 place, connect, power and test the engine. Figures name the run or file that
@@ -257,13 +257,13 @@ M7 band period (6.144 um). The lane outline is that of the routed lane R5,
 =============================  =========================  ==========================
 item                           value                      source
 =============================  =========================  ==========================
-die                            520.67 x 261.36 um         floorplan.tcl, T15
-aspect                         1.992                      T15
+die                            520.88 x 261.36 um         floorplan.tcl, T19
+aspect                         1.993                      T19
 core                           die less 0.54 um each      floorplan.tcl
                                side
 lane columns                   3, pitch 172.032 um (28    floorplan.tcl
                                band periods)
-channels between lanes         7.66 to 7.71 um            T15
+channels between lanes         7.45 to 7.49 um            T19
 margin at the die edges        6.144 um                   floorplan.tcl
 south row (MX, pins north)     y 6.144 to 115.224 um      floorplan.tcl
 spine                          y 115.224 to 145.464 um    floorplan.tcl
@@ -334,18 +334,19 @@ tree is balanced to it.
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-clk        558.9 ps    420.4 ps    341.1 ps
-ring_clk   422.9 ps    317.8 ps    256.9 ps
-tap_tck    223.9 ps    174.0 ps    145.2 ps
+clk        554.9 ps    417.2 ps    338.6 ps
+ring_clk   437.4 ps    333.5 ps    273.0 ps
+tap_tck    227.5 ps    176.1 ps    146.6 ps
 =========  ==========  ==========  ==========
 
 These are the mean clock arrivals over the engine's registers that sign-off
 reports (clock_arrival_CLOCK_func_CORNER_ns) in the whole sign-off run of
-the release 1.0 build (engine run T15 on lane R14, build/signoff/engine).
-In the same build, flow/check/clocks.py read clk at the spine registers
-497.2 to 623.7 ps after the pin at SS (51.2 ps of skew over 4,158
-registers) and 309.5 to 382.3 ps at FF (27.9 ps), and every port register
-is within 19.5 ps of the mean at SS (sign-off's port_skew items).
+the repairs' build (engine run T19 on lane R15, ``make signoff`` at
+5bc5cda, build/signoff/engine). In the same make, flow/check/clocks.py read
+clk at the spine registers 488.2 to 615.6 ps after the pin at SS (49.5 ps
+of skew over 4,159 registers) and 305.3 to 372.4 ps at FF (23.2 ps), and
+every port register is within 29.7 ps of the mean at SS and 10.2 ps at FF
+(sign-off's port_skew items).
 
 Port budgets
 ------------
@@ -424,7 +425,7 @@ pitch outside its first track to half a pitch outside its last:
 
 Every band is 2.048 um (32 tracks) wide, and 4.096 um (64 tracks) of M7 is
 free between bands. The 520.67 um die holds 84 bands (k = 0 to 83), 33.0%
-of its M7 tracks (T15, flow/check/targets.py). The engine
+of its M7 tracks (T19, flow/check/targets.py). The engine
 puts no M7 shape of its own, signal or supply, inside a band. The chip's
 buses may cross the engine in the bands only, and must not via down inside
 the outline. The engine's M6 straps, its M8 and M9 grid and the lanes' own
@@ -466,12 +467,12 @@ figure                            value                     source
 ================================  ========================  ==========================
 macro power, six lanes            99 mW (estimate)          the requirement's 1.5 and
                                                             3 mW a macro
-lane power, workload              77.25 mW (TT; estimate)   R14
-engine power, workload            469.0 mW (TT; estimate)   T15, the six lanes at
-                                                            R14's 77.25 mW each
-lane static drop                  0.37% VDD, 0.46% VSS      R14
+lane power, workload              77.29 mW (TT; estimate)   R15
+engine power, workload            469.3 mW (TT; estimate)   T19, the six lanes at
+                                                            R15's 77.29 mW each
+lane static drop                  0.37% VDD, 0.37% VSS      R15
                                   (estimate)
-engine static drop                1.44% VDD, 1.44% VSS      T15, with the lanes'
+engine static drop                1.44% VDD, 1.44% VSS      T19, with the lanes'
                                   (estimate)                power in it
 ================================  ========================  ==========================
 
@@ -496,9 +497,9 @@ value    meaning
 The alarm in each test mode is given in the TAP section of the interface
 note. Entering scan or MBIST mode clears a stored error, so the safety
 manager must record the alarm before a test starts, and must ignore it while
-scan_en is high. In the release 1.0 build (T15) every port register of
-the clk domain, the alarm's included, is within 19.5 ps of the mean arrival
-at SS (47 ps allowed).
+scan_en is high. In the repairs' build (T19) every port register of the
+clk domain, the alarm's included, is within 29.7 ps of the mean arrival at
+SS (47 ps allowed).
 
 Test modes
 ----------

@@ -618,3 +618,14 @@ runs/signoff.csv is written by ``signoff run --record``: its rows by the sign-of
      - 19,995 and 6 lanes
      - 520.9 x 261.4
      - `Repairs <repairs.rst>`_
+   * - F8
+     - engine and six lanes, flat
+     - T19 with R15 (flat_timing.py in ``make signoff`` at 5bc5cda; equal to the by-hand run on T19)
+     - +14.2 (SS, func, scan_out[49]); +30.8 (SS, shift)
+     - 0
+     - +10.0 FF, +25.1 SS
+     - not run
+     - as T19
+     - 19,995 and 6 x 42,421
+     - 520.9 x 261.4
+     - `Repairs <repairs.rst>`_
