@@ -27,7 +27,12 @@ build folder keeping the layout stages by content, gave:
 runs/signoff.csv holds that make's figures (`--record`), runs/repairs.rst
 its report excerpts and the history of R15 and T19, and the picture above is
 T19. Every figure in "Targets and results" comes from that make unless its
-row says otherwise. No release has been cut from this build: release 1.0
+row says otherwise. The repairs were laid out as new runs from synthesis,
+not as an ECO or metal change of the release database, so no patch script
+belongs to them. The build folder was not empty when the make started: it
+held R15 and T19, built by makes of the same build at 8019060 to 543d108
+(runs/repairs.rst), and the make rebuilt none of their stages because
+none of their inputs' content had changed. No release has been cut from this build: release 1.0
 (2f9d906, below) is the last release.
 
 ## Repairs since release 1.0
